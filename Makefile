@@ -24,13 +24,25 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=8 SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/frc.v DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	$(ROUTER_FLOW_VARS) $(FLOW_ARGS)
 
-.PHONY: all synth outline place views cts grt route gds routed-timing signoff handoff picture layout-picture timing check-flow check-flow-fails check-floorplan check-floorplan-fails equiv early lock ci ci-flow clean
+.PHONY: FORCE all synth outline place views cts grt route gds routed-timing signoff handoff picture layout-picture timing check-flow check-flow-fails check-floorplan check-floorplan-fails equiv early lock ci ci-flow clean
 
 all: place
 
+# A stage is redone when the content of its inputs changes, not their dates. Each stage has a stamp that
+# holds the checksums of its inputs, upstream results included, and is rewritten only when they differ.
+STAMPS = build/stamps
+define stamp_rule
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+FORCE:
+
 # synthesis
 synth: $(SYNTH_DIR)/frc.v
-$(SYNTH_DIR)/frc.v: $(RTL_FILES) constraints/frc_func.sdc tools/synth.tcl
+$(eval $(call stamp_rule,synth,$(RTL_FILES) constraints/frc_func.sdc tools/synth.tcl tools/tools.mk))
+$(SYNTH_DIR)/frc.v: $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
 
@@ -40,7 +52,8 @@ outline: $(SYNTH_DIR)/frc.v
 # floorplan, pins, macros, taps, grid, scan, global placement and repair
 place: $(RESULTS)/3_place.odb
 FLOW_HOOKS = flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_stitch.tcl flow/resize.tcl
-$(RESULTS)/3_place.odb: $(SYNTH_DIR)/frc.v flow/config.mk $(FLOW_HOOKS) constraints/frc_func.sdc
+$(eval $(call stamp_rule,place,$(SYNTH_DIR)/frc.v flow/config.mk $(FLOW_HOOKS) constraints/frc_func.sdc))
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	rm -rf $(FLOW_DIR)
 	$(ORFS) place
 	$(MAKE) --no-print-directory views
@@ -59,22 +72,30 @@ ORFS_LATE = $(ORFS) -o $(CURDIR)/$(RESULTS)/3_place.odb -o $(CURDIR)/$(RESULTS)/
 save_view = ODB=$(1) $(call router,flow/save_views.tcl,$(basename $(1)).views.log)
 
 cts: $(RESULTS)/4_cts.odb
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
+$(eval $(call stamp_rule,cts,$(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl))
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS_LATE) cts
 	$(call save_view,$@)
 
 grt: $(RESULTS)/5_1_grt.odb
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/grt_post.tcl
+$(eval $(call stamp_rule,grt,$(RESULTS)/4_cts.odb flow/grt_post.tcl))
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS_LATE) grt
 	$(call save_view,$@)
 
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(eval $(call stamp_rule,route,$(RESULTS)/5_1_grt.odb))
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
 	$(ORFS_LATE) route
 	$(call save_view,$@)
 
 gds: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds $(RESULTS)/6_final.def &: $(RESULTS)/5_route.odb flow/final_pre.tcl
+$(eval $(call stamp_rule,final,$(RESULTS)/5_route.odb flow/final_pre.tcl))
+$(RESULTS)/6_final.gds $(RESULTS)/6_final.def &: $(STAMPS)/final.sha
+	rm -f $(RESULTS)/6_*
 	$(ORFS_LATE) finish
 
 # routed timing at SS and FF on the flow's extraction, in the functional mode
@@ -171,4 +192,4 @@ ci-flow:
 	$(MAKE) --no-print-directory -j 1 $(CI_FLOW_STEPS)
 
 clean:
-	rm -rf build/synth build/flow build/eq
+	rm -rf build/synth build/flow build/eq $(STAMPS)
