@@ -114,9 +114,12 @@ ROUTED_INPUTS = XPROP_NETLIST=$(RESULTS)/6_final.v SCAN_NETLIST=$(RESULTS)/6_fin
 	VT_LAYOUT=$(RESULTS)/6_final.odb CTS_LAYOUT=$(RESULTS)/6_final.odb CTS_SPEF=$(RESULTS)/6_final.spef \
 	PLACED_DEF=$(RESULTS)/6_final.def
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/frc.toml -j 4 --out build/signoff/frc || status=1; \
+	signoff run signoff/frc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/frc || status=1; \
 	$(MAKE) --no-print-directory -k $(ROUTED_INPUTS) $(ROUTED_CHECKS) || status=1; \
 	exit $$status
 
@@ -132,6 +135,7 @@ handoff: $(RESULTS)/6_final.gds flow/handoff_views.tcl
 	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) LIBS="$(call view_libs,$(corner))" ODB=$(RESULTS)/6_final.odb \
 	  SPEF=$(RESULTS)/6_final.spef SDC=$(VIEWS_DIR)/frc_views.sdc VIEWS_DIR=$(VIEWS_DIR) \
 	  $(call router,flow/handoff_views.tcl,$(VIEWS_DIR)/$(corner).log) && ) true
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/frc.gds
 	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/frc.v
 	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/frc.spef
 	cp $(RESULTS)/6_final.sdc $(VIEWS_DIR)/frc.sdc

@@ -105,7 +105,12 @@ Power grid
      - vertical
      - 0.12
      - 5.4
-     - straps, and the via to the SRAMs' M4 supply pins
+     - straps
+   * - M5 over each SRAM
+     - vertical
+     - 0.12
+     - 1.08
+     - straps that cross every M4 supply row of the macro, with a via at each crossing
    * - M6
      - horizontal
      - 0.288
@@ -114,20 +119,24 @@ Power grid
    * - M7
      - vertical
      - 0.544
-     - 21.6
-     - sparse straps
+     - 5.4
+     - straps, shared with signals
    * - M8
      - horizontal
      - 1.6
-     - 21.6
-     - straps
+     - 5.4
+     - straps, power only
    * - M9
      - vertical
      - 1.6
-     - 21.6
+     - 5.4
      - straps and the block's supply pins
 
-The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um, because the grid generator's own arrays break the deck's cut spacing there. The first M9 strap is VSS at x = 6.16 um, followed by VDD 3.2 um east, and the pair repeats every 21.6 um. Sign-off feeds each rail at points on its M9 straps about 43 by 50 um apart, standing for the parent grid's bumps. Static drop must stay within 2% of each rail with 3 mW in each SRAM. The platform gives M8 and M9 no resistance, so the final stage sets them to the extraction rules' figures (8.4e-3 and 8.9e-3) before the flow's own drop analysis.
+The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um, because the grid generator's own arrays break the deck's cut spacing there. The first M9 strap is VSS, centred at x = 3.16 um, followed by VDD 2.7 um east, and the pair repeats every 5.4 um.
+
+The first grid had M7, M8 and M9 straps every 21.6 um and only the core's M5 straps over the SRAMs, one or two a macro. Its drop at sign-off was 11.5% of VDD, 60 mV over the block-store array, where each macro's 3 mW had to leave its M4 rows through those few straps, and about 30 mV over the logic west of the array (the first whole sign-off runs, runs: Sign-off runs). M8 and M9 carry no signals, so they became dense (5.4 um), M7 straps came every 10.8 um, and each SRAM got its own M5 straps every 1.08 um. That grid read 2.52% on VDD (17.6 mV, 1.91% on VSS), all of it over the block-store SRAMs: the logic saw 1 to 2 mV, the SRAMs 12 to 17.6 mV, the most on the abutting pairs, whose current leaves along the M6 straps to the nearest M7 strap. The M7 straps were halved in pitch again, to 5.4 um; global routing had used 22% of M7.
+
+Sign-off feeds each rail at points on its M9 straps that stand for the parent grid's connections: pads of 16 by 16 um, VDD and VSS pads staggered, each rail's pads 43.2 um apart in x and 50 um apart in y. A pad touches the three M9 straps of its rail under it, and each of those becomes three points 6 um apart along the strap. ``signoff/feed_points.py`` writes the points into ``signoff/frc.feeds.toml``. Static drop must stay within 2% of each rail with 3 mW in each SRAM. The platform gives M8 and M9 no resistance, so the final stage sets them to the extraction rules' figures (8.4e-3 and 8.9e-3) before the flow's own drop analysis.
 
 Clock structure
 ---------------

@@ -1,4 +1,4 @@
-include = "signoff/frc.limits.toml"
+include = ["signoff/frc.limits.toml", "signoff/frc.feeds.toml"]
 design = "design.json"
 
 [vars]
@@ -48,10 +48,7 @@ what = "unread_input"
 names = ["apb_pwdata"]
 reason = "only CONTROL.FLUSH (bit 0) takes write data; the counters are cleared by any write, whatever its data"
 
-# feed points on the M9 straps, about 43 by 50 um apart, in place of the parent grid's bumps
-[power]
-sources.VDD = [["M9", 30.96, 30.0], ["M9", 74.16, 30.0], ["M9", 117.36, 30.0], ["M9", 160.56, 30.0], ["M9", 203.76, 30.0], ["M9", 246.96, 30.0], ["M9", 30.96, 80.0], ["M9", 74.16, 80.0], ["M9", 117.36, 80.0], ["M9", 160.56, 80.0], ["M9", 203.76, 80.0], ["M9", 246.96, 80.0], ["M9", 30.96, 130.0], ["M9", 74.16, 130.0], ["M9", 117.36, 130.0], ["M9", 160.56, 130.0], ["M9", 203.76, 130.0], ["M9", 246.96, 130.0]]
-sources.VSS = [["M9", 6.16, 55.0], ["M9", 49.36, 55.0], ["M9", 92.56, 55.0], ["M9", 135.76, 55.0], ["M9", 178.96, 55.0], ["M9", 222.16, 55.0], ["M9", 6.16, 105.0], ["M9", 49.36, 105.0], ["M9", 92.56, 105.0], ["M9", 135.76, 105.0], ["M9", 178.96, 105.0], ["M9", 222.16, 105.0], ["M9", 6.16, 150.0], ["M9", 49.36, 150.0], ["M9", 92.56, 150.0], ["M9", 135.76, 150.0], ["M9", 178.96, 150.0], ["M9", 222.16, 150.0]]
+# The feed points on the M9 straps, under the parent grid's pads, are generated into frc.feeds.toml.
 
 [[crossing]]
 scheme = "synchroniser"
