@@ -29,3 +29,16 @@ sim-bench:
 		tail -1 $$log | grep -qx 'BENCH PASS' || status=1; \
 		echo "$$run: $$(grep -E '^BENCH|^FIGURE' $$log | tr '\n' ' ')"; \
 	done; exit $$status
+
+# the SRAM wrappers and models on their own; the regfile model must reject a row read and written at one edge
+RAM_UNIT = $(shell cat tests/unit/frc_ram.f)
+.PHONY: sim-ram sim-ram-fails
+sim-ram:
+	mkdir -p $(SIM_DIR)
+	$(SIM_EXE) sim --threads 1 --top frc_ram_tb --seed 1 $(RAM_UNIT) > $(SIM_DIR)/ram.log 2>&1 || { tail -5 $(SIM_DIR)/ram.log; false; }
+	tail -1 $(SIM_DIR)/ram.log | grep -qx 'BENCH PASS'
+
+sim-ram-fails:
+	mkdir -p $(SIM_DIR)
+	! $(SIM_EXE) sim --threads 1 --top frc_ram_tb --seed 1 $(RAM_UNIT) +collide=tests/cases/ram_same_row.hex > $(SIM_DIR)/ram_bad.log 2>&1
+	grep -q 'read and written in one cycle' $(SIM_DIR)/ram_bad.log
