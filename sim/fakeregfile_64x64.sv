@@ -18,16 +18,27 @@ module fakeregfile_64x64 (
     end
   end
 
+  // The macro gives no defined read data when one row is read and written at the same edge. Such a
+  // read returns the row inverted, so that any use of it fails the bench's data checks.
+  logic collide;
+  assign collide = ren_in && wen_in && raddr_in == waddr_in;
+
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      rdata_out <= collide ? ~mem[raddr_in] : mem[raddr_in];
     end
   end
 
-  // the macro gives no defined data when one row is read and written
-  // at the same edge, so the design must never do it
+  // The design must never read and write one row at the same edge in operation. The check is armed at
+  // the first edge with both ports idle, which a reset of the design brings: before it, the design's
+  // flops still hold their power-up state, and a collision then only spoils data that nothing reads.
+  logic armed = 1'b0;
+
   always @(posedge rclk) begin
-    if (ren_in && wen_in && raddr_in == waddr_in) begin
+    if (!ren_in && !wen_in) begin
+      armed <= 1'b1;
+    end
+    if (armed && collide) begin
       $error("fakeregfile_64x64 %m: row %0d read and written in one cycle", raddr_in);
     end
   end
