@@ -40,10 +40,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# hang each SRAM clock pin on the free leaf whose nearest flop is closest to the pin
+# Each SRAM clock pin loads 25 fF, as much as fifty flops, so it gets a buffer of its own beside the pin,
+# on the net that drives the free leaf whose nearest flop is closest to the pin. The buffer stands at
+# the leaf buffers' level, so the pin's arrival stays near its registers', and the leaf keeps its slew.
+set sram_buffer_cell BUFx4_ASAP7_75t_SL
+set sram_buffers 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set macro [$block findInst $inst_name]
+  set iterm [$macro findITerm $pin_name]
   set pin_box [$iterm getBBox]
   set pin_x [$pin_box xCenter]
   set pin_y [$pin_box yCenter]
@@ -63,9 +68,31 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     utl::error FLW 931 "no register leaf found for $inst_name/$pin_name"
   }
-  $iterm connect $best
-  utl::info FLW 932 "$inst_name/$pin_name on [$best getName], [expr {double($best_distance) / $dbu}] um from its nearest flop"
+  set parent ""
+  foreach leaf_iterm [$best getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set parent [[[$leaf_iterm getInst] findITerm A] getNet]
+    }
+  }
+  if {$parent eq "" || $parent eq "NULL"} {
+    utl::error FLW 934 "the leaf [$best getName] has no buffer above it"
+  }
+  $iterm connect $parent
+  # the buffer stands 1.5 um outside the macro edge that holds the pin
+  set macro_box [$macro getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {double([$macro_box xMin]) / $dbu - 1.5}]
+  } else {
+    set buffer_x [expr {double([$macro_box xMax]) / $dbu + 1.5}]
+  }
+  set buffer_y [expr {double($pin_y) / $dbu}]
+  set pin [get_pins "$inst_name/$pin_name"]
+  insert_buffer -buffer_cell $sram_buffer_cell -load_pins $pin -location [list $buffer_x $buffer_y] \
+    -buffer_name clkbuf_sram -net_name clknet_sram
+  incr sram_buffers
+  utl::info FLW 932 "$inst_name/$pin_name on its own buffer from [$parent getName], beside the leaf [$best getName], [expr {double($best_distance) / $dbu}] um from its nearest flop"
 }
+utl::info FLW 935 "$sram_buffers SRAM clock pins on buffers of their own"
 
 # port budgets count from the mean arrival, which needs the tree
 set ::clock_tree_built 1
