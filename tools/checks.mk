@@ -100,3 +100,20 @@ check-cells-util-fails:
 checks: check-xprop check-xprop-netlist check-scan check-vt-mix check-clock-tree check-cells-util
 
 checks-fail: check-xprop-fails check-scan-fails check-vt-mix-fails check-clock-tree-fails check-cells-util-fails
+
+# Trial of the placed clock trunk (flow/clock_trunk.tcl) on the placed database, with the flow's tree
+# settings. It prints the clock-tree check's line on the trial's tree; the flow builds its tree from the
+# port, and the trial's result stands in the floorplan document, Clock structure.
+TRIAL_DIR = build/trial
+TRIAL_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+	-buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -max_skew 40
+.PHONY: trial-trunk
+trial-trunk: place
+	mkdir -p $(TRIAL_DIR)
+	env LIBS="$(LIB_FILES)" IN=$(RESULTS)/3_place.odb OUT=$(TRIAL_DIR)/trunk.odb SDC=constraints/frc_func.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CTS_ARGS='$(TRIAL_CTS_ARGS)' \
+	  $(CHECK_ROUTER) flow/trunk_trial.tcl > $(TRIAL_DIR)/trunk.log 2>&1 || { tail -20 $(TRIAL_DIR)/trunk.log; false; }
+	grep -h "FLW-094[1-4]" $(TRIAL_DIR)/trunk.log | cut -c1-200
+	env LAYOUT=$(TRIAL_DIR)/trunk.odb SPEF= LIBS="$(LIB_FILES)" SDC=constraints/frc_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(CHECK_ROUTER) checks/clock_tree.tcl > $(TRIAL_DIR)/clock_tree.log 2>&1; \
+	  grep -m1 '^CHECK clock_tree ' $(TRIAL_DIR)/clock_tree.log || { echo "trial: the clock-tree check gave no result"; false; }
