@@ -71,8 +71,16 @@ views:
 ORFS_LATE = $(ORFS) -o $(CURDIR)/$(RESULTS)/3_place.odb -o $(CURDIR)/$(RESULTS)/3_place.sdc
 save_view = ODB=$(1) $(call router,flow/save_views.tcl,$(basename $(1)).views.log)
 
+# FRC_CLOCK_TRUNK=1 builds the placed clock trunk (flow/clock_trunk.tcl) in place of the tree builder's
+# own top; its value is an input of the clock-tree stage
+export FRC_CLOCK_TRUNK ?= 0
+$(STAMPS)/cts.vars: FORCE
+	@mkdir -p $(STAMPS)
+	@echo "FRC_CLOCK_TRUNK=$(FRC_CLOCK_TRUNK)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 cts: $(RESULTS)/4_cts.odb
-$(eval $(call stamp_rule,cts,$(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl))
+$(eval $(call stamp_rule,cts,$(RESULTS)/3_place.odb $(STAMPS)/cts.vars flow/cts_pre.tcl flow/clock_trunk.tcl flow/cts_post.tcl))
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS_LATE) cts

@@ -1,19 +1,22 @@
-# Clock trunk trial (Fellfield-FRC architecture, Clock structure): the clk port at the middle of the
-# south edge drives a placed trunk of buffers on M6 and M7 to sixteen taps, and the tree builder drives
-# the registers from the taps and from the clock gates behind them.
+# Clock trunk (Fellfield-FRC architecture, Clock structure): the clk port at the middle of the south
+# edge drives a placed trunk of buffers on M6 and M7 to sixteen taps, and the tree builder drives the
+# registers from the taps and from the clock gates.
 #
-#   port -> root buffer at the port -> centre buffer -> four quadrant buffers -> sixteen tap buffers
+#   port -> root buffer at the port -> spine -> centre buffer -> four quadrant buffers -> sixteen taps
+#                                            -> four hub buffers -> one feed buffer for each clk gate
 #
-# The register and clock-gate clock pins on the port's net are split into sixteen groups of equal
-# count, four columns by x and four rows by y within each column, and each group's tap stands at its
-# centroid. A quadrant buffer stands at the centroid of its four taps and the centre buffer at the
-# centroid of the quadrant buffers. The trunk's nets are routed on M6 and M7 only, under the rule
-# clock_trunk. The tap nets, the nets behind the clock gates and the pclk port's net are handed to the
-# tree builder through CTS_ARGS.
+# The register clock pins on the port's net are split into sixteen groups of equal count, four columns
+# by x and four rows by y within each column, and each group's tap stands at its centroid. A quadrant
+# buffer stands at the centroid of its four taps and the centre buffer at the centroid of the quadrant
+# buffers; the hubs and feeds stand beside the centre buffer, and each feed's wire runs to its gate.
 #
-# This is not part of the flow: the trial (flow/trunk_trial.tcl) builds it on the placed database and
-# times the tree. Built so, the tree builder balances no gated branch against the taps; the trial's
-# figures are in the floorplan document, Clock structure.
+# The tree builder balances no gated branch against a tree that it builds from another net, so the
+# trunk balances them itself. The gates take the SLVT x4 cell, the trees behind them are built first,
+# then the taps' trees, and the latest register of each branch is timed. The latest branch sets the
+# target; every other gate and tap gets a chain of delay buffers ahead of it that brings its registers
+# to the target. The flow's own call of the tree builder then keeps what stands (CTS_ARGS). Sourced at
+# the end of the clock-tree step's first hook when FRC_CLOCK_TRUNK is 1, after the SRAM clock pins are
+# held back.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,18 +25,23 @@ set clk_net [$clk_term getNet]
 set trunk_cell BUFx12f_ASAP7_75t_SL
 set tap_cell BUFx12f_ASAP7_75t_SL
 
-# the port's sinks: every input pin on the net
+# the port's sinks: register clock pins go to the taps, clock gates are hung later
 set sinks {}
+set gates {}
 foreach iterm [$clk_net getITerms] {
   if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
   set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+    continue
+  }
   set box [$inst getBBox]
   lappend sinks [list [$inst getName]/[[$iterm getMTerm] getName] \
     [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
 }
 set sink_count [llength $sinks]
 if {$sink_count < 64} {
-  utl::error FLW 940 "the clk port drives only $sink_count pins; the trunk expects the register clock pins on it"
+  utl::error FLW 960 "the clk port drives only $sink_count pins; the trunk expects the register clock pins on it"
 }
 
 # the instance that drives a pin's net, after insert_buffer has put a buffer before the pin
@@ -44,7 +52,7 @@ proc driver_before {pin} {
       return [$other getInst]
     }
   }
-  utl::error FLW 945 "no driver found before $pin"
+  utl::error FLW 965 "no driver found before $pin"
 }
 
 proc split_even {items parts} {
@@ -95,7 +103,7 @@ dict for {key grp} $groups {
   lappend trunk_insts $inst
   lappend tap_nets [[$inst findITerm Y] getNet]
   dict set taps $key [list [$inst getName] $x $y]
-  utl::info FLW 941 "tap $column,$row at [format %.1f $x] [format %.1f $y] um drives [llength $grp] clock pins"
+  utl::info FLW 961 "tap $column,$row at [format %.1f $x] [format %.1f $y] um drives [llength $grp] clock pins"
 }
 
 # quadrants: columns 0-1 and 2-3, rows 0-1 and 2-3
@@ -136,38 +144,199 @@ insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins [$centre getName]/A]
 set root [driver_before [$centre getName]/A]
 lappend trunk_insts $root
 lappend trunk_nets [[$root findITerm Y] getNet]
-utl::info FLW 942 "trunk root at [format %.1f $root_x] [format %.1f $root_y] um, centre at [format %.1f $x] [format %.1f $y] um"
+utl::info FLW 962 "trunk root at [format %.1f $root_x] [format %.1f $root_y] um, centre at [format %.1f $x] [format %.1f $y] um"
 
-# the trunk keeps its cells and wires: M6 and M7, the rule clock_trunk
+# The trunk's nets and the gate feeds route on M6 and M7 only. Double width is not on M6's and M7's
+# width tables (0.032, then 0.16 um): the trunk takes the next legal width, five times the least, at
+# the wide-wire spacing of 0.072 um doubled; the feeds, which carry one gate each, the least width at
+# double spacing. The rules are set as soon as the nets exist, so that the timing below prices them.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M2:M5 *2 M6:M7 0.144}
+create_ndr -name clock_feed -spacing *2
+proc trunk_rules {nets rule} {
+  set names [lmap net $nets { $net getName }]
+  set_net_routing -layers M6-M7 [get_nets $names]
+  foreach name $names {
+    assign_ndr -ndr $rule -net $name
+  }
+}
+
+# Each clk gate heads a tree of hundreds of registers: it takes the SLVT x4 cell of the same function,
+# in place of the RVT x1 cell that synthesis gives, the slowest of the family at SS.
+set gate_cell [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+if {$gate_cell eq "NULL"} {
+  utl::error FLW 973 "ICGx4_ASAP7_75t_SL is not in the libraries"
+}
+foreach gate $gates {
+  $gate swapMaster $gate_cell
+}
+utl::info FLW 974 "[llength $gates] clk gates on ICGx4_ASAP7_75t_SL"
+
+# the trees behind the clock gates, on both clocks, built first
+set pclk_net [[$block findBTerm pclk] getNet]
+set all_gates $gates
+foreach iterm [$pclk_net getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+    lappend all_gates [$iterm getInst]
+  }
+}
+set gated {}
+foreach gate $all_gates {
+  set out [[$gate findITerm GCLK] getNet]
+  if {$out ne "NULL"} {
+    lappend gated [$out getName]
+  }
+}
+set base_args $::env(CTS_ARGS)
+# the gated trees are the deepest branches, so they may also take the two largest buffers
+set gated_args [string map {{BUFx12_ASAP7_75t_SL} {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}} $base_args]
+clock_tree_synthesis {*}$gated_args -clk_nets [concat $gated [list [$pclk_net getName]]]
+utl::info FLW 966 "[llength $gated] gated trees and the pclk tree built"
+
+# arrival (ps, late, rising) at a pin
+proc rise_arrival {pin} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    utl::error FLW 967 "no clock arrival at $pin"
+  }
+  expr {1e12 * [$path arrival]}
+}
+
+# the register clock pins behind a net, through the tree's buffers and inverters
+proc tree_sinks {net} {
+  set found {}
+  set todo [list $net]
+  while {[llength $todo]} {
+    set todo [lassign $todo here]
+    foreach iterm [$here getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend todo $out
+        }
+      } else {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $found
+}
+
+proc latest_of {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [rise_arrival $pin])}]
+  }
+  return $latest
+}
+
+# Each clk gate is fed from the spine by a buffer of its own beside the centre buffer, whose wire
+# runs to the gate; the gate's delay chain stands beside the gate.
+set spine_net [[$centre findITerm A] getNet]
+set centre_box [$centre getBBox]
+set centre_x [expr {double([$centre_box xCenter]) / $dbu}]
+set centre_y [expr {double([$centre_box yCenter]) / $dbu}]
+# Each clk gate is fed by a buffer of its own beside the centre buffer, whose wire runs to the gate;
+# the feeds hang on four hub buffers there, twelve each, grouped by their gates' direction from the
+# centre, so that the spine carries few loads. A gate's delay chain stands beside the gate.
+set feeds {}
+set feed_nets {}
+set hub_groups [split_even [lsort -real -index 1 [lmap gate $gates {
+  set box [$gate getBBox]
+  list $gate [expr {atan2([$box yCenter] / double($dbu) - $centre_y, [$box xCenter] / double($dbu) - $centre_x)}]
+}]] 4]
+set hub_index 0
+foreach group $hub_groups {
+  set members [lmap entry $group { lindex $entry 0 }]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins [lmap gate $members { format %s/CLK [$gate getName] }]] \
+    -location [list $centre_x $centre_y] -buffer_name clktrunk_hub$hub_index -net_name clknet_trunk_hub$hub_index
+  set hub [driver_before [[lindex $members 0] getName]/CLK]
+  set hub_in [$hub findITerm A]
+  $hub_in disconnect
+  $hub_in connect $spine_net
+  lappend trunk_insts $hub
+  lappend trunk_nets [[$hub findITerm Y] getNet]
+  incr hub_index
+}
+set index 0
+foreach gate $gates {
+  insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins [$gate getName]/CLK] -location [list $centre_x $centre_y] \
+    -buffer_name clkfeed_$index -net_name clknet_trunk_feed_$index
+  set feed [driver_before [$gate getName]/CLK]
+  lappend trunk_insts $feed
+  lappend feed_nets [[$feed findITerm Y] getNet]
+  set box [$gate getBBox]
+  dict set feeds [$gate getName] [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}] \
+    [tree_sinks [[$gate findITerm GCLK] getNet]]]
+  incr index
+}
+trunk_rules $trunk_nets clock_trunk
+trunk_rules $feed_nets clock_feed
+
+# the taps' trees, built here and kept by the flow's tree step
+clock_tree_synthesis {*}$base_args -clk_nets [lmap net $tap_nets { $net getName }]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+dict for {key tap} $taps {
+  lassign $tap name x y
+  dict set feeds $name [list $x $y [tree_sinks [[[$block findInst $name] findITerm Y] getNet]]]
+}
+
+# The latest branch sets the target; every other branch gets delay buffers ahead of its gate or tap,
+# one at a time, while one more would overshoot the target by no more than 5 ps.
+set target 0.0
+set latest_at {}
+dict for {name feed} $feeds {
+  set latest [latest_of [lindex $feed 2]]
+  dict set latest_at $name $latest
+  set target [expr {max($target, $latest)}]
+}
+utl::info FLW 968 "branches: registers latest at [format %.0f [tcl::mathfunc::min {*}[dict values $latest_at]]] to [format %.0f $target] ps; target [format %.0f $target] ps"
+
+set chain_cell BUFx4_ASAP7_75t_SL
+set step 22.0
+set chains 0
+dict for {name feed} $feeds {
+  lassign $feed x y pins
+  set first [dict get $latest_at $name]
+  set latest $first
+  set load_pin [expr {[string match clktap* $name] ? "$name/A" : "$name/CLK"}]
+  set links 0
+  while {$target - $latest >= $step - 5.0 && $links < 12} {
+    insert_buffer -buffer_cell $chain_cell -load_pins [get_pins $load_pin] -location [list $x $y] \
+      -buffer_name clkdelay -net_name clknet_delay
+    # the chain's own short nets take no trunk rule
+    set chain_net [[[$block findITerm $load_pin] getNet] getName]
+    set_net_routing -reset [get_nets $chain_net]
+    estimate_parasitics -placement
+    incr links
+    set before $latest
+    set latest [latest_of $pins]
+    if {$links == 1 && $latest - $before > 5.0} {
+      set step [expr {$latest - $before}]
+    }
+  }
+  incr chains $links
+  utl::info FLW 970 "[string map {/CLK {} /A {}} $load_pin]: registers at [format %.0f $first] ps, then [format %.0f $latest] ps with $links delay buffers"
+}
+utl::info FLW 971 "$chains delay buffers ahead of the gates and taps, [format %.0f $step] ps each; target [format %.0f $target] ps"
+foreach inst [$block getInsts] {
+  if {[string match clkdelay* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# the trunk keeps its cells and wires
 foreach inst $trunk_insts {
   $inst setPlacementStatus PLACED
   set_dont_touch [get_cells [$inst getName]]
 }
-set trunk_names [lmap net $trunk_nets { $net getName }]
-set_net_routing -layers M6-M7 [get_nets $trunk_names]
-# Double width is not on M6's and M7's width tables (0.032, then 0.16 um): the trunk takes the next
-# legal width, five times the least, at the wide-wire spacing of 0.072 um doubled.
-create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M2:M5 *2 M6:M7 0.144}
-foreach name $trunk_names {
-  assign_ndr -ndr clock_trunk -net $name
-  set_dont_touch [get_nets $name]
+foreach net [concat $trunk_nets $feed_nets] {
+  set_dont_touch [get_nets [$net getName]]
 }
-utl::info FLW 943 "trunk nets on M6-M7 under clock_trunk: $trunk_names"
+utl::info FLW 963 "trunk: [llength $trunk_insts] buffers, [llength $trunk_nets] nets under clock_trunk, [llength $feed_nets] gate feeds under clock_feed, all on M6-M7"
 
-# the tree builder works from the taps, from each clock gate behind them, and from the pclk port
-set pclk_net [[$block findBTerm pclk] getNet]
-set gated {}
-foreach net [concat $tap_nets [list $pclk_net]] {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![string match ICG* [[$inst getMaster] getName]] || ![$iterm isInputSignal]} continue
-    foreach out [$inst getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        lappend gated [[$out getNet] getName]
-      }
-    }
-  }
-}
-set ::frc_tree_nets [concat [lmap net $tap_nets { $net getName }] [list [$pclk_net getName]] $gated]
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $::frc_tree_nets]]
-utl::info FLW 944 "tree built from [llength $tap_nets] taps and [llength $gated] gated nets"
+# the flow's tree step keeps the trees as built here
+set ::env(CTS_ARGS) [list -keep_tree -apply_ndr none]

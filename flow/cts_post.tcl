@@ -127,6 +127,10 @@ for {set depth 0} {$depth < 3} {incr depth} {
   set level [lsort -unique $next]
   lappend root_nets {*}$level
 }
+# nets of the clock trunk keep their own rules
+set root_nets [lsearch -all -inline -not -exact [lmap net $root_nets {
+  expr {[$net getNonDefaultRule] eq "NULL" ? $net : ""}
+}] ""]
 foreach net $root_nets {
   assign_ndr -ndr clock_root -net [$net getName]
 }

@@ -25,3 +25,6 @@ foreach net [$block getNets] {
   incr renamed
 }
 utl::info FLW 940 "$renamed instances and nets renamed without brackets"
+
+# the clock trunk's routed nets, which are to stay on M6 and M7 (ways into pins aside)
+report_net_routing -violators

@@ -9,3 +9,6 @@ estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
+
+# the clock trunk's nets, which are to stay on M6 and M7
+report_net_routing -violators

@@ -1,8 +1,8 @@
-# Trial of the placed clock trunk on the placed database: the SRAM clock pins are held back as in the
-# flow, the trunk is built (flow/clock_trunk.tcl), the tree builder builds from the taps, the SRAM
-# clock pins get their buffers (flow/cts_post.tcl, without its timing repair), and the result is
-# written for the clock-tree check. Inputs: LIBS, IN (placed database), SDC, PLATFORM_DIR, CTS_ARGS,
-# OUT. The flow itself builds the tree from the port.
+# The clock-tree step's hooks alone on the placed database: the SRAM clock pins are held back, the
+# trunk and the trees under it are built (flow/cts_pre.tcl, flow/clock_trunk.tcl), the SRAM clock pins
+# get their buffers (flow/cts_post.tcl, without its timing repair), and the result is written for the
+# clock-tree check, in about a minute. Inputs: LIBS, IN (placed database), SDC, PLATFORM_DIR, CTS_ARGS,
+# OUT.
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
@@ -13,7 +13,6 @@ set flow [file dirname [file normalize [info script]]]
 # the trial times the tree as built, before any repair
 proc repair_timing_helper {} {}
 source $flow/cts_pre.tcl
-source $flow/clock_trunk.tcl
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 estimate_parasitics -placement
 detailed_placement
