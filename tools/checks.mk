@@ -101,19 +101,28 @@ checks: check-xprop check-xprop-netlist check-scan check-vt-mix check-clock-tree
 
 checks-fail: check-xprop-fails check-scan-fails check-vt-mix-fails check-clock-tree-fails check-cells-util-fails
 
-# Trial of the placed clock trunk (flow/clock_trunk.tcl) on the placed database, with the flow's tree
-# settings. It prints the clock-tree check's line on the trial's tree; the flow builds its tree from the
-# port, and the trial's result stands in the floorplan document, Clock structure.
+# The clock-tree step's hooks alone on the placed database (flow/trunk_trial.tcl), with the flow's tree
+# settings and no timing repair, once with the placed clock trunk and once with the tree builder's own
+# tree, in about three minutes. It prints the trunk's lines, the clock-tree check's line on each tree
+# (clock wires estimated) and the hold misses before repair at FF on each (flow/hold_count.tcl).
 TRIAL_DIR = build/trial
 TRIAL_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 	-buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -max_skew 40
+TRIAL_FF_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_FF_nldm_2[12]*.lib*)) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 .PHONY: trial-trunk
 trial-trunk: place
 	mkdir -p $(TRIAL_DIR)
-	env LIBS="$(LIB_FILES)" IN=$(RESULTS)/3_place.odb OUT=$(TRIAL_DIR)/trunk.odb SDC=constraints/frc_func.sdc \
-	  PLATFORM_DIR=$(PLATFORM_DIR) CTS_ARGS='$(TRIAL_CTS_ARGS)' \
-	  $(CHECK_ROUTER) flow/trunk_trial.tcl > $(TRIAL_DIR)/trunk.log 2>&1 || { tail -20 $(TRIAL_DIR)/trunk.log; false; }
-	grep -h "FLW-094[1-4]" $(TRIAL_DIR)/trunk.log | cut -c1-200
-	env LAYOUT=$(TRIAL_DIR)/trunk.odb SPEF= LIBS="$(LIB_FILES)" SDC=constraints/frc_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(CHECK_ROUTER) checks/clock_tree.tcl > $(TRIAL_DIR)/clock_tree.log 2>&1; \
-	  grep -m1 '^CHECK clock_tree ' $(TRIAL_DIR)/clock_tree.log || { echo "trial: the clock-tree check gave no result"; false; }
+	for trunk in 1 0; do \
+	  name=$$( [ $$trunk = 1 ] && echo trunk || echo builder ); \
+	  env LIBS="$(LIB_FILES)" IN=$(RESULTS)/3_place.odb OUT=$(TRIAL_DIR)/$$name.odb SDC=constraints/frc_func.sdc \
+	    PLATFORM_DIR=$(PLATFORM_DIR) CTS_ARGS='$(TRIAL_CTS_ARGS)' FRC_CLOCK_TRUNK=$$trunk \
+	    $(CHECK_ROUTER) flow/trunk_trial.tcl > $(TRIAL_DIR)/$$name.log 2>&1 || { tail -20 $(TRIAL_DIR)/$$name.log; exit 1; }; \
+	  grep -hE "FLW-09(6[2-9]|7[1-4])" $(TRIAL_DIR)/$$name.log | cut -c1-200; \
+	  env LAYOUT=$(TRIAL_DIR)/$$name.odb SPEF= LIBS="$(LIB_FILES)" SDC=constraints/frc_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(CHECK_ROUTER) checks/clock_tree.tcl > $(TRIAL_DIR)/$$name.clock_tree.log 2>&1; \
+	  grep -m1 '^CHECK clock_tree ' $(TRIAL_DIR)/$$name.clock_tree.log || { echo "trial: no clock-tree result for $$name"; exit 1; }; \
+	  env LIBS="$(TRIAL_FF_LIBS)" DB=$(TRIAL_DIR)/$$name.odb SDC=constraints/frc_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(CHECK_ROUTER) flow/hold_count.tcl > $(TRIAL_DIR)/$$name.hold.log 2>&1; \
+	  grep -m1 '^HOLD ' $(TRIAL_DIR)/$$name.hold.log || { echo "trial: no hold count for $$name"; exit 1; }; \
+	done
