@@ -1,23 +1,3 @@
-# Clock trunk (Fellfield-FRC architecture, Clock structure): the clk port at the middle of the south
-# edge drives a placed trunk of buffers on M6 and M7 to sixteen taps, and the tree builder drives the
-# registers from the taps and from the clock gates.
-#
-#   port -> root buffer at the port -> spine -> centre buffer -> four quadrant buffers -> sixteen taps
-#                                            -> four hub buffers -> one feed buffer for each clk gate
-#
-# The register clock pins on the port's net are split into sixteen groups of equal count, four columns
-# by x and four rows by y within each column, and each group's tap stands at its centroid. A quadrant
-# buffer stands at the centroid of its four taps and the centre buffer at the centroid of the quadrant
-# buffers; the hubs and feeds stand beside the centre buffer, and each feed's wire runs to its gate.
-#
-# The tree builder balances no gated branch against a tree that it builds from another net, so the
-# trunk balances them itself. The gates take the SLVT x4 cell, the trees behind them are built first,
-# then the taps' trees, and the latest register of each branch is timed. The latest branch sets the
-# target; every other gate and tap gets a chain of delay buffers ahead of it that brings its registers
-# to the target. The flow's own call of the tree builder then keeps what stands (CTS_ARGS). Sourced at
-# the end of the clock-tree step's first hook when FRC_CLOCK_TRUNK is 1, after the SRAM clock pins are
-# held back.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clk_term [$block findBTerm clk]
@@ -25,7 +5,7 @@ set clk_net [$clk_term getNet]
 set trunk_cell BUFx12f_ASAP7_75t_SL
 set tap_cell BUFx12f_ASAP7_75t_SL
 
-# the port's sinks: register clock pins go to the taps, clock gates are hung later
+# register clock pins and clock gates on the port
 set sinks {}
 set gates {}
 foreach iterm [$clk_net getITerms] {
@@ -44,7 +24,7 @@ if {$sink_count < 64} {
   utl::error FLW 960 "the clk port drives only $sink_count pins; the trunk expects the register clock pins on it"
 }
 
-# the instance that drives a pin's net, after insert_buffer has put a buffer before the pin
+# driver of the buffer just put before a pin
 proc driver_before {pin} {
   set iterm [[ord::get_db_block] findITerm $pin]
   foreach other [[$iterm getNet] getITerms] {
@@ -77,7 +57,7 @@ proc centroid {points} {
   return [list [expr {$sx / $n}] [expr {$sy / $n}]]
 }
 
-# sixteen groups: columns by x, then rows by y inside each column
+# sixteen taps, four columns by x and four rows by y
 set groups {}
 set column 0
 foreach col [split_even [lsort -real -index 1 $sinks] 4] {
@@ -106,7 +86,7 @@ dict for {key grp} $groups {
   utl::info FLW 961 "tap $column,$row at [format %.1f $x] [format %.1f $y] um drives [llength $grp] clock pins"
 }
 
-# quadrants: columns 0-1 and 2-3, rows 0-1 and 2-3
+# quadrant buffers
 set quads {}
 foreach qx {0 1} {
   foreach qy {0 1} {
@@ -127,7 +107,7 @@ foreach qx {0 1} {
   }
 }
 
-# centre, then the root beside the port
+# centre, then the root at the port
 lassign [centroid $quads] x y
 insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins [lmap q $quads { format %s/A [lindex $q 0] }]] \
   -location [list $x $y] -buffer_name clktrunk_centre -net_name clknet_trunk_centre
@@ -146,10 +126,8 @@ lappend trunk_insts $root
 lappend trunk_nets [[$root findITerm Y] getNet]
 utl::info FLW 962 "trunk root at [format %.1f $root_x] [format %.1f $root_y] um, centre at [format %.1f $x] [format %.1f $y] um"
 
-# The trunk's nets and the gate feeds route on M6 and M7 only. Double width is not on M6's and M7's
-# width tables (0.032, then 0.16 um): the trunk takes the next legal width, five times the least, at
-# the wide-wire spacing of 0.072 um doubled; the feeds, which carry one gate each, the least width at
-# double spacing. The rules are set as soon as the nets exist, so that the timing below prices them.
+# M6 and M7 have no width between 0.032 and 0.16 um, so the trunk takes 0.16 um at twice the wide-wire
+# spacing, and the feeds the least width at double spacing. The rules go on before the timing below.
 create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M2:M5 *2 M6:M7 0.144}
 create_ndr -name clock_feed -spacing *2
 proc trunk_rules {nets rule} {
@@ -160,8 +138,7 @@ proc trunk_rules {nets rule} {
   }
 }
 
-# Each clk gate heads a tree of hundreds of registers: it takes the SLVT x4 cell of the same function,
-# in place of the RVT x1 cell that synthesis gives, the slowest of the family at SS.
+# the gates head the deepest branches, so they take the fast x4 cell
 set gate_cell [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 if {$gate_cell eq "NULL"} {
   utl::error FLW 973 "ICGx4_ASAP7_75t_SL is not in the libraries"
@@ -171,7 +148,7 @@ foreach gate $gates {
 }
 utl::info FLW 974 "[llength $gates] clk gates on ICGx4_ASAP7_75t_SL"
 
-# the trees behind the clock gates, on both clocks, built first
+# gated trees and the pclk tree
 set pclk_net [[$block findBTerm pclk] getNet]
 set all_gates $gates
 foreach iterm [$pclk_net getITerms] {
@@ -187,12 +164,12 @@ foreach gate $all_gates {
   }
 }
 set base_args $::env(CTS_ARGS)
-# the gated trees are the deepest branches, so they may also take the two largest buffers
+
 set gated_args [string map {{BUFx12_ASAP7_75t_SL} {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}} $base_args]
 clock_tree_synthesis {*}$gated_args -clk_nets [concat $gated [list [$pclk_net getName]]]
 utl::info FLW 966 "[llength $gated] gated trees and the pclk tree built"
 
-# arrival (ps, late, rising) at a pin
+# late rising arrival in ps
 proc rise_arrival {pin} {
   set vertex [lindex [[get_pins $pin] vertices] 0]
   set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
@@ -202,7 +179,7 @@ proc rise_arrival {pin} {
   expr {1e12 * [$path arrival]}
 }
 
-# the register clock pins behind a net, through the tree's buffers and inverters
+# register clock pins below a net
 proc tree_sinks {net} {
   set found {}
   set todo [list $net]
@@ -232,15 +209,12 @@ proc latest_of {pins} {
   return $latest
 }
 
-# Each clk gate is fed from the spine by a buffer of its own beside the centre buffer, whose wire
-# runs to the gate; the gate's delay chain stands beside the gate.
 set spine_net [[$centre findITerm A] getNet]
 set centre_box [$centre getBBox]
 set centre_x [expr {double([$centre_box xCenter]) / $dbu}]
 set centre_y [expr {double([$centre_box yCenter]) / $dbu}]
-# Each clk gate is fed by a buffer of its own beside the centre buffer, whose wire runs to the gate;
-# the feeds hang on four hub buffers there, twelve each, grouped by their gates' direction from the
-# centre, so that the spine carries few loads. A gate's delay chain stands beside the gate.
+# Four hubs by direction from the centre, and a feed buffer for each gate, keep the spine's load
+# small. Gates hung straight on the spine, or on a hub's long net, arrive too late.
 set feeds {}
 set feed_nets {}
 set hub_groups [split_even [lsort -real -index 1 [lmap gate $gates {
@@ -275,7 +249,7 @@ foreach gate $gates {
 trunk_rules $trunk_nets clock_trunk
 trunk_rules $feed_nets clock_feed
 
-# the taps' trees, built here and kept by the flow's tree step
+# taps' trees
 clock_tree_synthesis {*}$base_args -clk_nets [lmap net $tap_nets { $net getName }]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -284,8 +258,8 @@ dict for {key tap} $taps {
   dict set feeds $name [list $x $y [tree_sinks [[[$block findInst $name] findITerm Y] getNet]]]
 }
 
-# The latest branch sets the target; every other branch gets delay buffers ahead of its gate or tap,
-# one at a time, while one more would overshoot the target by no more than 5 ps.
+# The tree builder does not balance trees built from different nets, so each gate and tap gets delay
+# buffers until its latest register is within one buffer of the latest branch.
 set target 0.0
 set latest_at {}
 dict for {name feed} $feeds {
@@ -307,7 +281,7 @@ dict for {name feed} $feeds {
   while {$target - $latest >= $step - 5.0 && $links < 12} {
     insert_buffer -buffer_cell $chain_cell -load_pins [get_pins $load_pin] -location [list $x $y] \
       -buffer_name clkdelay -net_name clknet_delay
-    # the chain's own short nets take no trunk rule
+    # new nets inherit the trunk's layers
     set chain_net [[[$block findITerm $load_pin] getNet] getName]
     set_net_routing -reset [get_nets $chain_net]
     estimate_parasitics -placement
@@ -328,7 +302,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the trunk keeps its cells and wires
+# keep the trunk
 foreach inst $trunk_insts {
   $inst setPlacementStatus PLACED
   set_dont_touch [get_cells [$inst getName]]
@@ -338,5 +312,5 @@ foreach net [concat $trunk_nets $feed_nets] {
 }
 utl::info FLW 963 "trunk: [llength $trunk_insts] buffers, [llength $trunk_nets] nets under clock_trunk, [llength $feed_nets] gate feeds under clock_feed, all on M6-M7"
 
-# the flow's tree step keeps the trees as built here
+# the flow's own tree step keeps all this
 set ::env(CTS_ARGS) [list -keep_tree -apply_ndr none]

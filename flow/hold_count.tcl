@@ -1,6 +1,3 @@
-# Hold before repair: the endpoints that miss hold, their worst slack and total, on a database whose
-# clock tree is built and whose wires are estimated from placement, as the clock-tree step's repair
-# sees it. Inputs: LIBS (one corner), DB, SDC, PLATFORM_DIR. Prints one line, HOLD ...
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
