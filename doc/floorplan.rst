@@ -141,37 +141,71 @@ Sign-off feeds each rail at points on its M9 straps that stand for the parent gr
 Clock structure
 ---------------
 
-``clk`` enters at the middle of the south edge and drives about 22,600 flops, 48 clock gates and the 17 clock pins of the nine SRAMs. The tree is built by the tree builder from the port, in SLVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``) with a skew limit of 40 ps, and clock wires are estimated on M5, whose resistance is about a third of the platform's clock-wire figure. ``pclk`` reaches only the APB slave at the south edge and gets a tree of five buffers.
+``clk`` enters at the middle of the south edge and drives about 22,600 flops, 48 clock gates and the 17 clock pins of the nine SRAMs. The tree is built by the tree builder from the port, in SLVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``) with a skew limit of 40 ps, and clock wires are estimated on M5, whose resistance is about a third of the platform's clock-wire figure. The builder hangs each clock gate high in the tree and its ungated registers deeper, so that the branches behind the gates, which are up to 240 ps deep, end with the rest. ``pclk`` reaches only the APB slave at the south edge and gets a tree of five buffers.
 
-The SRAM clock pins are disconnected before the tree is built, so that the tree builder makes no separate macro tree for them. Afterwards each pin is connected to the leaf net of the register tree whose nearest flop lies closest to it, which puts the SRAMs at the arrival of the registers around them and eases the 50 ps input hold of every SRAM pin. The leaf of each register file lies 1.5 to 5.4 um from its pin. The return buffer's clock pin is 44.6 um from the nearest flop on an ungated leaf, so its leaf net carries the longest wire to an SRAM.
+The SRAM clock pins are disconnected before the tree is built, so that the tree builder makes no separate macro tree for them. Afterwards each pin gets a ``BUFx4`` of its own, 1.5 um outside the macro edge that holds the pin, driven by the net above the leaf of the register tree whose nearest flop lies closest to the pin. The SRAM thus sits at the leaf level beside the registers around it, which eases the 50 ps input hold of every SRAM pin, and its pin, which loads 25 fF, as much as fifty flops, stays off the register leaf. The first layouts hung the pins on the leaf itself, two to four on one leaf: 211 register clock pins on six leaves then reached 178 ps of slew at TT against the limit of 60 ps, and the SRAMs' insertion 358 ps (runs: Sign-off runs, whole run A). The return buffer's clock pin is 47.6 um from the nearest flop, so its buffer's input net carries the longest wire to an SRAM.
 
 The SDC is read again once the tree is built, with ``::clock_tree_built`` set, so that the port budgets count from the mean arrival at the registers. Setup and hold are then repaired with a hold margin of 10 ps. The HB delay cells, which the platform bars, are allowed for this repair alone.
 
-The clock port's net and the three levels of buffers below it (nine nets) are routed at double spacing. Double width is not used, because the width tables of M2 to M7 have no width between the least and five times the least, and the router writes a wire of any other width as a taper.
+The clock port's net and the three levels of buffers below it are routed at double spacing. Double width is not used, because the width tables of M2 to M7 have no width between the least and five times the least, and the router writes a wire of any other width as a taper.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, routed, SS, extracted
+   * - figure, routed, SS, extracted (whole run C)
      - ``clk``
      - ``pclk``
    * - insertion at the registers (ps)
-     - 257 to 326
-     - 56 to 57
+     - 265 to 296
+     - 55 to 56
    * - insertion at the SRAM clock pins (ps)
-     - 292 to 326
+     - 293 to 311
      -
-   * - port registers from the mean arrival (ps)
-     - within 18 of 273
-     - within 1 of 57
-   * - clock buffers
-     - 949
-     - 5
-   * - levels of buffers
-     - 7 to 10
+   * - skew at the registers (ps)
+     - 32
      - 2
+   * - port registers from the mean arrival (ps)
+     - within 22 of 275
+     - within 1 of 55
+   * - clock buffers, of which leaf buffers
+     - 974 and 17 SRAM buffers, 804
+     - 5, 4
+   * - hold buffers, clock-tree step and global route
+     - 6,965
+     -
 
-The insertion stays under the cap of 350 ps, and 26 ps over the planned 300 ps. The planned trunk on M6 and M7, placed from the middle of the south edge to about sixteen taps, is not built. The tree builder's own tree met the insertion cap and the port-register window without it, and a trunk wider than the least width would have to take the five-fold width. The trunk stays open.
+The insertion stays under the cap of 350 ps, and 11 ps over the planned 300 ps.
+
+Placed trunk
+~~~~~~~~~~~~
+
+The plan carries ``clk`` from the port on a placed trunk on M6 and M7, with a double-width, double-spacing rule, to about sixteen taps from which the tree builder drives the leaves. ``flow/clock_trunk.tcl`` builds it when ``FRC_CLOCK_TRUNK`` is 1. A root buffer at the port drives a spine to a centre buffer, which drives four quadrant buffers and sixteen taps (``BUFx12f``). The register clock pins are split into sixteen groups of equal count, four columns by x and four rows by y within each column, and each tap stands at its group's centroid. The trunk's nets route on M6 and M7 at 0.16 um, the next width that the width tables allow, and twice the wide-wire spacing.
+
+The tree builder does not balance trees that it builds from different nets, and a first trunk that handed it the taps and the gated nets read 422 ps of insertion and 235 ps of skew (``make trial-trunk`` at commit 097ae19). The trunk therefore balances the branches itself. Each clock gate takes ``ICGx4`` in SLVT and is fed by a buffer of its own from one of four hubs beside the centre buffer. The trees behind the gates are built first, with ``BUFx16f`` and ``BUFx24`` allowed, then the taps' trees. Each gate and tap then gets ``BUFx4`` delay buffers, about 22 ps each at SS, until its latest register is within one buffer of the latest branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed database, clock-tree hooks only, SS, wires estimated
+     - tree builder from the port
+     - placed trunk
+   * - insertion at the registers (ps)
+     - 246 to 268
+     - 297 to 326
+   * - insertion at the SRAM clock pins (ps)
+     - 271 to 288
+     - 332 to 349
+   * - skew (ps)
+     - 22
+     - 29
+   * - port registers from the mean (ps)
+     - within 11
+     - within 11
+   * - endpoints that miss hold at FF before repair
+     - 675 (-11.4 ns in all)
+     - 4,255 (-38.1 ns in all)
+
+The figures are from ``make trial-trunk``, which builds both trees on the placed database of whole run C without timing repair. The trunk leaves a common clock path only down to the spine between registers of different branches, so the 5% derate falls on most of each path, and hold misses rise sixfold. Through the whole flow to global routing, the trunk took 17,155 hold buffers against 6,965, and setup at SS read +12.8 ps against +17.2 ps (``make grt FRC_CLOCK_TRUNK=1``, runs: Sign-off runs). Global routing also left 216 of the centre net's 225 um, and parts of 11 feeds, off M6 and M7. The flow therefore builds the tree builder's own tree, and the placed trunk of the plan is not part of the signed-off layout.
 
 Scan
 ----

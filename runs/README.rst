@@ -96,3 +96,57 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      - 0
      - 52.6% / 56.3%
      - Clock tree, routing and GDS
+   * - frozen RTL, first grid, rebuilt from a clean checkout
+     - GDS
+     - +10.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 53.0% / 56%
+     - Sign-off runs (the flow's extraction)
+   * - frozen RTL, dense M8 and M9, M7 every 10.8 um, rebuilt
+     - GDS, power and IR drop
+     - +23.4
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 53.0% / 56%
+     - Sign-off runs, Power grid and static drop
+   * - whole run A, commit 467a149, M7 every 5.4 um (23:02)
+     - sign-off
+     - +42.1
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 52.6% / 56.1%
+     - Sign-off runs, Whole run A
+   * - whole run B, commit ac30f55, SRAM clock buffers (00:50)
+     - stopped with the machine
+     -
+     -
+     -
+     -
+     -
+     -
+     - Sign-off runs, Whole run B
+   * - whole run C, commit c7797e7 (02:20)
+     - sign-off, SIGNOFF PASS
+     - +38.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 52.6% / 55.9%
+     - Sign-off runs, Whole run C
+   * - placed clock trunk, run C's design (``FRC_CLOCK_TRUNK=1``)
+     - global route
+     - +12.8
+     - 0
+     - +10.0
+     - 0
+     -
+     - 52.6% / 58%
+     - Sign-off runs, Placed trunk through global routing

@@ -1,0 +1,182 @@
+Sign-off runs
+=============
+
+Each run below is ``make signoff`` from a fresh clone of the commit named, with an empty build folder: synthesis, the layout flow to GDS, the whole ``signoff run`` in both modes (8 jobs) and the project's own checks on the routed database. Other runs named here are single checks (``signoff run --only``) on a layout built from the same scripts, and say so.
+
+Power grid and static drop
+--------------------------
+
+Drop is sign-off's, at the power of the workload run (``test=workload``) at TT, fed at the points of ``power.sources``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - feed
+     - power (mW)
+     - VDD drop
+     - VSS drop
+     - run
+   * - M7, M8, M9 every 21.6 um; core M5 straps only over the SRAMs
+     - 18 points a rail, one on a strap under each pad
+     - 108.5
+     - 11.50% (80.5 mV)
+     - 13.70% (95.9 mV)
+     - ``--only power,ir`` on the routed layout of the first pass (21:42)
+   * - M8, M9 every 5.4 um, M7 every 10.8 um, M5 every 1.08 um over each SRAM
+     - 16 um pads, three points on each of the three straps under a pad
+     - 108.4
+     - 2.52% (17.6 mV)
+     - 1.91% (13.4 mV)
+     - ``--only power,ir`` on a layout rebuilt with that grid (22:27)
+   * - as above, M7 every 5.4 um
+     - as above
+     - 108.3
+     - 1.81% (12.7 mV)
+     - 1.25% (8.7 mV)
+     - whole run A
+   * - the same grid
+     - as above
+     - 108.2
+     - 1.80% (12.6 mV)
+     - 1.25% (8.7 mV)
+     - whole run C
+
+On the first grid the drop peaked at 60 mV over the block-store SRAMs and was about 30 mV over the logic west of them. Of the 108 mW, 78.6 mW is the SRAMs' (their Liberty power and 3 mW each). Each register file's M4 supply rows met only one or two core M5 straps, and the current then ran along M6 to M7 straps 21.6 um apart. With the second grid the logic saw 1 to 2 mV and the SRAMs 12 to 17.6 mV, the most on the two abutting pairs; halving the M7 pitch brought the worst to 12.7 mV. Global routing had used 22% of M7 before, and 21% after.
+
+Whole run A: commit 467a149 (23:02)
+-----------------------------------
+
+::
+
+   PASS  power        4 of 4 items passed, 2795 s
+   PASS  ir           2 of 2 items passed, 3406 s
+   FAIL  gatesim      0 of 22 items passed, 3465 s
+           fail synth/test=workload: fails from ones: %Error: fakeregfile_64x64.sv:31: Assertion failed in
+           frc_tb.dut.u_u_block_store.g_macro[6].u_ram.u_macro: ... row 63 read and written in one cycle
+   PASS  drc          3 of 3 items passed, 3930 s
+   PASS  routing      6 of 6 items passed, 4015 s
+   FAIL  clocks       14 of 16 items passed, 4998 s
+           fail slew/func/TT: 178.19 ps (at most 60), u_evict.spare_texels[1][147]$_DFFE_PP_/CLK; 211 of 22648 pins over
+   SIGNOFF FAIL frc (not signed off): 26 passed; failed: gatesim, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   CHECK clock_tree FAIL clk: insertion 358 ps (registers 265 to 348, SRAMs 298 to 358 ps), skew 83 ps, 744 port
+         registers within 22 ps of the mean 274 ps; ... clk insertion 358 ps above 350 ps
+
+Every other check passed: lock, design, size, placement, structure, grid, crossings, LVS, equivalence, bench, electrical, parasitics, slack (setup +42.1 ps at SS, hold +6.2 ps at FF), corners, coverage, macros, power, IR drop, RTL, DRC (no marker beyond the classes of a stock block, on 89 of the die's 442 windows), routing, mutants, exceptions, constrained, SDC and goals. The own scan shift, four-state and Vt checks passed.
+
+Both failures were mended, each with a change of its own:
+
+* Gate simulation from all ones. Every bench run, on both netlists, stopped at time 0 in the register-file model: the block-store enables and addresses start at one, so row 63 was read and written at the first edge, before the reset had reached a flop. The random starts all passed. A real macro then returns undefined data and nothing reads it, so the model now returns such a read inverted, which any use fails in the bench's data checks, and stops the run on a collision only from the first edge at which both ports are idle, which the reset brings. The unit bench's collision case still fails on both counts (``make sim-ram-fails``). ``--only gatesim`` with the new model, on the layout rebuilt for the second grid: 22 of 22 runs passed (00:13).
+* Clock slew at TT. Each SRAM clock pin loads 25 fF, as much as fifty flops, and the pins hung on the register leaves, two to four on a leaf: the six leaves that held them drove 40 to 51 flops at up to 178 ps. Each pin now has a ``BUFx4`` of its own at the leaf level (``flow/cts_post.tcl``). On a layout rebuilt so, the flow's timing at TT put no register clock pin over 60 ps, and the own clock-tree check read 311 ps of insertion (SRAMs 293 to 311 ps) and 32 ps of skew (00:47).
+
+Whole run B: commit ac30f55 (00:50)
+-----------------------------------
+
+Run B took in both mends. It was stopped at about 02:17, when the machine was shut down, with lock, placement, size, design, structure, grid, equivalence, LVS, bench, electrical, parasitics, slack, corners, crossings, coverage, RTL, macros, power, gate simulation (22 of 22), IR drop, routing, DRC and mutants passed, and clocks, SDC, constrained, exceptions, goals, record and the own checks still running. Its build folder was lost with the machine, so none of its figures are used here.
+
+Whole run C: commit c7797e7 (02:20)
+-----------------------------------
+
+Run C is run B's design again, with the SRAM unit bench added to CI. It is the run that signs the block off (``make signoff SIGNOFF_ARGS=--record``, which also wrote ``runs/signoff.csv``). The flow took four minutes and the sign-off run 44.
+
+::
+
+   PASS  slack        36 of 36 items passed, 1037 s
+   PASS  gatesim      22 of 22 items passed, 2345 s
+   PASS  power        4 of 4 items passed, 2356 s
+   PASS  clocks       16 of 16 items passed, 2464 s
+           slew/func/TT : 32.706 ps (at most 60), u_encoder.g_lane[4].u_lane.span[39]$_DFF_P_/CLK; 0 of 22648 pins over
+           port_skew/func/SS/clk : 0.023654 ns (at most 0.04545), u_packer.l2wr_data[27]$_DFF_P_/CLK at 0.2986, mean 0.275
+   PASS  drc          3 of 3 items passed, 2500 s
+           note: the deck ran on 89 of the die's 442 windows; --seed draws others
+           note: 124897 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  ir           2 of 2 items passed, 2564 s
+           drop/VDD : 1.8034 % (at most 2), 12.6 mV at u_block_store.g_macro[6].u_ram.u_macro (93.572, 101.856)
+           drop/VSS : 1.2454 % (at most 2), 8.72 mV at u_block_store.g_macro[1].u_ram.u_macro (85.212, 59.856)
+   PASS  mutants      2 of 2 items passed, 2617 s
+           note: survivor 95 (control): rtl/frc_regs.sv:124: 'rst_n && pending' stuck at 1 as the condition of
+           'if (rst_n && pending) begin', in the logic of u_regs.core_rdata
+   SIGNOFF PASS frc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   CHECK xprop PASS 0 unknown in 856 samples (3 core and 2 APB resets, 18 reads, 19 blocks written), 0 blocks with
+         unknown data, 0 errors, clock gates: 48 bound, 48 idle through a reset, 0 short of pulses
+   CHECK scan_shift PASS 16 chains, 22648 scan flops, 59 to 1508 long, 2520 bits checked, 0 errors
+   CHECK vt_mix PASS SLVT 4.5% (5598), LVT 11.8% (14603), RVT 83.7% (103589) of 123790 cells, 149416 fill, tap,
+         decap and macro instances left out
+   CHECK clock_tree PASS clk: insertion 311 ps (registers 265 to 296, SRAMs 293 to 311 ps), skew 32 ps, 744 port
+         registers within 22 ps of the mean 275 ps; pclk: insertion 56 ps ..., parasitics extracted
+   CHECK cells_util FAIL 123790 placed cells, 2.48 times the planned 50000, utilization 52.6% at the first
+         floorplan (20918 of 39781 um2): cell count off the plan by more than 20%
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, run C)
+     - SS
+     - TT
+     - FF
+   * - setup, functional mode (ps)
+     - +38.7
+     - +236.2
+     - +290.2
+   * - setup, shift mode (ns)
+     - +5.56
+     - +5.69
+     - +5.77
+   * - hold, both modes (ps)
+     - +21.1
+     - +16.5
+     - +7.7
+   * - mean clock arrival at the registers (ps)
+     - 275
+     - 209
+     - 173
+
+Every slack item passed, so TNS is 0 in every mode and corner. Power at TT on the workload run is 108.2 mW, of which 78.6 mW is the SRAMs', 6.5 mW the clock's and 1.3 mW leakage. The layout has 123,790 cells (109,424 synthesized), 829,907 um of wire and no router violation. The one own check that fails, cells against the plan, is on the pending list.
+
+Placed trunk through global routing
+-----------------------------------
+
+``make grt FRC_CLOCK_TRUNK=1`` on the design of run C builds the placed trunk of the plan (Fellfield-FRC floorplan, Placed trunk) in place of the tree builder's top. The clock-tree and global-route stages compare as below with run C's flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after global routing
+     - tree builder (run C)
+     - placed trunk
+   * - hold buffers, clock-tree step
+     - 3,205
+     - 11,490
+   * - hold buffers, global route
+     - 2,592 + 1,168
+     - 3,769 + 1,896
+   * - worst setup slack, SS (ps)
+     - +17.2
+     - +12.8
+   * - worst hold slack (ps)
+     - +11.1
+     - +10.0
+   * - cell area, utilization of the core
+     - 22,154 um2, 56%
+     - 23,051 um2, 58%
+
+::
+
+   [INFO FLW-0968] branches: registers latest at 205 to 337 ps; target 337 ps
+   [INFO FLW-0971] 196 delay buffers ahead of the gates and taps, 22 ps each; target 337 ps
+   [INFO FLW-0963] trunk: 74 buffers, 11 nets under clock_trunk, 48 gate feeds under clock_feed, all on M6-M7
+   net layers off_layers length least greatest group verdict
+   clknet_trunk_centre11975 M6-M7 216.144 225.150 - - - off_layers
+
+The trunk was not carried further, and the flow keeps the tree builder's tree.
+
+Not checked, or left open
+-------------------------
+
+* DRC runs on a fifth of the die's 10 um windows, drawn by sign-off; the rest of the die is not checked by the deck.
+* The SRAMs are black boxes at DRC and LVS, and their power and timing views are the platform's (typical timing only), so the drop and the paths through them are estimates.
+* Power comes from a run without cell delays, so glitch power is left out.
+* The placed trunk of the plan is built only as an option, and is not in the signed-off layout (Fellfield-FRC floorplan, Placed trunk).
+* One control mutant survives (``rtl/frc_regs.sv`` line 124): the bench cannot tell an answer taken when the core first sees the request from one taken later in the same handshake.

@@ -2,33 +2,34 @@
 
 Fellfield-FRC is the fixed-rate compression encoder in the load-store path of a mobile GPU's shader core. It gathers storage-image writes of 2x2 RGBA8 quads into 4x4 blocks, compresses every block to 256 bits and writes it to L2, merging partly written blocks with their old compressed copy first. The block is one flat ASAP7 hard macro, `frc`, clocked at 1.1 GHz (909 ps), with eight 64x64 two-port register files as the block store and one 64x256 SRAM as the L2 return buffer.
 
-**The block is not signed off.** The whole sign-off run on the first routed database ends open, with the misses listed in `signoff/pending` and summarized below.
+**The block is signed off.** Whole sign-off run C (Sign-off runs, whole run C) ends SIGNOFF PASS on the routed database and GDS. Two items stay open. The project's own cell-count check fails, because the design has 2.5 times the planned 50,000 cells, and the plan's placed clock trunk is not in the layout, because it cost 10,000 more hold buffers than the tree builder's own tree (Fellfield-FRC floorplan, Placed trunk). The pending list in `signoff/` records the first.
 
 ![placed frc, units in colour](doc/frc_placed.png)
 
-The picture is the placed design of the layout run of the frozen RTL (encoder green, packer yellow, decoder cyan, read-merge magenta, eviction red, gather dark green, block store blue). The routed layout is in `doc/frc_layout.png`.
+The picture is the placed design of the layout run of the frozen RTL (encoder green, packer yellow, decoder cyan, read-merge magenta, eviction red, gather dark green, block store blue). The routed layout is drawn in the same folder (`doc/`).
 
 ## Targets and results
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, functional mode | 909 ps, slack >= 0 | +35.2 ps (TT +246, FF +294), TNS 0 | sign-off timing, routed layout of the frozen RTL |
-| shift mode, setup | 10 ns | +5.57 ns at SS | same |
-| hold at SS, TT and FF, both modes | slack >= 0 | +21.9 / +11.4 / +6.4 ps | sign-off timing after the scan buffers were renamed (partial run) |
-| SRAM input hold | 50 ps at every corner | met (no SRAM pin among the hold misses) | same |
-| clock insertion at SS | <= 350 ps | 257 to 326 ps at the registers, 292 to 326 ps at the SRAM clock pins | the flow's routed timing (runs: Clock tree, routing and GDS) |
-| port registers about the mean arrival | within 30 ps | within 18 ps of 273 ps | same |
-| Vt mix on the routed database | SLVT <= 35%, RVT >= 30% | SLVT 5.7%, LVT 12.7%, RVT 81.7% of 125,978 cells | same |
-| utilization at the first floorplan | 53% | 53.0% (56.3% routed) | placement of the frozen RTL |
-| cells | about 50,000 | 109,433 synthesized, 125,978 routed | trial synthesis, routed layout |
-| encoder rate | <= 2.0 cycles a block | 2.000 | sign-off bench, `test=workload` |
-| completing write to `l2wr_valid` | <= 20 cycles | 18 | sign-off bench, `test=latency` |
-| coverage of lines and branches | >= 90% | 100% / 100% | sign-off coverage check |
-| mutants caught | >= 85% and >= 70% | 100% (30 of 30) and 95% (19 of 20) | sign-off mutant check |
-| router DRC | 0 | 0 violations, no overflow | routed layout |
-| kit DRC deck | no class beyond a stock block's | not finished (24 of 89 windows when the run was stopped) | first whole sign-off run |
-| static IR drop | <= 2% per rail | not measured by sign-off (the run could not read its parasitics); the flow's own estimate, fed over every M9 strap, read 10.98% on VDD | first whole sign-off run, routed layout |
-| power | (recorded) | not measured | first whole sign-off run |
+| core clock, setup with 5% OCV, functional mode | 909 ps, slack >= 0 | WNS +38.7 ps at SS, +236.2 at TT, +290.2 at FF; TNS 0 at each | whole sign-off run C |
+| shift mode, setup | 10 ns | WNS +5.56 ns at SS, +5.69 at TT, +5.77 at FF; TNS 0 | run C |
+| hold, both modes | slack >= 0 | +21.1 / +16.5 / +7.7 ps at SS / TT / FF; TNS 0 | run C |
+| SRAM input hold | 50 ps at every corner | met (inside the hold slack above) | run C |
+| clock insertion at SS | <= 350 ps | 311 ps (registers 265 to 296 ps, SRAMs 293 to 311 ps), skew 32 ps | own clock-tree check on run C's database |
+| port registers about the mean arrival | within 30 ps | within 23.7 ps of 275 ps at SS (sign-off), 22 ps (own check) | run C |
+| clock slew at the registers, TT | <= 60 ps | 32.7 ps | run C |
+| Vt mix on the routed database | SLVT <= 35%, RVT >= 30% | SLVT 4.5%, LVT 11.8%, RVT 83.7% of 123,790 cells | own Vt check on run C's database |
+| utilization | 53% at the first floorplan | 52.6% at the first floorplan, 55.9% routed | own cells check and sign-off placement, run C |
+| cells | about 50,000 (ceiling 100,000) | 109,424 synthesized, 123,790 placed: over the plan (own check fails) | run C |
+| encoder rate | <= 2.0 cycles a block | 2.000 | run C bench, `test=workload` |
+| completing write to `l2wr_valid` | <= 20 cycles | 18 | run C bench, `test=latency` |
+| coverage of lines and branches | >= 90% | 100% (961 of 961) / 100% (335 of 335) | run C coverage |
+| mutants caught | >= 85% and >= 70% | 100% (30 of 30) and 95% (19 of 20) | run C mutants |
+| router DRC | 0 | 0 violations, no overflow | run C's layout |
+| kit DRC deck | no class beyond a stock block's | 0 beyond the 13 classes that stock blocks break, on 89 of the die's 442 windows | run C drc |
+| static IR drop | <= 2% per rail | VDD 1.80% (12.6 mV), VSS 1.25% (8.7 mV) | run C ir |
+| power | (recorded) | 108.2 mW at TT on the workload (SRAMs 78.6, clock 6.5, leakage 1.3) | run C power |
 
 ## RTL freeze
 
@@ -53,7 +54,7 @@ The RTL is frozen at commit e98c58e with `LANES` = 5. The core is 252.288 by 157
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off, and the synthesis tool, router, simulator and equivalence checker listed in `tools/README.rst`, which also says which tool runs each step. OpenROAD-flow-scripts with the ASAP7 platform is taken from `$FLOW_HOME`, and Verilator, OpenROAD and KLayout from the machine.
+The project needs the installed `signoff` command, which is its sign-off, and the synthesis tool, router, simulator and equivalence checker listed in the tools document in `tools/`, which also says which tool runs each step. OpenROAD-flow-scripts with the ASAP7 platform is taken from `$FLOW_HOME`, and Verilator, OpenROAD and KLayout from the machine.
 
 ## Commands
 
@@ -61,8 +62,9 @@ The test command, which CI runs, is `make ci`.
 
 | target | what it does |
 |---|---|
-| `make ci` | sign-off's lock, design, bench, mutant and coverage checks; the flow through placement with its log checks; equivalence of the placed netlist with the RTL; the early sign-off run on the placed DEF; the floorplan check; the model self-test; every project check on its bad input; the four-state reset simulation |
-| `make gds` | the flow from the RTL to the routed database and GDS |
-| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks |
-| `make handoff` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
+| `make ci` | sign-off's lock, design, bench, mutant and coverage checks; the flow through placement with its log checks; equivalence of the placed netlist with the RTL; the early sign-off run on the placed DEF; the floorplan check; the model self-test; the SRAM unit bench and its collision case; every project check on its bad input; the four-state reset simulation |
+| `make gds` | the flow from the RTL to the routed database and GDS; a stage reruns when the content of its inputs changes |
+| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`); about 50 minutes on 8 cores |
+| `make handoff` | the hand-off views in `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF (each corner in a session of its own, from the SDC without its driving cell), netlist, SPEF and SDC |
 | `make sim-bench` | the testbench's runs in the four-state simulator |
+| `make trial-trunk` | the clock-tree step alone on the placed database, with the plan's placed trunk and with the tree builder's own tree, each with its clock-tree check and hold misses at FF; `FRC_CLOCK_TRUNK=1` puts the trunk into the whole flow |
