@@ -141,6 +141,15 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      - 0
      - 52.6% / 55.9%
      - Sign-off runs, Whole run C
+   * - whole run D, commit 98ae758 (03:16), run C repeated
+     - sign-off, SIGNOFF PASS, figures equal to run C's
+     - +38.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 52.6% / 55.9%
+     - Sign-off runs, Whole run D
    * - placed clock trunk, run C's design (``FRC_CLOCK_TRUNK=1``)
      - global route
      - +12.8

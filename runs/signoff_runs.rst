@@ -135,6 +135,20 @@ Run C is run B's design again, with the SRAM unit bench added to CI. It is the r
 
 Every slack item passed, so TNS is 0 in every mode and corner. Power at TT on the workload run is 108.2 mW, of which 78.6 mW is the SRAMs', 6.5 mW the clock's and 1.3 mW leakage. The layout has 123,790 cells (109,424 synthesized), 829,907 um of wire and no router violation. The one own check that fails, cells against the plan, is on the pending list.
 
+Whole run D: commit 98ae758 (03:16)
+-----------------------------------
+
+Run D repeats run C from a fresh clone after the placed trunk was added as an option that is off by default, with ``make signoff`` and no ``--record``, so that sign-off compares its figures with run C's. The flow's databases after the clock tree and global routing are bit for bit those of run C.
+
+::
+
+   PASS  mutants      2 of 2 items passed, 2391 s
+   PASS  clocks       16 of 16 items passed, 2442 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS frc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks read as in run C, cells against the plan failing on the same 123,790 cells.
+
 Placed trunk through global routing
 -----------------------------------
 
