@@ -9,6 +9,15 @@ module frc_tb;
   localparam int APB_TIMEOUT = 400;
   localparam int MAX_LATENCY = 20;
 
+  // the core sees a raised request through two synchronizer flops, takes the held address at
+  // the next clk edge and loads its answer at the one after, so no later write is in the answer
+  localparam int ANSWER_EDGES = 4;
+
+  // the slave raises its request at the first access edge only once the ack of the last read
+  // has fallen back through its synchronizer, which a read started at once reaches with no edge
+  // to spare, so each read under traffic first waits two pclk cycles
+  localparam int REST_PCLKS = 2;
+
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CONTROL = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h008;
@@ -209,6 +218,7 @@ module frc_tb;
 
   // sequences
   bit traffic_stop;
+  bit stream_on;
   bit apb_ready_done;
   int next_tag;
   logic [15:0] completion_mask [int];
@@ -1216,6 +1226,56 @@ module frc_tb;
       fail($sformatf("block in row %0d not written by the flush", 4 * set + way));
   endtask
 
+  // CNT_WRITES read while the port takes a write every cycle
+  task automatic read_counter_in_flight(int reads);
+    stream_on = 1;
+    fork
+      while (stream_on) begin
+        while (ls_queue.size() < 8)
+          push_write(26'(rand32()), 2'(rand_range(0, 3)), 4'h0, random_quad(), 0, 1'b1);
+        @(posedge clk);
+      end
+    join_none
+    wait_cycles(20);
+
+    for (int n = 0; n < reads; n++) begin
+      logic [31:0] data;
+      bit error;
+      int raised;
+      int answered;
+      repeat (REST_PCLKS + n % 3)
+        @(posedge pclk);
+      fork
+        apb_read(REG_CNT_WRITES, data, error);
+
+        // count the three edges of apb_transfer up to its access phase rather than watch
+        // apb_penable, which Verilator shows to the bench at the edge that drives it
+        begin
+          repeat (3)
+            @(posedge pclk);
+          raised = count_writes;
+          repeat (ANSWER_EDGES)
+            @(posedge clk);
+          @(negedge clk);
+          answered = count_writes;
+        end
+      join
+
+      if (error)
+        fail("read of CNT_WRITES under traffic ended with apb_pslverr");
+      else if (data < raised || data > answered)
+        fail($sformatf("CNT_WRITES reads %0d under traffic, expected %0d to %0d (from the access phase to %0d clk edges later)",
+                       data, raised, answered, ANSWER_EDGES));
+
+      // a late answer shows only if writes went on while the ack came back
+      if (count_writes - answered < 8)
+        fail($sformatf("only %0d writes taken between the answer and the end of the read of CNT_WRITES", count_writes - answered));
+    end
+
+    stream_on = 0;
+    wait_ls_drained();
+  endtask
+
   // registers, counters and flush
   task automatic run_registers();
     logic [11:0] bad_addresses [7] = '{12'h02c, 12'h030, 12'h100, 12'hffc, 12'h001, 12'h006, 12'h013};
@@ -1321,6 +1381,7 @@ module frc_tb;
     count_lossless = 0;
     count_stale = 0;
     count_stalls = 0;
+    read_counter_in_flight(12);
 
     // counters count again after the clear
     for (int n = 0; n < 6; n++)
@@ -1846,6 +1907,7 @@ module frc_tb;
     ambiguous = 0;
     reads_seen = 0;
     ready_reported = 0;
+    stream_on = 0;
     link_rise_time = 0.0;
     apb_setup_time = 0.0;
     set_credits(0, 0, 0, 0);
