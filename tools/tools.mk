@@ -9,6 +9,8 @@ synthesize = mkdir -p $(1) && { PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_EXE) tools/
 
 # the router runs the stock flow in place of OpenROAD
 # Its tree builder spends skew on setup unless its own -max_skew bounds it, so the limit is added to CTS_ARGS.
+# The router's own commands that the layout scripts use stand in router_hooks.tcl.
+export FRC_ROUTER_HOOKS := $(CURDIR)/tools/router_hooks.tcl
 ROUTER_FLOW_VARS = OPENROAD_EXE=$(ROUTER_EXE) YOSYS_EXE=$(shell command -v yosys) ROUTER_CTS_ARGS='-max_skew 40'
 
 # one router session on a script: $(call router,SCRIPT,LOG)

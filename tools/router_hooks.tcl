@@ -1,0 +1,18 @@
+# the router's own commands that the layout scripts reach through these procs
+
+# routing layers of nets, kept by the global and detailed router
+proc frc_route_on_layers {names layers} {
+  set_net_routing -layers $layers [get_nets $names]
+}
+
+proc frc_route_on_any_layer {names} {
+  set_net_routing -reset [get_nets $names]
+}
+
+# nets that left the layers given to them
+proc frc_report_layer_misses {} {
+  report_net_routing -violators
+}
+
+# tree-builder options that keep the trees standing when the flow's own call comes
+set ::frc_keep_tree_args {-keep_tree -apply_ndr none}
