@@ -80,7 +80,7 @@ $(STAMPS)/cts.vars: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 cts: $(RESULTS)/4_cts.odb
-$(eval $(call stamp_rule,cts,$(RESULTS)/3_place.odb $(STAMPS)/cts.vars flow/cts_pre.tcl flow/clock_trunk.tcl flow/cts_post.tcl))
+$(eval $(call stamp_rule,cts,$(RESULTS)/3_place.odb $(STAMPS)/cts.vars flow/cts_pre.tcl flow/clock_trunk.tcl flow/cts_post.tcl tools/router_hooks.tcl))
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS_LATE) cts

@@ -1,3 +1,4 @@
+source $::env(FRC_ROUTER_HOOKS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clk_term [$block findBTerm clk]
@@ -132,7 +133,7 @@ create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M2:M5 *2 M6:M7 0.144}
 create_ndr -name clock_feed -spacing *2
 proc trunk_rules {nets rule} {
   set names [lmap net $nets { $net getName }]
-  set_net_routing -layers M6-M7 [get_nets $names]
+  frc_route_on_layers $names M6-M7
   foreach name $names {
     assign_ndr -ndr $rule -net $name
   }
@@ -283,7 +284,7 @@ dict for {name feed} $feeds {
       -buffer_name clkdelay -net_name clknet_delay
     # new nets inherit the trunk's layers
     set chain_net [[[$block findITerm $load_pin] getNet] getName]
-    set_net_routing -reset [get_nets $chain_net]
+    frc_route_on_any_layer $chain_net
     estimate_parasitics -placement
     incr links
     set before $latest
@@ -313,4 +314,4 @@ foreach net [concat $trunk_nets $feed_nets] {
 utl::info FLW 963 "trunk: [llength $trunk_insts] buffers, [llength $trunk_nets] nets under clock_trunk, [llength $feed_nets] gate feeds under clock_feed, all on M6-M7"
 
 # the flow's own tree step keeps all this
-set ::env(CTS_ARGS) [list -keep_tree -apply_ndr none]
+set ::env(CTS_ARGS) $::frc_keep_tree_args

@@ -26,5 +26,8 @@ foreach net [$block getNets] {
 }
 utl::info FLW 940 "$renamed instances and nets renamed without brackets"
 
-# the clock trunk's routed nets, which are to stay on M6 and M7 (ways into pins aside)
-report_net_routing -violators
+# trunk nets that left M6 and M7
+if {$::env(FRC_CLOCK_TRUNK) eq "1"} {
+  source $::env(FRC_ROUTER_HOOKS)
+  frc_report_layer_misses
+}

@@ -10,5 +10,8 @@ report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
 
-# the clock trunk's nets, which are to stay on M6 and M7
-report_net_routing -violators
+# trunk nets that left M6 and M7
+if {$::env(FRC_CLOCK_TRUNK) eq "1"} {
+  source $::env(FRC_ROUTER_HOOKS)
+  frc_report_layer_misses
+}
