@@ -150,6 +150,15 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      - 0
      - 52.6% / 55.9%
      - Sign-off runs, Whole run D
+   * - whole run E, commit 6f4afe4 (04:29), reads under traffic in the bench
+     - sign-off, SIGNOFF PASS, control mutants 20 of 20
+     - +38.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 52.6% / 55.9%
+     - Sign-off runs, Whole run E
    * - placed clock trunk, run C's design (``FRC_CLOCK_TRUNK=1``)
      - global route
      - +12.8

@@ -149,6 +149,21 @@ Run D repeats run C from a fresh clone after the placed trunk was added as an op
 
 The own checks read as in run C, cells against the plan failing on the same 123,790 cells.
 
+Whole run E: commit 6f4afe4 (04:29)
+-----------------------------------
+
+Run E is the design of runs C and D with the bench's reads of ``CNT_WRITES`` under traffic and the trunk's router commands moved behind the hooks in ``tools/``. The layout and every recorded figure are run C's, and the control mutant that survived in C and D is caught.
+
+::
+
+   PASS  mutants      2 of 2 items passed, 2580 s
+           all : 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+           control : 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS frc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks read as in runs C and D.
+
 Placed trunk through global routing
 -----------------------------------
 
@@ -193,4 +208,4 @@ Not checked, or left open
 * The SRAMs are black boxes at DRC and LVS, and their power and timing views are the platform's (typical timing only), so the drop and the paths through them are estimates.
 * Power comes from a run without cell delays, so glitch power is left out.
 * The placed trunk of the plan is built only as an option, and is not in the signed-off layout (Fellfield-FRC floorplan, Placed trunk).
-* One control mutant survives (``rtl/frc_regs.sv`` line 124): the bench cannot tell an answer taken when the core first sees the request from one taken later in the same handshake.
+* The bench's bound on a read's answer, four ``clk`` edges after the access phase, rests on the synchronizer depth of the RTL, which the specification does not state (Fellfield-FRC verification, Limits of the bench).

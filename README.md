@@ -2,7 +2,7 @@
 
 Fellfield-FRC is the fixed-rate compression encoder in the load-store path of a mobile GPU's shader core. It gathers storage-image writes of 2x2 RGBA8 quads into 4x4 blocks, compresses every block to 256 bits and writes it to L2, merging partly written blocks with their old compressed copy first. The block is one flat ASAP7 hard macro, `frc`, clocked at 1.1 GHz (909 ps), with eight 64x64 two-port register files as the block store and one 64x256 SRAM as the L2 return buffer.
 
-**The block is signed off.** Whole sign-off run C (Sign-off runs, whole run C) ends SIGNOFF PASS on the routed database and GDS. Two items stay open. The project's own cell-count check fails, because the design has 2.5 times the planned 50,000 cells, and the plan's placed clock trunk is not in the layout, because it cost 10,000 more hold buffers than the tree builder's own tree (Fellfield-FRC floorplan, Placed trunk). The pending list in `signoff/` records the first.
+**The block is signed off.** Whole sign-off runs C, D and E (Sign-off runs) end SIGNOFF PASS on the routed database and GDS, the last on commit 6f4afe4 with the same layout and figures as run C. Two items stay open. The project's own cell-count check fails, because the design has 2.5 times the planned 50,000 cells, and the plan's placed clock trunk is not in the layout, because it cost 10,000 more hold buffers than the tree builder's own tree (Fellfield-FRC floorplan, Placed trunk). The pending list in `signoff/` records the first.
 
 ![placed frc, units in colour](doc/frc_placed.png)
 
@@ -25,7 +25,7 @@ The picture is the placed design of the layout run of the frozen RTL (encoder gr
 | encoder rate | <= 2.0 cycles a block | 2.000 | run C bench, `test=workload` |
 | completing write to `l2wr_valid` | <= 20 cycles | 18 | run C bench, `test=latency` |
 | coverage of lines and branches | >= 90% | 100% (961 of 961) / 100% (335 of 335) | run C coverage |
-| mutants caught | >= 85% and >= 70% | 100% (30 of 30) and 95% (19 of 20) | run C mutants |
+| mutants caught | >= 85% and >= 70% | 100% (30 of 30) and 100% (20 of 20) | run E mutants (run C: 19 of 20, before the bench's reads under traffic) |
 | router DRC | 0 | 0 violations, no overflow | run C's layout |
 | kit DRC deck | no class beyond a stock block's | 0 beyond the 13 classes that stock blocks break, on 89 of the die's 442 windows | run C drc |
 | static IR drop | <= 2% per rail | VDD 1.80% (12.6 mV), VSS 1.25% (8.7 mV) | run C ir |
