@@ -126,3 +126,16 @@ trial-trunk: place
 	    $(CHECK_ROUTER) flow/hold_count.tcl > $(TRIAL_DIR)/$$name.hold.log 2>&1; \
 	  grep -m1 '^HOLD ' $(TRIAL_DIR)/$$name.hold.log || { echo "trial: no hold count for $$name"; exit 1; }; \
 	done
+
+# Global routing of the clock-tree database with the trunk's nets under the rule that they are built
+# with and under the two wide rules (flow/trunk_rules_trial.tcl), in about a minute each. It prints
+# each rule's trunk nets that global routing took off M6 and M7.
+TRIAL_RULES = built wide wide_spaced
+.PHONY: trial-trunk-rules
+trial-trunk-rules: cts
+	mkdir -p $(TRIAL_DIR)
+	for rule in $(TRIAL_RULES); do \
+	  env DB=$(RESULTS)/4_cts.odb RULE=$$rule $(CHECK_ROUTER) flow/trunk_rules_trial.tcl \
+	    > $(TRIAL_DIR)/rules_$$rule.log 2>&1 || { tail -20 $(TRIAL_DIR)/rules_$$rule.log; exit 1; }; \
+	  sed -n '/^RULE /,$$p' $(TRIAL_DIR)/rules_$$rule.log; \
+	done

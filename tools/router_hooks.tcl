@@ -16,3 +16,8 @@ proc frc_report_layer_misses {} {
 
 # tree-builder options that keep the trees standing when the flow's own call comes
 set ::frc_keep_tree_args {-keep_tree -apply_ndr none}
+
+# nets that were given layers, with the length on and off them
+proc frc_report_layers {} {
+  report_net_routing
+}
