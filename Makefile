@@ -71,9 +71,9 @@ views:
 ORFS_LATE = $(ORFS) -o $(CURDIR)/$(RESULTS)/3_place.odb -o $(CURDIR)/$(RESULTS)/3_place.sdc
 save_view = ODB=$(1) $(call router,flow/save_views.tcl,$(basename $(1)).views.log)
 
-# FRC_CLOCK_TRUNK=1 builds the placed clock trunk (flow/clock_trunk.tcl) in place of the tree builder's
-# own top; its value is an input of the clock-tree stage
-export FRC_CLOCK_TRUNK ?= 0
+# The placed clock trunk (flow/clock_trunk.tcl) is built by default; FRC_CLOCK_TRUNK=0 builds the tree
+# builder's own tree from the port instead, for comparison. Its value is an input of the clock-tree stage.
+export FRC_CLOCK_TRUNK ?= 1
 $(STAMPS)/cts.vars: FORCE
 	@mkdir -p $(STAMPS)
 	@echo "FRC_CLOCK_TRUNK=$(FRC_CLOCK_TRUNK)" > $@.new

@@ -1,3 +1,6 @@
+# The placed clock trunk: a root buffer at the clk port, a spine to a centre buffer, four quadrant
+# buffers and sixteen taps, routed on M6 and M7 at double spacing. Each tap drives the ungated registers
+# of its region and a copy of each clock gate with registers there; the tree builder drives the leaves.
 source $::env(FRC_ROUTER_HOOKS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -6,47 +9,42 @@ set clk_net [$clk_term getNet]
 set trunk_cell BUFx12f_ASAP7_75t_SL
 set tap_cell BUFx12f_ASAP7_75t_SL
 
-# register clock pins and clock gates on the port
-set sinks {}
+proc inst_xy {inst} {
+  set box [$inst getBBox]
+  list [expr {double([$box xCenter]) / [[ord::get_db_block] getDbUnitsPerMicron]}] \
+       [expr {double([$box yCenter]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# registers on the port and behind its clock gates
+set regs {}
 set gates {}
 foreach iterm [$clk_net getITerms] {
-  if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+  if {![$iterm isInputSignal]} continue
   set inst [$iterm getInst]
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gates $inst
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [inst_xy [$load getInst]] x y
+      lappend regs [list $load $x $y $inst]
+    }
     continue
   }
-  set box [$inst getBBox]
-  lappend sinks [list [$inst getName]/[[$iterm getMTerm] getName] \
-    [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+  lassign [inst_xy $inst] x y
+  lappend regs [list $iterm $x $y ""]
 }
-set sink_count [llength $sinks]
-if {$sink_count < 64} {
-  utl::error FLW 960 "the clk port drives only $sink_count pins; the trunk expects the register clock pins on it"
-}
-
-# driver of the buffer just put before a pin
-proc driver_before {pin} {
-  set iterm [[ord::get_db_block] findITerm $pin]
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  utl::error FLW 965 "no driver found before $pin"
+if {[llength $regs] < 64} {
+  utl::error FLW 960 "the clk port reaches only [llength $regs] pins; the trunk expects the register clock pins on it"
 }
 
 proc split_even {items parts} {
   set total [llength $items]
   set out {}
   for {set part 0} {$part < $parts} {incr part} {
-    set first [expr {($part * $total) / $parts}]
-    set last [expr {(($part + 1) * $total) / $parts - 1}]
-    lappend out [lrange $items $first $last]
+    lappend out [lrange $items [expr {($part * $total) / $parts}] [expr {(($part + 1) * $total) / $parts - 1}]]
   }
   return $out
 }
-
 proc centroid {points} {
   set sx 0.0
   set sy 0.0
@@ -57,37 +55,139 @@ proc centroid {points} {
   set n [llength $points]
   return [list [expr {$sx / $n}] [expr {$sy / $n}]]
 }
+proc driver_before {pin} {
+  foreach other [[[[ord::get_db_block] findITerm $pin] getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  utl::error FLW 965 "no driver found before $pin"
+}
 
-# sixteen taps, four columns by x and four rows by y
-set groups {}
+# sixteen regions of equal register count: four columns by x, four rows by y in each
+set regions {}
 set column 0
-foreach col [split_even [lsort -real -index 1 $sinks] 4] {
+foreach col [split_even [lsort -real -index 1 $regs] 4] {
   set row 0
   foreach grp [split_even [lsort -real -index 2 $col] 4] {
-    dict set groups [list $column $row] $grp
+    dict set regions [list $column $row] $grp
     incr row
   }
   incr column
 }
 
-set trunk_nets [list $clk_net]
-set trunk_insts {}
+# Each gate is copied into every region that holds at least MIN of its registers; registers in smaller
+# shares go to the copy nearest to them. The copies keep the gate's enable and test pins.
+set min_share 4
+set share {}
+dict for {key grp} $regions {
+  foreach reg $grp {
+    lassign $reg iterm x y gate
+    if {$gate eq ""} continue
+    dict lappend share [$gate getName] [list $key $iterm $x $y]
+  }
+}
+set copies 0
+set region_gates {}
+foreach gate $gates {
+  set name [$gate getName]
+  set parts {}
+  foreach entry [dict get $share $name] {
+    dict lappend parts [lindex $entry 0] [lrange $entry 1 end]
+  }
+  set big {}
+  set small {}
+  dict for {key members} $parts {
+    if {[llength $members] >= $min_share} { dict set big $key $members } else { lappend small {*}$members }
+  }
+  if {[dict size $big] == 0} {
+    # all shares small: the gate stays whole, in the region of most of its registers
+    set best ""
+    dict for {key members} $parts {
+      if {$best eq "" || [llength $members] > [llength [dict get $parts $best]]} { set best $key }
+    }
+    dict set big $best [dict get $parts $best]
+    dict for {key members} $parts {
+      if {$key ne $best} { lappend small {*}$members }
+    }
+  }
+  set centres {}
+  dict for {key members} $big {
+    dict set centres $key [centroid [lmap m $members { list {} [lindex $m 1] [lindex $m 2] }]]
+  }
+  foreach m $small {
+    lassign $m iterm x y
+    set best ""
+    set best_d 0
+    dict for {key c} $centres {
+      set d [expr {abs([lindex $c 0] - $x) + abs([lindex $c 1] - $y)}]
+      if {$best eq "" || $d < $best_d} { set best $key; set best_d $d }
+    }
+    dict lappend big $best $m
+  }
+  # the largest share keeps the gate itself
+  set keep ""
+  dict for {key members} $big {
+    if {$keep eq "" || [llength $members] > [llength [dict get $big $keep]]} { set keep $key }
+  }
+  dict for {key members} $big {
+    lassign [dict get $centres $key] cx cy
+    if {$key eq $keep} {
+      set inst $gate
+      set out [[$gate findITerm GCLK] getNet]
+    } else {
+      lassign $key c r
+      set inst [odb::dbInst_create $block [$gate getMaster] "${name}_r${c}${r}"]
+      foreach pin {ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} { [$inst findITerm $pin] connect $net }
+      }
+      [$inst findITerm CLK] connect $clk_net
+      set out [odb::dbNet_create $block "${name}_gclk_r${c}${r}"]
+      $out setSigType CLOCK
+      [$inst findITerm GCLK] connect $out
+      foreach m $members {
+        set iterm [lindex $m 0]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      incr copies
+    }
+    $inst setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+    $inst setPlacementStatus PLACED
+    dict lappend region_gates $key $inst
+  }
+}
+global_connect
+utl::info FLW 975 "[llength $gates] clk gates, $copies copies added, one in each region that holds $min_share or more of a gate's registers"
+detailed_placement
+
+# each tap drives its region's ungated registers and the gates standing in it
 set tap_nets {}
 set taps {}
-dict for {key grp} $groups {
+dict for {key grp} $regions {
   lassign $key column row
   lassign [centroid $grp] x y
-  set pins [get_pins [lmap s $grp { lindex $s 0 }]]
-  insert_buffer -buffer_cell $tap_cell -load_pins $pins -location [list $x $y] \
+  set pins {}
+  foreach reg $grp {
+    lassign $reg iterm rx ry gate
+    if {$gate eq ""} { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  }
+  if {[dict exists $region_gates $key]} {
+    foreach g [dict get $region_gates $key] { lappend pins "[$g getName]/CLK" }
+  }
+  insert_buffer -buffer_cell $tap_cell -load_pins [get_pins $pins] -location [list $x $y] \
     -buffer_name clktap_${column}_${row} -net_name clknet_tap_${column}_${row}
-  set inst [driver_before [lindex [lindex $grp 0] 0]]
-  lappend trunk_insts $inst
+  set inst [driver_before [lindex $pins 0]]
   lappend tap_nets [[$inst findITerm Y] getNet]
   dict set taps $key [list [$inst getName] $x $y]
-  utl::info FLW 961 "tap $column,$row at [format %.1f $x] [format %.1f $y] um drives [llength $grp] clock pins"
+  utl::info FLW 961 "tap $column,$row at [format %.1f $x] [format %.1f $y] um: [llength $grp] registers, [llength $pins] pins on the tap"
 }
+set trunk_nets [list $clk_net]
+set trunk_insts {}
+foreach t [dict values $taps] { lappend trunk_insts [$block findInst [lindex $t 0]] }
 
-# quadrant buffers
+# quadrant buffers, the centre, and the root at the port
 set quads {}
 foreach qx {0 1} {
   foreach qy {0 1} {
@@ -98,24 +198,20 @@ foreach qx {0 1} {
       }
     }
     lassign [centroid $members] x y
-    set pins [get_pins [lmap m $members { format %s/A [lindex $m 0] }]]
-    insert_buffer -buffer_cell $trunk_cell -load_pins $pins -location [list $x $y] \
-      -buffer_name clktrunk_q${qx}${qy} -net_name clknet_trunk_q${qx}${qy}
+    insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins [lmap m $members { format %s/A [lindex $m 0] }]] \
+      -location [list $x $y] -buffer_name clktrunk_q${qx}${qy} -net_name clknet_trunk_q${qx}${qy}
     set inst [driver_before [lindex [lindex $members 0] 0]/A]
     lappend trunk_insts $inst
     lappend trunk_nets [[$inst findITerm Y] getNet]
     lappend quads [list [$inst getName] $x $y]
   }
 }
-
-# centre, then the root at the port
 lassign [centroid $quads] x y
 insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins [lmap q $quads { format %s/A [lindex $q 0] }]] \
   -location [list $x $y] -buffer_name clktrunk_centre -net_name clknet_trunk_centre
 set centre [driver_before [lindex [lindex $quads 0] 0]/A]
 lappend trunk_insts $centre
 lappend trunk_nets [[$centre findITerm Y] getNet]
-
 set port_box [$clk_term getBBox]
 set core [$block getCoreArea]
 set root_x [expr {double([$port_box xCenter]) / $dbu}]
@@ -127,50 +223,31 @@ lappend trunk_insts $root
 lappend trunk_nets [[$root findITerm Y] getNet]
 utl::info FLW 962 "trunk root at [format %.1f $root_x] [format %.1f $root_y] um, centre at [format %.1f $x] [format %.1f $y] um"
 
-# M6 and M7 have no width between 0.032 and 0.16 um, so the trunk takes 0.16 um at twice the wide-wire
-# spacing, and the feeds the least width at double spacing. The rules go on before the timing below.
-create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M2:M5 *2 M6:M7 0.144}
-create_ndr -name clock_feed -spacing *2
-proc trunk_rules {nets rule} {
-  set names [lmap net $nets { $net getName }]
-  frc_route_on_layers $names M6-M7
-  foreach name $names {
-    assign_ndr -ndr $rule -net $name
-  }
+# Double spacing on every layer, at the least width: M6 and M7 allow no width between 0.032 and
+# 0.16 um, and at 0.16 um global routing took the trunk off M6 and M7 (make trial-trunk-rules).
+# The port's stub to the root buffer stays on the pin's layer.
+create_ndr -name clock_trunk -spacing *2
+set names [lmap net $trunk_nets { $net getName }]
+frc_route_on_layers [lrange $names 1 end] M6-M7
+foreach name $names {
+  assign_ndr -ndr clock_trunk -net $name
 }
 
-# the gates head the deepest branches, so they take the fast x4 cell
-set gate_cell [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
-if {$gate_cell eq "NULL"} {
-  utl::error FLW 973 "ICGx4_ASAP7_75t_SL is not in the libraries"
-}
-foreach gate $gates {
-  $gate swapMaster $gate_cell
-}
-utl::info FLW 974 "[llength $gates] clk gates on ICGx4_ASAP7_75t_SL"
-
-# gated trees and the pclk tree
+# the gates' trees and the pclk tree first, so that the taps' trees balance against them
 set pclk_net [[$block findBTerm pclk] getNet]
-set all_gates $gates
-foreach iterm [$pclk_net getITerms] {
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
-    lappend all_gates [$iterm getInst]
-  }
-}
 set gated {}
-foreach gate $all_gates {
-  set out [[$gate findITerm GCLK] getNet]
-  if {$out ne "NULL"} {
-    lappend gated [$out getName]
-  }
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set out [[$inst findITerm GCLK] getNet]
+  if {$out ne "NULL"} { lappend gated [$out getName] }
 }
 set base_args $::env(CTS_ARGS)
+clock_tree_synthesis {*}$base_args -clk_nets [concat $gated [list [$pclk_net getName]]]
+clock_tree_synthesis {*}$base_args -clk_nets [lmap net $tap_nets { $net getName }]
+utl::info FLW 966 "[llength $gated] gated trees, the pclk tree and [llength $tap_nets] tap trees built"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-set gated_args [string map {{BUFx12_ASAP7_75t_SL} {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}} $base_args]
-clock_tree_synthesis {*}$gated_args -clk_nets [concat $gated [list [$pclk_net getName]]]
-utl::info FLW 966 "[llength $gated] gated trees and the pclk tree built"
-
-# late rising arrival in ps
 proc rise_arrival {pin} {
   set vertex [lindex [[get_pins $pin] vertices] 0]
   set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
@@ -179,8 +256,7 @@ proc rise_arrival {pin} {
   }
   expr {1e12 * [$path arrival]}
 }
-
-# register clock pins below a net
+# register clock pins below a net, through buffers, inverters and gates
 proc tree_sinks {net} {
   set found {}
   set todo [list $net]
@@ -189,10 +265,14 @@ proc tree_sinks {net} {
     foreach iterm [$here getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
         set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL"} {
-          lappend todo $out
+        if {$out ne "NULL"} { lappend todo $out }
+      } elseif {[string match ICG* $master]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          set out [[$inst findITerm GCLK] getNet]
+          if {$out ne "NULL"} { lappend todo $out }
         }
       } else {
         lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -201,102 +281,56 @@ proc tree_sinks {net} {
   }
   return $found
 }
-
-proc latest_of {pins} {
+proc span_of {pins} {
   set latest 0.0
+  set earliest 1e9
   foreach pin $pins {
-    set latest [expr {max($latest, [rise_arrival $pin])}]
+    set a [rise_arrival $pin]
+    set latest [expr {max($latest, $a)}]
+    set earliest [expr {min($earliest, $a)}]
   }
-  return $latest
+  return [list $earliest $latest]
 }
 
-set spine_net [[$centre findITerm A] getNet]
-set centre_box [$centre getBBox]
-set centre_x [expr {double([$centre_box xCenter]) / $dbu}]
-set centre_y [expr {double([$centre_box yCenter]) / $dbu}]
-# Four hubs by direction from the centre, and a feed buffer for each gate, keep the spine's load
-# small. Gates hung straight on the spine, or on a hub's long net, arrive too late.
-set feeds {}
-set feed_nets {}
-set hub_groups [split_even [lsort -real -index 1 [lmap gate $gates {
-  set box [$gate getBBox]
-  list $gate [expr {atan2([$box yCenter] / double($dbu) - $centre_y, [$box xCenter] / double($dbu) - $centre_x)}]
-}]] 4]
-set hub_index 0
-foreach group $hub_groups {
-  set members [lmap entry $group { lindex $entry 0 }]
-  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins [lmap gate $members { format %s/CLK [$gate getName] }]] \
-    -location [list $centre_x $centre_y] -buffer_name clktrunk_hub$hub_index -net_name clknet_trunk_hub$hub_index
-  set hub [driver_before [[lindex $members 0] getName]/CLK]
-  set hub_in [$hub findITerm A]
-  $hub_in disconnect
-  $hub_in connect $spine_net
-  lappend trunk_insts $hub
-  lappend trunk_nets [[$hub findITerm Y] getNet]
-  incr hub_index
-}
-set index 0
-foreach gate $gates {
-  insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins [$gate getName]/CLK] -location [list $centre_x $centre_y] \
-    -buffer_name clkfeed_$index -net_name clknet_trunk_feed_$index
-  set feed [driver_before [$gate getName]/CLK]
-  lappend trunk_insts $feed
-  lappend feed_nets [[$feed findITerm Y] getNet]
-  set box [$gate getBBox]
-  dict set feeds [$gate getName] [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}] \
-    [tree_sinks [[$gate findITerm GCLK] getNet]]]
-  incr index
-}
-trunk_rules $trunk_nets clock_trunk
-trunk_rules $feed_nets clock_feed
-
-# taps' trees
-clock_tree_synthesis {*}$base_args -clk_nets [lmap net $tap_nets { $net getName }]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-dict for {key tap} $taps {
-  lassign $tap name x y
-  dict set feeds $name [list $x $y [tree_sinks [[[$block findInst $name] findITerm Y] getNet]]]
-}
-
-# The tree builder does not balance trees built from different nets, so each gate and tap gets delay
-# buffers until its latest register is within one buffer of the latest branch.
+# the tree builder does not balance trees built from different nets, so each tap gets delay buffers
+# until its latest register is within one buffer of the latest tap
+set sinks_of {}
 set target 0.0
 set latest_at {}
-dict for {name feed} $feeds {
-  set latest [latest_of [lindex $feed 2]]
-  dict set latest_at $name $latest
-  set target [expr {max($target, $latest)}]
+dict for {key tap} $taps {
+  lassign $tap name x y
+  set pins [tree_sinks [[[$block findInst $name] findITerm Y] getNet]]
+  dict set sinks_of $name $pins
+  lassign [span_of $pins] early late
+  utl::info FLW 969 "$name: [llength $pins] registers at [format %.0f $early] to [format %.0f $late] ps"
+  dict set latest_at $name $late
+  set target [expr {max($target, $late)}]
 }
-utl::info FLW 968 "branches: registers latest at [format %.0f [tcl::mathfunc::min {*}[dict values $latest_at]]] to [format %.0f $target] ps; target [format %.0f $target] ps"
-
 set chain_cell BUFx4_ASAP7_75t_SL
 set step 22.0
 set chains 0
-dict for {name feed} $feeds {
-  lassign $feed x y pins
+dict for {key tap} $taps {
+  lassign $tap name x y
+  set pins [dict get $sinks_of $name]
   set first [dict get $latest_at $name]
   set latest $first
-  set load_pin [expr {[string match clktap* $name] ? "$name/A" : "$name/CLK"}]
   set links 0
   while {$target - $latest >= $step - 5.0 && $links < 12} {
-    insert_buffer -buffer_cell $chain_cell -load_pins [get_pins $load_pin] -location [list $x $y] \
+    insert_buffer -buffer_cell $chain_cell -load_pins [get_pins $name/A] -location [list $x $y] \
       -buffer_name clkdelay -net_name clknet_delay
-    # new nets inherit the trunk's layers
-    set chain_net [[[$block findITerm $load_pin] getNet] getName]
-    frc_route_on_any_layer $chain_net
+    frc_route_on_any_layer [[[$block findITerm $name/A] getNet] getName]
     estimate_parasitics -placement
     incr links
     set before $latest
-    set latest [latest_of $pins]
+    set latest [lindex [span_of $pins] 1]
     if {$links == 1 && $latest - $before > 5.0} {
       set step [expr {$latest - $before}]
     }
   }
   incr chains $links
-  utl::info FLW 970 "[string map {/CLK {} /A {}} $load_pin]: registers at [format %.0f $first] ps, then [format %.0f $latest] ps with $links delay buffers"
+  utl::info FLW 970 "$name: latest register at [format %.0f $first] ps, then [format %.0f $latest] ps with $links delay buffers"
 }
-utl::info FLW 971 "$chains delay buffers ahead of the gates and taps, [format %.0f $step] ps each; target [format %.0f $target] ps"
+utl::info FLW 971 "$chains delay buffers ahead of the taps; target [format %.0f $target] ps"
 foreach inst [$block getInsts] {
   if {[string match clkdelay* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
@@ -308,10 +342,8 @@ foreach inst $trunk_insts {
   $inst setPlacementStatus PLACED
   set_dont_touch [get_cells [$inst getName]]
 }
-foreach net [concat $trunk_nets $feed_nets] {
+foreach net $trunk_nets {
   set_dont_touch [get_nets [$net getName]]
 }
-utl::info FLW 963 "trunk: [llength $trunk_insts] buffers, [llength $trunk_nets] nets under clock_trunk, [llength $feed_nets] gate feeds under clock_feed, all on M6-M7"
-
-# the flow's own tree step keeps all this
+utl::info FLW 963 "trunk: [llength $trunk_insts] buffers, [llength $trunk_nets] nets under clock_trunk, [expr {[llength $trunk_nets] - 1}] of them held to M6-M7"
 set ::env(CTS_ARGS) $::frc_keep_tree_args

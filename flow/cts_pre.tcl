@@ -14,8 +14,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 930 "[llength $::sram_clock_pins] SRAM clock pins held back from the tree"
 
-# The placed trunk is built only when FRC_CLOCK_TRUNK is 1, because it cost about 10,000 more hold
-# buffers than the tree builder's own tree from the port.
+# the placed trunk, unless FRC_CLOCK_TRUNK is 0, which leaves the whole tree to the tree builder
 if {[info exists ::env(FRC_CLOCK_TRUNK)] && $::env(FRC_CLOCK_TRUNK) eq "1"} {
   source [file join [file dirname [info script]] clock_trunk.tcl]
 }
