@@ -53,8 +53,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FRC_FLOW)/cts_post.tcl
 
-# hold, with the SRAM inputs' 50 ps hold in the libraries
-export HOLD_SLACK_MARGIN = 10
+# hold, with the SRAM inputs' 50 ps hold in the libraries. At 10 ps sign-off read +2.8 ps at FF with the
+# trunk, on SRAM inputs fed from another tap's registers; 16 ps gave +6.6 ps.
+export HOLD_SLACK_MARGIN = 16
 
 # global route
 export POST_GLOBAL_ROUTE_TCL = $(FRC_FLOW)/grt_post.tcl
