@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=8 SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/frc.v DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	$(ROUTER_FLOW_VARS) $(FLOW_ARGS)
 
-.PHONY: FORCE all synth outline place views cts grt route gds routed-timing signoff handoff picture layout-picture timing check-flow check-flow-fails check-floorplan check-floorplan-fails equiv early lock ci ci-flow clean
+.PHONY: FORCE all synth outline place views cts grt route gds routed-timing signoff handoff picture layout-picture trunk-picture timing check-flow check-flow-fails check-floorplan check-floorplan-fails equiv early lock ci ci-flow clean
 
 all: place
 
@@ -152,6 +152,11 @@ picture: doc/frc_placed.png
 doc/frc_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/3_place.def LEFS="$(LEF_FILES)" IMAGE=$@ \
 	  openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+trunk-picture: doc/frc_trunk.png
+doc/frc_trunk.png: $(RESULTS)/6_final.def flow/trunk_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def LEFS="$(LEF_FILES)" IMAGE=$@ \
+	  openroad -exit -no_init flow/trunk_picture.tcl > $(FLOW_DIR)/trunk_picture.log 2>&1
 
 layout-picture: doc/frc_layout.png
 doc/frc_layout.png: $(RESULTS)/6_final.def flow/layout_picture.tcl
