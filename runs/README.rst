@@ -159,7 +159,7 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      - 0
      - 52.6% / 55.9%
      - Sign-off runs, Whole run E
-   * - placed clock trunk, run C's design (``FRC_CLOCK_TRUNK=1``)
+   * - first placed clock trunk, gates fed from hubs, run C's design (``FRC_CLOCK_TRUNK=1`` at 6f4afe4)
      - global route
      - +12.8
      - 0
@@ -167,4 +167,22 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      - 0
      -
      - 52.6% / 58%
-     - Sign-off runs, Placed trunk through global routing
+     - Sign-off runs, Placed trunks through global routing
+   * - whole run F, commit 4864e61 (06:32), placed trunk with gate copies, 10 ps hold margin
+     - stopped after 19 sign-off checks had passed; slack run on the same scripts' layout
+     - +26.5
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 52.6% / 57%
+     - Sign-off runs, Whole run F
+   * - whole run G, commit 12801da (07:09), the trunk with a 16 ps hold margin
+     - sign-off, SIGNOFF PASS
+     - +34.8
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 52.6% / 57.3%
+     - Sign-off runs, Whole run G

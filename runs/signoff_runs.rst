@@ -164,32 +164,136 @@ Run E is the design of runs C and D with the bench's reads of ``CNT_WRITES`` und
 
 The own checks read as in runs C and D.
 
-Placed trunk through global routing
+Whole run F: commit 4864e61 (06:32), stopped
+--------------------------------------------
+
+Run F is the first whole run with the placed trunk and its gate copies (Fellfield-FRC floorplan, Clock structure), with the hold margin of 10 ps of the runs before. It was stopped after 31 minutes of sign-off, so that run G could have the machine, once a slack run on a layout rebuilt with a 16 ps hold margin had read the better hold (below). By then 19 checks had passed, and none had failed, among them structure, equivalence and RTL with the 255 gate copies, and gate simulation on the final netlist:
+
+::
+
+   PASS  structure    7 of 7 items passed, 90 s
+   PASS  equiv        6 of 6 items passed, 273 s
+   PASS  lvs          7 of 7 items passed, 525 s
+   PASS  bench        15 of 15 items passed, 978 s
+   PASS  rtl          7 of 7 items passed, 1096 s
+   PASS  slack        36 of 36 items passed, 1246 s
+   PASS  gatesim      22 of 22 items passed, 1866 s
+
+The others that passed were lock, placement, size, grid, design, crossings, coverage, parasitics, electrical, corners, macros and power. Not judged: IR drop, DRC, routing, mutants, clocks, SDC, constrained, exceptions, goals and the record, and none of the own checks ran.
+
+The same scripts, run in a second build folder before run F, gave the layout on which the own checks and ``signoff run --only timing`` were read: setup +26.5 ps at SS, hold +2.8 ps at FF on the write-data pins of a block-store register file, all 8 timing checks passing, and the own clock-tree check 292 ps of insertion (registers 216 to 268 ps, SRAMs 274 to 292 ps), 51 ps of skew, port registers within 17 ps of the mean. The worst hold path ran from a ``command_data`` flop of tap 1,2 to the SRAM's ``wclk`` on tap 1,1, whose clock paths share the trunk only down to the centre buffer (5.3 ps of pessimism removed), and the SRAM pin's clock came 40 ps after the flop's. With the hold margin raised to 16 ps and the flow rebuilt from placement, ``signoff run --only slack`` read setup +34.8 ps at SS and hold +6.6 ps at FF (+23.2 at TT, +35.9 at SS).
+
+Whole run G: commit 12801da (07:09)
 -----------------------------------
 
-``make grt FRC_CLOCK_TRUNK=1`` on the design of run C builds the placed trunk of the plan (Fellfield-FRC floorplan, Placed trunk) in place of the tree builder's top. The clock-tree and global-route stages compare as below with run C's flow.
+Run G is run F's design with the hold margin of 16 ps. It is the run that signs off the block with the placed trunk (``make signoff SIGNOFF_ARGS=--record``, which rewrote ``runs/signoff.csv``). The flow took four minutes and the sign-off run 43.
+
+::
+
+   PASS  structure    7 of 7 items passed, 97 s
+   PASS  equiv        6 of 6 items passed, 252 s
+   PASS  slack        36 of 36 items passed, 887 s
+           hold/func/FF : 0.006582 ns (at least 0), u_block_store.command_data[70]$_DFF_P_/QN to
+           u_block_store.g_macro[3].u_ram.u_macro/wdata_in[6]
+   PASS  rtl          7 of 7 items passed, 1949 s
+   PASS  clocks       16 of 16 items passed, 2192 s
+           port_skew/func/SS/clk : 0.018748 ns (at most 0.04545), u_encoder.g_lane[3].u_lane.residual[43]$_DFF_P_/CLK
+           at 0.2259, mean 0.2446; 0 of 774 port registers over
+           slew/func/TT : 24.546 ps (at most 60), u_encoder.g_lane[0].u_lane.error_carry[112]$_DFF_P_/CLK; 0 of 22648 pins over
+   PASS  ir           2 of 2 items passed, 2240 s
+           drop/VDD : 1.8094 % (at most 2), 12.7 mV at u_block_store.g_macro[6].u_ram.u_macro (93.572, 101.856)
+           drop/VSS : 1.2554 % (at most 2), 8.79 mV at u_block_store.g_macro[1].u_ram.u_macro (85.212, 59.856)
+   PASS  drc          3 of 3 items passed, 2352 s
+           note: the deck ran on 89 of the die's 442 windows; --seed draws others
+           note: 124063 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  gatesim      22 of 22 items passed, 2356 s
+   PASS  mutants      2 of 2 items passed, 2528 s
+           all : 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+           control : 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   PASS  routing      6 of 6 items passed, 2567 s
+   SIGNOFF PASS frc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   CHECK xprop PASS 0 unknown in 856 samples (3 core and 2 APB resets, 18 reads, 19 blocks written), 0 blocks with
+         unknown data, 0 errors, clock gates: 48 bound, 48 idle through a reset, 0 short of pulses
+   CHECK scan_shift PASS 16 chains, 22648 scan flops, 59 to 1508 long, 2520 bits checked, 0 errors
+   CHECK vt_mix PASS SLVT 7.7% (9726), LVT 12.8% (16127), RVT 79.5% (100113) of 125966 cells, 145245 fill, tap,
+         decap and macro instances left out
+   CHECK clock_tree PASS clk: insertion 292 ps (registers 216 to 268, SRAMs 274 to 292 ps), skew 52 ps, 744 port
+         registers within 18 ps of the mean 243 ps; pclk: insertion 57 ps ..., parasitics extracted
+   CHECK cells_util FAIL 125966 placed cells, 2.52 times the planned 50000, utilization 52.6% at the first
+         floorplan (20918 of 39781 um2): cell count off the plan by more than 20%
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, run G)
+     - SS
+     - TT
+     - FF
+   * - setup, functional mode (ps)
+     - +34.8
+     - +258.7
+     - +301.5
+   * - setup, shift mode (ns)
+     - +5.55
+     - +5.69
+     - +5.77
+   * - hold, both modes (ps)
+     - +35.9
+     - +23.2
+     - +6.6
+   * - mean clock arrival at the registers (ps)
+     - 245
+     - 190
+     - 162
+
+Every slack item passed, so TNS is 0 in every mode and corner. Power at TT on the workload run is 115.0 mW, of which 78.6 mW is the SRAMs', 12.9 mW the clock's and 1.4 mW leakage; the clock's share is 6.4 mW over run C's, for the trees of 303 gates and 16 taps (Fellfield-FRC floorplan, Trunk against the tree builder's own tree). The layout has 125,966 cells (109,424 synthesized), 830,914 um of wire and no router violation. The one own check that fails, cells against the plan, is on the pending list. ``make trial-trunk-rules`` on run G's clock-tree database gave the rule table of the floorplan document.
+
+Placed trunks through global routing
+------------------------------------
+
+The first placed trunk (``make grt FRC_CLOCK_TRUNK=1`` at commit 6f4afe4) fed every clock gate from a hub beside the centre buffer. The trunk with gate copies is that of runs F and G. The clock-tree and global-route stages compare as below with run C's tree builder's tree.
 
 .. list-table::
    :header-rows: 1
 
    * - after global routing
      - tree builder (run C)
-     - placed trunk
+     - first trunk
+     - trunk with gate copies, 10 ps hold margin (run F)
+     - the same, 16 ps (run G)
    * - hold buffers, clock-tree step
      - 3,205
      - 11,490
+     - 1,690
+     - 3,849
    * - hold buffers, global route
      - 2,592 + 1,168
      - 3,769 + 1,896
+     - 1,830 + 253
+     - 1,217 + 122
    * - worst setup slack, SS (ps)
      - +17.2
      - +12.8
+     - +12.5
+     - +16.1
    * - worst hold slack (ps)
      - +11.1
      - +10.0
+     - +10.2
+     - +16.0
    * - cell area, utilization of the core
      - 22,154 um2, 56%
      - 23,051 um2, 58%
+     - 22,723 um2, 57%
+     - 22,800 um2, 57%
+   * - trunk nets off M6 and M7
+     - (no trunk)
+     - 1 of 11, and parts of 11 feeds
+     - 0 of 6
+     - 0 of 6
+
+The first trunk's lines in its clock-tree log:
 
 ::
 
@@ -199,7 +303,13 @@ Placed trunk through global routing
    net layers off_layers length least greatest group verdict
    clknet_trunk_centre11975 M6-M7 216.144 225.150 - - - off_layers
 
-The trunk was not carried further, and the flow keeps the tree builder's tree.
+It was not carried further. The trunk with gate copies, in run F's clock-tree log:
+
+::
+
+   [INFO FLW-0975] 48 clk gates, 255 copies added, one in each region that holds 4 or more of a gate's registers
+   [INFO FLW-0962] trunk root at 128.3 3.2 um, centre at 122.4 81.2 um
+   [INFO FLW-0971] 7 delay buffers ahead of the taps; target 285 ps
 
 Not checked, or left open
 -------------------------
@@ -207,5 +317,8 @@ Not checked, or left open
 * DRC runs on a fifth of the die's 10 um windows, drawn by sign-off; the rest of the die is not checked by the deck.
 * The SRAMs are black boxes at DRC and LVS, and their power and timing views are the platform's (typical timing only), so the drop and the paths through them are estimates.
 * Power comes from a run without cell delays, so glitch power is left out.
-* The placed trunk of the plan is built only as an option, and is not in the signed-off layout (Fellfield-FRC floorplan, Placed trunk).
+* The trunk is drawn at the least width with double spacing: the plan's double width is not on the width table of M6 and M7 (Fellfield-FRC floorplan, Trunk).
+* With the trunk, skew at the registers is 52 ps against 32 ps with the tree builder's own tree, and hold at FF +6.6 ps against +7.7 ps; both are within the limits.
+* The trunk's gate copies and their trees double the clock network: 2,229 clock buffers and 303 gates against 974 and 48, and 12.9 mW of clock power at TT against 6.5 mW. Each gate's enable net now drives up to sixteen copies across the die; setup on those nets passes at sign-off, and no own check looks at them apart.
+* Sign-off's routing check holds nets with a non-default rule to the LEF's spacing only, so the trunk's double spacing is not checked by sign-off.
 * The bench's bound on a read's answer, four ``clk`` edges after the access phase, rests on the synchronizer depth of the RTL, which the specification does not state (Fellfield-FRC verification, Limits of the bench).
