@@ -141,71 +141,152 @@ Sign-off feeds each rail at points on its M9 straps that stand for the parent gr
 Clock structure
 ---------------
 
-``clk`` enters at the middle of the south edge and drives about 22,600 flops, 48 clock gates and the 17 clock pins of the nine SRAMs. The tree is built by the tree builder from the port, in SLVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``) with a skew limit of 40 ps, and clock wires are estimated on M5, whose resistance is about a third of the platform's clock-wire figure. The builder hangs each clock gate high in the tree and its ungated registers deeper, so that the branches behind the gates, which are up to 240 ps deep, end with the rest. ``pclk`` reaches only the APB slave at the south edge and gets a tree of five buffers.
+``clk`` enters at the middle of the south edge and reaches about 22,600 flops, the 48 clock gates of the RTL and the 17 clock pins of the nine SRAMs. It is carried by a placed trunk to sixteen taps, and the tree builder drives the leaves from the taps (``flow/clock_trunk.tcl``, run in the clock-tree step before the tree builder). ``pclk`` reaches only the APB slave at the south edge and gets a tree of five buffers from the tree builder.
 
-The SRAM clock pins are disconnected before the tree is built, so that the tree builder makes no separate macro tree for them. Afterwards each pin gets a ``BUFx4`` of its own, 1.5 um outside the macro edge that holds the pin, driven by the net above the leaf of the register tree whose nearest flop lies closest to the pin. The SRAM thus sits at the leaf level beside the registers around it, which eases the 50 ps input hold of every SRAM pin, and its pin, which loads 25 fF, as much as fifty flops, stays off the register leaf. The first layouts hung the pins on the leaf itself, two to four on one leaf: 211 register clock pins on six leaves then reached 178 ps of slew at TT against the limit of 60 ps, and the SRAMs' insertion 358 ps (runs: Sign-off runs, whole run A). The return buffer's clock pin is 47.6 um from the nearest flop, so its buffer's input net carries the longest wire to an SRAM.
+Regions and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The SDC is read again once the tree is built, with ``::clock_tree_built`` set, so that the port budgets count from the mean arrival at the registers. Setup and hold are then repaired with a hold margin of 10 ps. The HB delay cells, which the platform bars, are allowed for this repair alone.
+The register clock pins, counted through the clock gates, are split into sixteen regions of equal count: four columns by x, then four rows by y within each column, 1,411 or 1,412 registers each. A clock gate's registers are spread wide: the decoder's chunk gate has 1,552 registers over 94 by 135 um, and a gate hung whole on one tap made that tap's tree reach across the die. Each gate is therefore copied into every region that holds four or more of its registers. A copy keeps the gate's enable and test-enable nets and takes the gate's registers in its region, registers in smaller shares go to the nearest copy, and the largest share keeps the gate itself. The flow adds 255 copies to the 48 gates, 303 in all. Sign-off's structure check allows cloned gates, and its equivalence checks prove every gate as an enable.
 
-The clock port's net and the three levels of buffers below it are routed at double spacing. Double width is not used, because the width tables of M2 to M7 have no width between the least and five times the least, and the router writes a wire of any other width as a taper.
+Trunk
+~~~~~
+
+Each tap (``BUFx12f``, SLVT) stands at the centroid of its region's registers and drives the region's ungated registers and the gates standing in it. Four quadrant buffers stand at the centroids of their four taps, a centre buffer at the centroid of the quadrant buffers (122.4, 81.2 um), and the root buffer 1 um inside the core at the port (128.3, 3.2 um). The spine, the centre net and the four quadrant nets, about 950 um of wire, are held to M6 and M7; the port's 3 um stub to the root keeps to the pin's layer. All seven nets take a double-spacing rule, and the trunk's buffers and nets are fixed against later repair.
+
+The tree builder first builds the trees behind the gates and the ``pclk`` tree, then each tap's tree, which balances the gated branches against the tap's ungated registers. It does not balance trees that it builds from different nets, so each tap then gets ``BUFx4`` delay buffers, about 22 ps each at SS, until its latest register is within one buffer of the latest tap; the flow adds 7.
+
+The plan asks for double width as well as double spacing on the trunk. M6 and M7 allow no width between the least, 0.032 um, and 0.16 um, so double width cannot be drawn. At 0.16 um, global routing took trunk nets off M6 and M7, so the trunk is drawn at the least width with double spacing (``make trial-trunk-rules`` on the clock-tree database of whole run G):
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, routed, SS, extracted (whole run C)
+   * - rule on the six trunk nets
+     - nets that leave M6 and M7
+     - wire off M6 and M7 (um)
+   * - double spacing, least width (the flow's)
+     - 0 of 6
+     - 0
+   * - 0.16 um on M6 and M7
+     - 1 of 6
+     - 29.6 of the centre net's 283.3
+   * - 0.16 um at twice the wide-wire spacing, double spacing below
+     - 6 of 6
+     - 892.9 of 954.8
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+The SRAM clock pins are disconnected before the tree is built, so that the tree builder makes no separate macro tree for them. Afterwards each pin gets a ``BUFx4`` of its own, 1.5 um outside the macro edge that holds the pin, driven by the net above the leaf of the register tree whose nearest flop lies closest to the pin. The SRAM thus sits at the leaf level beside the registers around it, which eases the 50 ps input hold of every SRAM pin, and its pin, which loads 25 fF, as much as fifty flops, stays off the register leaf. The first layouts hung the pins on the leaf itself, two to four on one leaf: 211 register clock pins on six leaves then reached 178 ps of slew at TT against the limit of 60 ps, and the SRAMs' insertion 358 ps (runs: Sign-off runs, whole run A). The return buffer's clock pin is 47.6 um from the nearest flop, so its buffer's input net carries the longest wire to an SRAM.
+
+Repair
+~~~~~~
+
+The SDC is read again once the tree is built, with ``::clock_tree_built`` set, so that the port budgets count from the mean arrival at the registers. Setup and hold are then repaired with a hold margin of 16 ps. With 10 ps, sign-off read +2.8 ps of hold at FF on SRAM write-data pins fed from registers of another tap, whose clock paths share the trunk only down to the centre buffer; 16 ps gave +6.6 ps (runs: Sign-off runs, whole run F). The HB delay cells, which the platform bars, are allowed for this repair alone. The double-spacing rule that the flow gives the top of the tree builder's own tree (the port's net and three levels below it) finds the trunk's nets already ruled, and adds none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, routed, SS, extracted (whole run G)
      - ``clk``
      - ``pclk``
    * - insertion at the registers (ps)
-     - 265 to 296
-     - 55 to 56
+     - 216 to 268
+     - 56 to 57
    * - insertion at the SRAM clock pins (ps)
-     - 293 to 311
+     - 274 to 292
      -
    * - skew at the registers (ps)
-     - 32
-     - 2
+     - 52
+     - 1
    * - port registers from the mean arrival (ps)
-     - within 22 of 275
-     - within 1 of 55
-   * - clock buffers, of which leaf buffers
-     - 974 and 17 SRAM buffers, 804
-     - 5, 4
+     - within 18 of 243
+     - within 1 of 56
+   * - trunk: buffers, taps and delay buffers
+     - 6, 16 and 7
+     -
+   * - clock gates, of which copies
+     - 303, 255
+     -
+   * - tree buffers below the taps and gates, of which leaf buffers; SRAM buffers
+     - 2,200, 1,772; 17
+     - 6, 5
    * - hold buffers, clock-tree step and global route
-     - 6,965
+     - 5,188
      -
 
-The insertion stays under the cap of 350 ps, and 11 ps over the planned 300 ps.
+The insertion stays under the cap of 350 ps and the planned 300 ps. Skew at the registers is 52 ps, against 32 ps with the tree builder's own tree; the port registers, whose spread the plan bounds, are within 18 ps of their mean.
 
-Placed trunk
-~~~~~~~~~~~~
+.. image:: frc_trunk.png
+   :width: 600
 
-The plan carries ``clk`` from the port on a placed trunk on M6 and M7, with a double-width, double-spacing rule, to about sixteen taps from which the tree builder drives the leaves. ``flow/clock_trunk.tcl`` builds it when ``FRC_CLOCK_TRUNK`` is 1. A root buffer at the port drives a spine to a centre buffer, which drives four quadrant buffers and sixteen taps (``BUFx12f``). The register clock pins are split into sixteen groups of equal count, four columns by x and four rows by y within each column, and each tap stands at its group's centroid. The trunk's nets route on M6 and M7 at 0.16 um, the next width that the width tables allow, and twice the wide-wire spacing.
+The picture shows the trunk's wires in the routed layout of whole run G over the outlines of the macros: the spine north from the port to the centre buffer, the centre net to the four quadrant buffers, and each quadrant net to its four taps.
 
-The tree builder does not balance trees that it builds from different nets, and a first trunk that handed it the taps and the gated nets read 422 ps of insertion and 235 ps of skew (``make trial-trunk`` at commit 097ae19). The trunk therefore balances the branches itself. Each clock gate takes ``ICGx4`` in SLVT and is fed by a buffer of its own from one of four hubs beside the centre buffer. The trees behind the gates are built first, with ``BUFx16f`` and ``BUFx24`` allowed, then the taps' trees. Each gate and tap then gets ``BUFx4`` delay buffers, about 22 ps each at SS, until its latest register is within one buffer of the latest branch.
+Trunk against the tree builder's own tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``FRC_CLOCK_TRUNK=0`` builds the tree builder's own tree from the port in place of the trunk, and ``make trial-trunk`` builds both on the placed database of whole run G, with wires estimated and no timing repair:
 
 .. list-table::
    :header-rows: 1
 
    * - placed database, clock-tree hooks only, SS, wires estimated
-     - tree builder from the port
      - placed trunk
+     - tree builder from the port
    * - insertion at the registers (ps)
+     - 225 to 257
      - 246 to 268
-     - 297 to 326
    * - insertion at the SRAM clock pins (ps)
+     - 255 to 280
      - 271 to 288
-     - 332 to 349
    * - skew (ps)
+     - 32
      - 22
-     - 29
    * - port registers from the mean (ps)
-     - within 11
+     - within 10
      - within 11
    * - endpoints that miss hold at FF before repair
+     - 558 (-8.5 ns in all)
      - 675 (-11.4 ns in all)
-     - 4,255 (-38.1 ns in all)
 
-The figures are from ``make trial-trunk``, which builds both trees on the placed database of whole run C without timing repair. The trunk leaves a common clock path only down to the spine between registers of different branches, so the 5% derate falls on most of each path, and hold misses rise sixfold. Through the whole flow to global routing, the trunk took 17,155 hold buffers against 6,965, and setup at SS read +12.8 ps against +17.2 ps (``make grt FRC_CLOCK_TRUNK=1``, runs: Sign-off runs). Global routing also left 216 of the centre net's 225 um, and parts of 11 feeds, off M6 and M7. The flow therefore builds the tree builder's own tree, and the placed trunk of the plan is not part of the signed-off layout.
+Through the whole flow, the two trees compare as below (sign-off and own checks of whole runs C and G; the RTL, placement and flow are the same but for the tree and the hold margin, 10 ps in run C and 16 ps in run G):
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, extracted
+     - tree builder (run C)
+     - placed trunk (run G)
+   * - insertion at SS (ps)
+     - 311
+     - 292
+   * - skew at the registers, SS (ps)
+     - 32
+     - 52
+   * - port registers from the mean, SS (ps), sign-off
+     - 23.7
+     - 18.7
+   * - clock slew at the registers, TT (ps)
+     - 32.7
+     - 24.5
+   * - setup, SS (ps)
+     - +38.7
+     - +34.8
+   * - hold, FF (ps)
+     - +7.7
+     - +6.6
+   * - hold buffers
+     - 6,965
+     - 5,188
+   * - clock buffers and gates
+     - 974 and 48
+     - 2,229 and 303
+   * - clock power at TT on the workload (mW)
+     - 6.5
+     - 12.9
+
+The trunk costs 6.4 mW of clock power, because each of the 303 gates and 16 taps has a tree of its own, and 20 ps of skew; it gains 19 ps of insertion, 1,777 hold buffers and 5 ps of port-register spread.
+
+Earlier trunks did worse. The first fed each of the 48 gates from a hub beside the centre buffer, and balanced the gates and taps with chains of up to twelve delay buffers: registers in different branches then shared only the spine, and the trunk read 349 ps of insertion, 29 ps of skew and 4,255 hold misses at FF before repair, and took 17,155 hold buffers through global routing (the trunk script of commit 6f4afe4; runs: Sign-off runs, Placed trunks through global routing). Trial runs of ``make trial-trunk``'s steps with changed trunk scripts, on the same placed database, then led to the gate copies. With each gate hung whole on one tap, taps whose registers sat mostly behind gates came 160 ps later than the others, and the balanced trunk read 374 ps of insertion and 1,778 hold misses. With copies in regions that hold 24, 16, 8 and 4 of a gate's registers, it read 337, 315, 282 and 280 ps and 1,042, 628, 547 and 558 misses: at 24, a gate of 128 registers spread over 155 by 142 um had no share large enough, stayed whole on a north-west tap, and took that tap's registers to 309 to 331 ps. The flow copies at four.
 
 Scan
 ----

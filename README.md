@@ -2,34 +2,34 @@
 
 Fellfield-FRC is the fixed-rate compression encoder in the load-store path of a mobile GPU's shader core. It gathers storage-image writes of 2x2 RGBA8 quads into 4x4 blocks, compresses every block to 256 bits and writes it to L2, merging partly written blocks with their old compressed copy first. The block is one flat ASAP7 hard macro, `frc`, clocked at 1.1 GHz (909 ps), with eight 64x64 two-port register files as the block store and one 64x256 SRAM as the L2 return buffer.
 
-**The block is signed off.** Whole sign-off runs C, D and E (Sign-off runs) end SIGNOFF PASS on the routed database and GDS, the last on commit 6f4afe4 with the same layout and figures as run C. Two items stay open. The project's own cell-count check fails, because the design has 2.5 times the planned 50,000 cells, and the plan's placed clock trunk is not in the layout, because it cost 10,000 more hold buffers than the tree builder's own tree (Fellfield-FRC floorplan, Placed trunk). The pending list in `signoff/` records the first.
+**The block is signed off.** Whole sign-off run G (Sign-off runs), on commit 12801da, ends SIGNOFF PASS on the routed database and GDS with the plan's placed clock trunk: a trunk on M6 and M7 from the middle of the south edge to sixteen taps, each clock gate copied into the tap regions that hold its registers, and the tree builder driving the leaves (Fellfield-FRC floorplan, Clock structure). Runs C to E signed off the same RTL with the tree builder's own tree. The trunk is drawn at the least width with double spacing, because the plan's double width is not on the width table of M6 and M7. One item stays open: the project's own cell-count check fails, because the design has 2.5 times the planned 50,000 cells, and the pending list in `signoff/` records it.
 
 ![placed frc, units in colour](doc/frc_placed.png)
 
-The picture is the placed design of the layout run of the frozen RTL (encoder green, packer yellow, decoder cyan, read-merge magenta, eviction red, gather dark green, block store blue). The routed layout is drawn in the same folder (`doc/`).
+The picture is the placed design of the layout run of the frozen RTL (encoder green, packer yellow, decoder cyan, read-merge magenta, eviction red, gather dark green, block store blue). The routed layout and the clock trunk's wires are drawn in the same folder (`doc/`).
 
 ## Targets and results
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup with 5% OCV, functional mode | 909 ps, slack >= 0 | WNS +38.7 ps at SS, +236.2 at TT, +290.2 at FF; TNS 0 at each | whole sign-off run C |
-| shift mode, setup | 10 ns | WNS +5.56 ns at SS, +5.69 at TT, +5.77 at FF; TNS 0 | run C |
-| hold, both modes | slack >= 0 | +21.1 / +16.5 / +7.7 ps at SS / TT / FF; TNS 0 | run C |
-| SRAM input hold | 50 ps at every corner | met (inside the hold slack above) | run C |
-| clock insertion at SS | <= 350 ps | 311 ps (registers 265 to 296 ps, SRAMs 293 to 311 ps), skew 32 ps | own clock-tree check on run C's database |
-| port registers about the mean arrival | within 30 ps | within 23.7 ps of 275 ps at SS (sign-off), 22 ps (own check) | run C |
-| clock slew at the registers, TT | <= 60 ps | 32.7 ps | run C |
-| Vt mix on the routed database | SLVT <= 35%, RVT >= 30% | SLVT 4.5%, LVT 11.8%, RVT 83.7% of 123,790 cells | own Vt check on run C's database |
-| utilization | 53% at the first floorplan | 52.6% at the first floorplan, 55.9% routed | own cells check and sign-off placement, run C |
-| cells | about 50,000 (ceiling 100,000) | 109,424 synthesized, 123,790 placed: over the plan (own check fails) | run C |
-| encoder rate | <= 2.0 cycles a block | 2.000 | run C bench, `test=workload` |
-| completing write to `l2wr_valid` | <= 20 cycles | 18 | run C bench, `test=latency` |
-| coverage of lines and branches | >= 90% | 100% (961 of 961) / 100% (335 of 335) | run C coverage |
-| mutants caught | >= 85% and >= 70% | 100% (30 of 30) and 100% (20 of 20) | run E mutants (run C: 19 of 20, before the bench's reads under traffic) |
-| router DRC | 0 | 0 violations, no overflow | run C's layout |
-| kit DRC deck | no class beyond a stock block's | 0 beyond the 13 classes that stock blocks break, on 89 of the die's 442 windows | run C drc |
-| static IR drop | <= 2% per rail | VDD 1.80% (12.6 mV), VSS 1.25% (8.7 mV) | run C ir |
-| power | (recorded) | 108.2 mW at TT on the workload (SRAMs 78.6, clock 6.5, leakage 1.3) | run C power |
+| core clock, setup with 5% OCV, functional mode | 909 ps, slack >= 0 | WNS +34.8 ps at SS, +258.7 at TT, +301.5 at FF; TNS 0 at each | whole sign-off run G |
+| shift mode, setup | 10 ns | WNS +5.55 ns at SS, +5.69 at TT, +5.77 at FF; TNS 0 | run G |
+| hold, both modes | slack >= 0 | +35.9 / +23.2 / +6.6 ps at SS / TT / FF; TNS 0 | run G |
+| SRAM input hold | 50 ps at every corner | met (inside the hold slack above; the worst hold path ends on an SRAM write-data pin) | run G |
+| clock insertion at SS | <= 350 ps | 292 ps (registers 216 to 268 ps, SRAMs 274 to 292 ps), skew 52 ps, through the placed trunk | own clock-tree check on run G's database |
+| port registers about the mean arrival | within 30 ps | within 18.7 ps of 245 ps at SS (sign-off), 18 ps (own check) | run G |
+| clock slew at the registers, TT | <= 60 ps | 24.5 ps | run G |
+| Vt mix on the routed database | SLVT <= 35%, RVT >= 30% | SLVT 7.7%, LVT 12.8%, RVT 79.5% of 125,966 cells | own Vt check on run G's database |
+| utilization | 53% at the first floorplan | 52.6% at the first floorplan, 57.3% routed | own cells check and sign-off placement, run G |
+| cells | about 50,000 (ceiling 100,000) | 109,424 synthesized, 125,966 placed: over the plan (own check fails) | run G |
+| encoder rate | <= 2.0 cycles a block | 2.000 | run G bench, `test=workload` |
+| completing write to `l2wr_valid` | <= 20 cycles | 18 | run G bench, `test=latency` |
+| coverage of lines and branches | >= 90% | 100% (961 of 961) / 100% (335 of 335) | run G coverage |
+| mutants caught | >= 85% and >= 70% | 100% (30 of 30) and 100% (20 of 20) | run G mutants |
+| router DRC | 0 | 0 violations, no overflow | run G's layout |
+| kit DRC deck | no class beyond a stock block's | 0 beyond the 13 classes that stock blocks break, on 89 of the die's 442 windows | run G drc |
+| static IR drop | <= 2% per rail | VDD 1.81% (12.7 mV), VSS 1.26% (8.8 mV) | run G ir |
+| power | (recorded) | 115.0 mW at TT on the workload (SRAMs 78.6, clock 12.9, leakage 1.4) | run G power |
 
 ## RTL freeze
 
@@ -67,4 +67,6 @@ The test command, which CI runs, is `make ci`.
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`); about 50 minutes on 8 cores |
 | `make handoff` | the hand-off views in `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF (each corner in a session of its own, from the SDC without its driving cell), netlist, SPEF and SDC |
 | `make sim-bench` | the testbench's runs in the four-state simulator |
-| `make trial-trunk` | the clock-tree step alone on the placed database, with the plan's placed trunk and with the tree builder's own tree, each with its clock-tree check and hold misses at FF; `FRC_CLOCK_TRUNK=1` puts the trunk into the whole flow |
+| `make picture layout-picture trunk-picture` | the pictures in `doc/`: the placed units, the routed layout and the clock trunk's wires, from the placed and final DEF |
+| `make trial-trunk` | the clock-tree step alone on the placed database, with the placed trunk and with the tree builder's own tree, each with its clock-tree check and hold misses at FF; `FRC_CLOCK_TRUNK=0` builds the tree builder's own tree in the whole flow |
+| `make trial-trunk-rules` | global routing of the clock-tree database with the trunk's nets under the flow's rule and under two rules of 0.16 um width, with the length that each leaves off M6 and M7 |
