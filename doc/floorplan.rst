@@ -141,7 +141,7 @@ Sign-off feeds each rail at points on its M9 straps that stand for the parent gr
 Clock structure
 ---------------
 
-``clk`` enters at the middle of the south edge and reaches about 22,600 flops, the 48 clock gates of the RTL and the 17 clock pins of the nine SRAMs. It is carried by a placed trunk to sixteen taps, and the tree builder drives the leaves from the taps (``flow/clock_trunk.tcl``, run in the clock-tree step before the tree builder). ``pclk`` reaches only the APB slave at the south edge and gets a tree of five buffers from the tree builder.
+``clk`` enters at the middle of the south edge and reaches about 22,600 flops, the 48 clock gates of the RTL and the 17 clock pins of the nine SRAMs. It is carried by a placed trunk to sixteen taps, and the tree builder drives the leaves from the taps (``flow/clock_trunk.tcl``, run in the clock-tree step before the tree builder). ``pclk`` reaches only the APB slave at the south edge and gets a tree of its own from the tree builder, six buffers in whole run G.
 
 Regions and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~
