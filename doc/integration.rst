@@ -21,7 +21,7 @@ Obligations of the shader core and the GPU
 Clocks and timing
 -----------------
 
-Port budgets count from the mean clock arrival at the block's registers. The block's insertion delay (at most 350 ps at SS) is therefore not charged to the ports, and the parent must balance its own clock to that mean. Port registers are clocked within 30 ps of it. In whole run G the mean arrival at the registers is 245 ps at SS, 190 ps at TT and 162 ps at FF, and the port registers lie within 18.7 ps of it at SS (runs: Sign-off runs).
+Port budgets count from the mean clock arrival at the block's registers. The block's insertion delay (at most 350 ps at SS) is therefore not charged to the ports, and the parent must balance its own clock to that mean. Port registers are clocked within 30 ps of it. In whole run G the mean arrival at the registers is 245 ps at SS, 190 ps at TT and 162 ps at FF, and the port registers lie within 18.7 ps of it at SS (runs: Sign-off runs). Hold inside the block is +6.6 ps at FF in that run, on SRAM write-data pins; timing the block flat inside the parent can read internal hold a few picoseconds worse than the block alone, so the parent's flat timing has to check it.
 
 Power
 -----
