@@ -167,7 +167,7 @@ The own checks read as in runs C and D.
 Whole run F: commit 4864e61 (06:32), stopped
 --------------------------------------------
 
-Run F is the first whole run with the placed trunk and its gate copies (Fellfield-FRC floorplan, Clock structure), with the hold margin of 10 ps of the runs before. It was stopped after 31 minutes of sign-off, so that run G could have the machine, once a slack run on a layout rebuilt with a 16 ps hold margin had read the better hold (below). By then 19 checks had passed, and none had failed, among them structure, equivalence and RTL with the 255 gate copies, and gate simulation on the final netlist:
+Run F is the first whole run with the placed trunk and its gate copies (Fellfield-FRC floorplan, Clock structure), with the hold margin of 10 ps of the runs before. It was stopped about half an hour into sign-off, so that run G could have the machine, once a slack run on a layout rebuilt with a 16 ps hold margin had read the better hold (below). By then 19 checks had passed, and none had failed, among them structure, equivalence and RTL with the 255 gate copies, and gate simulation on the final netlist:
 
 ::
 
