@@ -28,7 +28,7 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": {"top": "frc_tb", "files": ["model/frc_ref_pkg.sv", "tb/frc_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 30, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=latency", "+test=registers", "+test=random +seed=1 +writes=12000", "+test=random +seed=2 +sets=2 +per_set=8 +flushes +writes=10000", "+test=random +seed=3 +sets=16 +per_set=5 +slow_l2 +writes=8000", "+test=directed", "+test=cases", "+test=core_reset", "+test=apb_reset", "+test=starve"]},
+  "bench": {"top": "frc_tb", "files": ["model/frc_ref_pkg.sv", "tb/frc_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 30, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=latency", "+test=registers", "+test=random +seed=1 +writes=12000", "+test=random +seed=2 +sets=2 +per_set=8 +flushes +writes=10000", "+test=random +seed=3 +sets=16 +per_set=5 +slow_l2 +writes=8000", "+test=directed", "+test=cases", "+test=encoder", "+test=core_reset", "+test=apb_reset", "+test=starve"]},
   "spec": "doc/specification.rst",
   "model": "model/frc_ref_pkg.sv",
   "macros": ["fakeregfile_64x64", "fakeram7_64x256"],

@@ -1197,6 +1197,23 @@ module frc_tb;
     finish_run();
   endtask
 
+  // stop write credits and spend those that the block holds on full blocks outside the set
+  task automatic spend_write_credits(int set);
+    logic [25:0] spent [$];
+    wr_hold = 1;
+    @(posedge clk);
+    for (int n = 0; n < wr_credit_dut; n++) begin
+      spent.push_back(new_address((set + 1 + n % 15) % 16));
+      push_block(spent[n], random_block(0));
+    end
+    wait_ls_drained();
+    foreach (spent[n])
+      wait_written(spent[n], 1);
+    wait_cycles(10);
+    if (wr_credit_dut != 0)
+      fail($sformatf("%0d write credits left after spending them", wr_credit_dut));
+  endtask
+
   // only the block in this way stays open. The ways below it are filled first and then
   // sent, because a miss takes the lowest invalid way
   task automatic row_alone(int set, int way);
@@ -1221,6 +1238,15 @@ module frc_tb;
     read_status(status);
     if (status[1] || status[22:16] != 7'd1)
       fail($sformatf("STATUS reads %h with one block open in row %0d", status, 4 * set + way));
+
+    // with no write credit the flushed block must wait, and FLUSH_DONE with it
+    spend_write_credits(set);
+    write_ok(REG_CONTROL, 32'h1, "CONTROL");
+    wait_cycles(40);
+    read_status(status);
+    if (status[0] || status[1] || status[22:16] != 7'd0)
+      fail($sformatf("STATUS reads %h while the flushed block of row %0d waits for a write credit", status, 4 * set + way));
+    wr_hold = 0;
     flush_all();
     if (!l2wr_count_of.exists(int'(block)))
       fail($sformatf("block in row %0d not written by the flush", 4 * set + way));
@@ -1330,6 +1356,13 @@ module frc_tb;
     read_status(status);
     if (status[22:16] != 7'd48 || status[1])
       fail($sformatf("STATUS reads %h with 48 open blocks", status));
+
+    // a CONTROL write with FLUSH 0 and every other bit 1 leaves them open
+    write_ok(REG_CONTROL, 32'hffff_fffe, "CONTROL with FLUSH 0");
+    wait_cycles(30);
+    read_status(status);
+    if (!status[0] || status[22:16] != 7'd48)
+      fail($sformatf("STATUS reads %h after a CONTROL write with FLUSH 0 and 48 open blocks", status));
 
     // the flush waits for write credits
     write_ok(REG_CONTROL, 32'h1, "CONTROL");
@@ -1641,6 +1674,191 @@ module frc_tb;
     finish_run();
   endtask
 
+  // generated blocks: residuals of each subblock over the bases of the channels
+  int gen_res [16][4];
+  int gen_base [4];
+
+  function automatic logic [511:0] gen_block();
+    logic [511:0] texels;
+    for (int s = 0; s < 16; s++)
+      for (int i = 0; i < 4; i++)
+        texels[32*(4*(s%4) + i) + 8*(s/4) +: 8] = 8'(gen_base[s/4] + gen_res[s][i]);
+    return texels;
+  endfunction
+
+  // a subblock of the given need, with one texel at the base
+  function automatic void gen_fill(int s, int need);
+    int zero;
+    zero = rand_range(0, 3);
+    for (int i = 0; i < 4; i++)
+      gen_res[s][i] = (need == 0 || i == zero) ? 0 : rand_range(0, (1 << need) - 1);
+    if (need > 0)
+      gen_res[s][(zero + 1) % 4] = rand_range(1 << (need - 1), (1 << need) - 1);
+  endfunction
+
+  function automatic int texel_error(int base, int residual, int width, int shift);
+    int decoded;
+    decoded = reconstruct(base, quantize(residual, width, shift), shift);
+    return (base + residual > decoded) ? base + residual - decoded : decoded - base - residual;
+  endfunction
+
+  // A block at the given cap in which subblocks P and C compete for the last leftover bit. P holds
+  // the probe residual r over base_p, a texel that sets its need and two at the base. C has need 8
+  // and texels below half a step whose errors add up to P's, so the lower index of the two wins.
+  // At cap 2, two more capped subblocks with larger errors take the other leftover bits. An error
+  // of P other than the specification's turns the order round in one of the two orders.
+  function automatic bit rank_block(int cap, int need_p, int r, int base_p, bit p_first, output logic [511:0] texels);
+    int k;
+    int error;
+    int half_c;
+    int rest;
+    int pos;
+    int ch [4];
+    int sub [4];
+    int need [16];
+    bit capped [16];
+    logic [255:0] code;
+    k = (cap == 2) ? 4 : 2;
+    half_c = 1 << (8 - cap - 1);
+    error = texel_error(base_p, r, cap, need_p - cap);
+    if (error > 4 * half_c)
+      return 0;
+    if (p_first)
+      ch = '{0, 1, 2, 3};
+    else
+      ch = '{2, 1, 0, 3};
+    foreach (gen_base[c])
+      gen_base[c] = 0;
+    gen_base[ch[0]] = base_p;
+    for (int s = 0; s < 16; s++) begin
+      need[s] = 0;
+      capped[s] = 0;
+    end
+    for (int n = 0; n < k; n++) begin
+      sub[n] = 4 * ch[n] + rand_range(0, 3);
+      capped[sub[n]] = 1;
+    end
+    pos = rand_range(0, 3);
+    for (int i = 0; i < 4; i++)
+      gen_res[sub[0]][i] = 0;
+    gen_res[sub[0]][pos] = r;
+    gen_res[sub[0]][(pos + rand_range(1, 3)) % 4] = 1 << (need_p - 1);
+    for (int i = 0; i < 4; i++) begin
+      int m;
+      m = (error < half_c) ? error : half_c;
+      error -= m;
+      gen_res[sub[1]][i] = 128 + m;
+    end
+    for (int n = 2; n < k; n++)
+      for (int i = 0; i < 4; i++)
+        gen_res[sub[n]][i] = 128 + half_c - 1;
+
+    // the other subblocks bring the bits used at the cap to 36 - k, so that k - 1 are left over
+    rest = 36 - k - k * cap;
+    while (rest > 0) begin
+      int s;
+      s = rand_range(0, 15);
+      if (!capped[s] && need[s] < cap) begin
+        need[s]++;
+        rest--;
+      end
+    end
+    for (int s = 0; s < 16; s++)
+      if (!capped[s])
+        gen_fill(s, need[s]);
+    texels = gen_block();
+    code = encode_block(texels);
+    if (code[99:96] != 4'(cap) || code[100 + sub[0]] == code[100 + sub[1]])
+      fail($sformatf("generated block at cap %0d gives cap %0d and extra flags %b for P and C", cap, code[99:96], {code[100 + sub[0]], code[100 + sub[1]]}));
+    return 1;
+  endfunction
+
+  // probe residuals at each cap and need: one bit clear at or above the rounding bit (base 0),
+  // random ones that round up, low bits at the rounding edges, and ones that round up past 255
+  task automatic rank_probes(int cap, int need_p, ref logic [511:0] blocks [$]);
+    int shift;
+    int top;
+    int half;
+    int low_mask;
+    int probe [$];
+    int base [$];
+    shift = need_p - cap;
+    top = (1 << need_p) - 1;
+    half = 1 << (shift - 1);
+    low_mask = (1 << shift) - 1;
+    for (int j = shift - 1; j < need_p; j++) begin
+      probe.push_back(top & ~(1 << j));
+      base.push_back(0);
+    end
+    probe.push_back(top);
+    base.push_back(0);
+    for (int n = 0; n < 5; n++) begin
+      int low;
+      int r;
+      case (n)
+        0, 1: low = rand_range(half, low_mask);
+        2: low = half;
+        3: low = (shift > 1) ? half + 1 : half;
+        default: low = low_mask;
+      endcase
+      r = (rand_range(0, top) & ~low_mask) | (1 << (need_p - 1)) | low;
+      probe.push_back(r);
+      base.push_back(rand_range(0, 255 - r));
+    end
+    for (int n = 0; n < 3; n++) begin
+      int low;
+      int r;
+      low = (n == 0) ? half : (n == 1) ? low_mask : rand_range(half, low_mask);
+      r = (rand_range(0, top) & ~low_mask) | (1 << (need_p - 1)) | low;
+      probe.push_back(r);
+      base.push_back(255 - r - rand_range(0, low_mask - low));
+    end
+    foreach (probe[n])
+      for (int order = 0; order < 2; order++) begin
+        logic [511:0] texels;
+        if (rank_block(cap, need_p, probe[n], base[n], order == 0, texels))
+          blocks.push_back(texels);
+      end
+  endtask
+
+  // encoder and packer: the leftover bits at every cap that leaves some, whose ranking comes from
+  // the cost lane of that cap, and each subblock alone at each width
+  task automatic run_encoder();
+    logic [511:0] blocks [$];
+    logic [25:0] addresses [$];
+    logic [255:0] expected [$];
+    int ranked;
+    set_credits(16, 100, 16, 100);
+    for (int cap = 2; cap < 8; cap++)
+      for (int need_p = cap + 1; need_p <= 8; need_p++)
+        rank_probes(cap, need_p, blocks);
+    ranked = blocks.size();
+    for (int s = 0; s < 16; s++)
+      for (int need = 1; need <= 8; need++) begin
+        for (int c = 0; c < 4; c++)
+          gen_base[c] = rand_range(0, 256 - (1 << need));
+        for (int t = 0; t < 16; t++)
+          for (int i = 0; i < 4; i++)
+            gen_res[t][i] = (t == s) ? rand_range(1, (1 << need) - 1) : 0;
+        gen_res[s][rand_range(0, 3)] = rand_range(1 << (need - 1), (1 << need) - 1);
+        blocks.push_back(gen_block());
+      end
+    foreach (blocks[n]) begin
+      addresses.push_back(new_address(n % 16));
+      expected.push_back(encode_block(blocks[n]));
+      push_block(addresses[n], blocks[n]);
+    end
+    wait_ls_drained();
+    flush_all();
+    foreach (addresses[n])
+      if (!l2wr_data_of.exists(int'(addresses[n])))
+        fail($sformatf("generated block %0d never written", n));
+      else if (l2wr_data_of[int'(addresses[n])] !== expected[n])
+        fail($sformatf("generated block %0d written as %h, expected %h", n, l2wr_data_of[int'(addresses[n])], expected[n]));
+    $display("%0d blocks ranked at caps 2 to 7, %0d with one subblock alone", ranked, blocks.size() - ranked);
+    finish_run();
+  endtask
+
   // R6 and R8 core resets in mid-traffic
   task automatic run_core_reset();
     int reset_cycles [5] = '{6, 4, 8, 5, 6};
@@ -1863,6 +2081,8 @@ module frc_tb;
       run_directed();
     else if (test_name == "cases")
       run_cases();
+    else if (test_name == "encoder")
+      run_encoder();
     else if (test_name == "core_reset")
       run_core_reset();
     else if (test_name == "apb_reset")
