@@ -249,6 +249,32 @@ Run G is run F's design with the hold margin of 16 ps. It is the run that signs 
 
 Every slack item passed, so TNS is 0 in every mode and corner. Power at TT on the workload run is 115.0 mW, of which 78.6 mW is the SRAMs', 12.9 mW the clock's and 1.4 mW leakage; the clock's share is 6.4 mW over run C's, for the trees of 303 gates and 16 taps (Fellfield-FRC floorplan, Trunk against the tree builder's own tree). The layout has 125,966 cells (109,424 synthesized), 830,914 um of wire and no router violation. The one own check that fails, cells against the plan, is on the pending list. ``make trial-trunk-rules`` on run G's clock-tree database gave the rule table of the floorplan document.
 
+Further draws on run G's layout
+-------------------------------
+
+Sign-off draws the windows of its DRC deck, and its mutants, at random; ``--seed`` draws others. Three more DRC draws ran on run G's layout and GDS (``signoff run --only drc --seed N``), each on 89 of the die's 442 windows, drawn independently, so they overlap in part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - verdict
+     - markers in the 13 stock classes, not judged
+   * - (run G's own draw)
+     - PASS
+     - 124,063
+   * - 2
+     - PASS
+     - 124,109
+   * - 3
+     - PASS
+     - 123,645
+   * - 4
+     - PASS
+     - 125,313
+
+Two more draws of mutants on the RTL of run G failed, though run G's own draw had caught 30 of 30. With ``--seed 2``, 24 of 30 were caught in all (80%, against 85%), and the control draw passed. The survivors were three changes to the error sums of the encoder's cost lanes, a flush command held on, one bit of the gather unit's flush wait, one bit of a packer shift, the reset that opens a lane's score gate (twice) and a block-store read enable held on. With ``--seed 3``, 25 of 30 were caught (83.3%), and the control draw passed. Its survivors were two cost-lane changes, two bits of the encoder's width count, one bit of the gather unit's row match, an inverted write clock at one register file, the reset that opens the encoder's used gate, a lane's load condition inverted and the evict unit's merge preference held on. The bench then gained ``test=encoder`` and two checks in ``test=registers`` (Fellfield-FRC verification, Results), and the seed-2 draw on it caught 27 of 30 in all and 17 of 20 in control logic (``signoff run --only mutants --seed 2`` on commit fe76370). Three cost-lane survivors of that draw are still not caught.
+
 Placed trunks through global routing
 ------------------------------------
 
