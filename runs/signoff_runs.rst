@@ -273,7 +273,7 @@ Sign-off draws the windows of its DRC deck, and its mutants, at random; ``--seed
      - PASS
      - 125,313
 
-Two more draws of mutants on the RTL of run G failed, though run G's own draw had caught 30 of 30. With ``--seed 2``, 24 of 30 were caught in all (80%, against 85%), and the control draw passed. The survivors were three changes to the error sums of the encoder's cost lanes, a flush command held on, one bit of the gather unit's flush wait, one bit of a packer shift, the reset that opens a lane's score gate (twice) and a block-store read enable held on. With ``--seed 3``, 25 of 30 were caught (83.3%), and the control draw passed. Its survivors were two cost-lane changes, two bits of the encoder's width count, one bit of the gather unit's row match, an inverted write clock at one register file, the reset that opens the encoder's used gate, a lane's load condition inverted and the evict unit's merge preference held on. The bench then gained ``test=encoder`` and two checks in ``test=registers`` (Fellfield-FRC verification, Results), and the seed-2 draw on it caught 27 of 30 in all and 17 of 20 in control logic (``signoff run --only mutants --seed 2`` on commit fe76370). Three cost-lane survivors of that draw are still not caught.
+Two more draws of mutants on the RTL of run G failed, though run G's own draw had caught 30 of 30. With ``--seed 2``, 24 of 30 were caught in all (80%, against 85%), and the control draw passed. The survivors were three changes to the error sums of the encoder's cost lanes, a flush command held on, one bit of the gather unit's flush wait, one bit of a packer shift, the reset that opens a lane's score gate (twice) and a block-store read enable held on. With ``--seed 3``, 25 of 30 were caught (83.3%), and the control draw passed. Its survivors were two cost-lane changes, two bits of the encoder's width count, one bit of the gather unit's row match, an inverted write clock at one register file, the reset that opens the encoder's used gate, a lane's load condition inverted and the evict unit's merge preference held on. The bench then gained ``test=encoder`` and two checks in ``test=registers`` (Fellfield-FRC verification, Results), and the seed-2 draw on it caught 27 of 30 in all and 17 of 20 in control logic (``signoff run --only mutants --seed 2`` on commit fe76370). Three cost-lane survivors of that draw are still not caught. The seed-3 draw on the same bench passed with 27 of 30 in all and 17 of 20 in control logic: the two width-count survivors were caught, and the row match, the inverted write clock, one cost-lane change, the used gate's reset, the inverted load condition and the merge preference still survive.
 
 Placed trunks through global routing
 ------------------------------------
