@@ -186,3 +186,12 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      - 0
      - 52.6% / 57.3%
      - Sign-off runs, Whole run G
+   * - whole run H, commit 8592839 (09:55), the bench's encoder run and flush checks
+     - sign-off, SIGNOFF PASS, figures equal to run G's
+     - +34.8
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 52.6% / 57.3%
+     - Sign-off runs, Whole run H

@@ -249,6 +249,24 @@ Run G is run F's design with the hold margin of 16 ps. It is the run that signs 
 
 Every slack item passed, so TNS is 0 in every mode and corner. Power at TT on the workload run is 115.0 mW, of which 78.6 mW is the SRAMs', 12.9 mW the clock's and 1.4 mW leakage; the clock's share is 6.4 mW over run C's, for the trees of 303 gates and 16 taps (Fellfield-FRC floorplan, Trunk against the tree builder's own tree). The layout has 125,966 cells (109,424 synthesized), 830,914 um of wire and no router violation. The one own check that fails, cells against the plan, is on the pending list. ``make trial-trunk-rules`` on run G's clock-tree database gave the rule table of the floorplan document.
 
+Whole run H: commit 8592839 (09:55)
+-----------------------------------
+
+Run H is run G's design with the bench's ``test=encoder`` and the two checks added to ``test=registers`` (Fellfield-FRC verification, Results), with ``make signoff`` and no ``--record``, so that sign-off compares its figures with run G's. The layout and every recorded figure are run G's. The sign-off run took 52 minutes, while CI and a mutant draw ran beside it.
+
+::
+
+   PASS  bench        16 of 16 items passed, 2154 s
+   PASS  coverage     3 of 3 items passed, 2312 s
+   PASS  gatesim      24 of 24 items passed, 2968 s
+   PASS  mutants      2 of 2 items passed, 3095 s
+           all : 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+           control : 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS frc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks read as in run G: xprop, scan shift, Vt mix (SLVT 7.7%) and the clock tree (292 ps, skew 52 ps) pass, and cells against the plan fails on the same 125,966 cells.
+
 Further draws on run G's layout
 -------------------------------
 

@@ -2,7 +2,7 @@
 
 Fellfield-FRC is the fixed-rate compression encoder in the load-store path of a mobile GPU's shader core. It gathers storage-image writes of 2x2 RGBA8 quads into 4x4 blocks, compresses every block to 256 bits and writes it to L2, merging partly written blocks with their old compressed copy first. The block is one flat ASAP7 hard macro, `frc`, clocked at 1.1 GHz (909 ps), with eight 64x64 two-port register files as the block store and one 64x256 SRAM as the L2 return buffer.
 
-**The block is signed off.** Whole sign-off run G (Sign-off runs), on commit 12801da, ends SIGNOFF PASS on the routed database and GDS with the plan's placed clock trunk: a trunk on M6 and M7 from the middle of the south edge to sixteen taps, each clock gate copied into the tap regions that hold its registers, and the tree builder driving the leaves (Fellfield-FRC floorplan, Clock structure). Runs C to E signed off the same RTL with the tree builder's own tree. The trunk is drawn at the least width with double spacing, because the plan's double width is not on the width table of M6 and M7. One item stays open: the project's own cell-count check fails, because the design has 2.5 times the planned 50,000 cells, and the pending list in `signoff/` records it.
+**The block is signed off.** Whole sign-off runs G and H (Sign-off runs), the last on commit 8592839 with run G's layout and figures, end SIGNOFF PASS on the routed database and GDS with the plan's placed clock trunk: a trunk on M6 and M7 from the middle of the south edge to sixteen taps, each clock gate copied into the tap regions that hold its registers, and the tree builder driving the leaves (Fellfield-FRC floorplan, Clock structure). Runs C to E signed off the same RTL with the tree builder's own tree. The trunk is drawn at the least width with double spacing, because the plan's double width is not on the width table of M6 and M7. One item stays open: the project's own cell-count check fails, because the design has 2.5 times the planned 50,000 cells, and the pending list in `signoff/` records it.
 
 ![placed frc, units in colour](doc/frc_placed.png)
 
@@ -25,7 +25,7 @@ The picture is the placed design of the layout run of the frozen RTL (encoder gr
 | encoder rate | <= 2.0 cycles a block | 2.000 | run G bench, `test=workload` |
 | completing write to `l2wr_valid` | <= 20 cycles | 18 | run G bench, `test=latency` |
 | coverage of lines and branches | >= 90% | 100% (961 of 961) / 100% (335 of 335) | run G coverage |
-| mutants caught | >= 85% and >= 70% | 100% (30 of 30) and 100% (20 of 20) | run G mutants |
+| mutants caught | >= 85% and >= 70% | 100% (30 of 30) and 100% (20 of 20); draws with seeds 2 and 3 each 90% (27 of 30) and 85% (17 of 20) | run H mutants; the seeds on the same bench |
 | router DRC | 0 | 0 violations, no overflow | run G's layout |
 | kit DRC deck | no class beyond a stock block's | 0 beyond the 13 classes that stock blocks break, on 89 of the die's 442 windows | run G drc |
 | static IR drop | <= 2% per rail | VDD 1.81% (12.7 mV), VSS 1.26% (8.8 mV) | run G ir |
