@@ -61,3 +61,9 @@ max = 2.0
 [[goal]]
 figure = "bench_complete_to_l2_cycles"
 max = 20
+
+# Outline fixed at RTL freeze: 256.608 x 162.0 um die, from 53% utilization at the first floorplan.
+[[goal]]
+figure = "die_area_um2"
+min = 41570
+max = 41571
