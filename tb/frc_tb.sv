@@ -1677,6 +1677,7 @@ module frc_tb;
   // generated blocks: residuals of each subblock over the bases of the channels
   int gen_res [16][4];
   int gen_base [4];
+  int skipped;
 
   function automatic logic [511:0] gen_block();
     logic [511:0] texels;
@@ -1702,79 +1703,112 @@ module frc_tb;
     return (base + residual > decoded) ? base + residual - decoded : decoded - base - residual;
   endfunction
 
-  // A block at the given cap in which subblocks P and C compete for the last leftover bit. P holds
-  // the probe residual r over base_p, a texel that sets its need and two at the base. C has need 8
-  // and texels below half a step whose errors add up to P's, so the lower index of the two wins.
-  // At cap 2, two more capped subblocks with larger errors take the other leftover bits. An error
-  // of P other than the specification's turns the order round in one of the two orders.
-  function automatic bit rank_block(int cap, int need_p, int r, int base_p, bit p_first, output logic [511:0] texels);
+  // A block at the given cap in which subblocks P and C compete for the last leftover bit. P sits
+  // at subblock p_sub with the probe residual r over base_p in every texel, or in three when r
+  // is below the need and the fourth sets it. C has need 8 and saturated codes whose errors add up
+  // to P's error plus a small offset, so that P wins in direction 0 and C in direction 1, and an
+  // error of P other than the specification's in either sense turns one of the two round. At cap 2,
+  // two more capped subblocks with larger errors take the other leftover bits.
+  function automatic bit rank_block(int cap, int need_p, int r, int base_p, int p_sub, int direction, output logic [511:0] texels);
     int k;
-    int error;
-    int half_c;
+    int step_c;
+    int error_p;
+    int error_c;
+    int ceiling;
+    int limit;
     int rest;
-    int pos;
-    int ch [4];
+    int tries;
+    int c_p;
+    int c_c;
     int sub [4];
+    int free_channels [$];
     int need [16];
     bit capped [16];
     logic [255:0] code;
     k = (cap == 2) ? 4 : 2;
-    half_c = 1 << (8 - cap - 1);
-    error = texel_error(base_p, r, cap, need_p - cap);
-    if (error > 4 * half_c)
-      return 0;
-    if (p_first)
-      ch = '{0, 1, 2, 3};
-    else
-      ch = '{2, 1, 0, 3};
+    step_c = 1 << (8 - cap);
+    ceiling = 4 * (step_c - 1);
+    c_p = p_sub / 4;
+
+    // P, with the texel that sets the need moved round by the direction
     foreach (gen_base[c])
       gen_base[c] = 0;
-    gen_base[ch[0]] = base_p;
+    gen_base[c_p] = base_p;
+    for (int i = 0; i < 4; i++)
+      gen_res[p_sub][i] = r;
+    if (r < (1 << (need_p - 1)))
+      gen_res[p_sub][(p_sub + direction) % 4] = 1 << (need_p - 1);
+    error_p = 0;
+    for (int i = 0; i < 4; i++)
+      error_p += texel_error(base_p, gen_res[p_sub][i], cap, need_p - cap);
+
+    // C after P where a later channel exists, so ties go to P, else before it
+    if (c_p < 3) begin
+      c_c = rand_range(c_p + 1, 3);
+      error_c = error_p + direction;
+    end else begin
+      c_c = rand_range(0, 2);
+      error_c = error_p - 1 + direction;
+    end
+    // at cap 2 both must stay below the two that take the first leftover bits
+    limit = (k == 4) ? ceiling - 1 : ceiling;
+    if (error_c < 0 || error_c > limit || error_p > limit)
+      return 0;
+
     for (int s = 0; s < 16; s++) begin
       need[s] = 0;
       capped[s] = 0;
     end
-    for (int n = 0; n < k; n++) begin
-      sub[n] = 4 * ch[n] + rand_range(0, 3);
+    sub[0] = p_sub;
+    sub[1] = 4 * c_c + rand_range(0, 3);
+    for (int c = 0; c < 4; c++)
+      if (c != c_p && c != c_c)
+        free_channels.push_back(c);
+    for (int n = 2; n < k; n++)
+      sub[n] = 4 * free_channels[n - 2] + rand_range(0, 3);
+    for (int n = 0; n < k; n++)
       capped[sub[n]] = 1;
-    end
-    pos = rand_range(0, 3);
-    for (int i = 0; i < 4; i++)
-      gen_res[sub[0]][i] = 0;
-    gen_res[sub[0]][pos] = r;
-    gen_res[sub[0]][(pos + rand_range(1, 3)) % 4] = 1 << (need_p - 1);
+
+    // saturated codes of C: residual 256 - step + m decodes to 256 - step, so its error is m
     for (int i = 0; i < 4; i++) begin
       int m;
-      m = (error < half_c) ? error : half_c;
-      error -= m;
-      gen_res[sub[1]][i] = 128 + m;
+      m = (error_c < step_c - 1) ? error_c : step_c - 1;
+      error_c -= m;
+      gen_res[sub[1]][i] = 256 - step_c + m;
     end
     for (int n = 2; n < k; n++)
       for (int i = 0; i < 4; i++)
-        gen_res[sub[n]][i] = 128 + half_c - 1;
+        gen_res[sub[n]][i] = 255;
 
-    // the other subblocks bring the bits used at the cap to 36 - k, so that k - 1 are left over
+    // the other subblocks bring the bits used at the cap to 36 - k, so that k - 1 are left over.
+    // Those of P's channel stay below 256 over its base
     rest = 36 - k - k * cap;
-    while (rest > 0) begin
+    for (tries = 0; rest > 0 && tries < 10000; tries++) begin
       int s;
       s = rand_range(0, 15);
-      if (!capped[s] && need[s] < cap) begin
+      if (!capped[s] && need[s] < cap && (s / 4 != c_p || base_p + (2 << need[s]) - 1 <= 255)) begin
         need[s]++;
         rest--;
       end
+    end
+    if (rest > 0) begin
+      fail($sformatf("no room for the needs of a generated block at cap %0d", cap));
+      return 0;
     end
     for (int s = 0; s < 16; s++)
       if (!capped[s])
         gen_fill(s, need[s]);
     texels = gen_block();
     code = encode_block(texels);
-    if (code[99:96] != 4'(cap) || code[100 + sub[0]] == code[100 + sub[1]])
-      fail($sformatf("generated block at cap %0d gives cap %0d and extra flags %b for P and C", cap, code[99:96], {code[100 + sub[0]], code[100 + sub[1]]}));
+    if (code[99:96] != 4'(cap) || code[100 + sub[0]] != (direction == 0) || code[100 + sub[1]] != (direction == 1))
+      fail($sformatf("generated block at cap %0d gives cap %0d and extra flags %b for P in subblock %0d and C in %0d, direction %0d",
+                     cap, code[99:96], {code[100 + sub[0]], code[100 + sub[1]]}, sub[0], sub[1], direction));
     return 1;
   endfunction
 
   // probe residuals at each cap and need: one bit clear at or above the rounding bit (base 0),
-  // random ones that round up, low bits at the rounding edges, and ones that round up past 255
+  // random ones that round up, low bits at the rounding edges, and ones that round up past 255.
+  // Each goes to every subblock position in both directions
   task automatic rank_probes(int cap, int need_p, ref logic [511:0] blocks [$]);
     int shift;
     int top;
@@ -1814,11 +1848,14 @@ module frc_tb;
       base.push_back(255 - r - rand_range(0, low_mask - low));
     end
     foreach (probe[n])
-      for (int order = 0; order < 2; order++) begin
-        logic [511:0] texels;
-        if (rank_block(cap, need_p, probe[n], base[n], order == 0, texels))
-          blocks.push_back(texels);
-      end
+      for (int s = 0; s < 16; s++)
+        for (int direction = 0; direction < 2; direction++) begin
+          logic [511:0] texels;
+          if (rank_block(cap, need_p, probe[n], base[n], s, direction, texels))
+            blocks.push_back(texels);
+          else
+            skipped++;
+        end
   endtask
 
   // encoder and packer: the leftover bits at every cap that leaves some, whose ranking comes from
@@ -1829,6 +1866,7 @@ module frc_tb;
     logic [255:0] expected [$];
     int ranked;
     set_credits(16, 100, 16, 100);
+    skipped = 0;
     for (int cap = 2; cap < 8; cap++)
       for (int need_p = cap + 1; need_p <= 8; need_p++)
         rank_probes(cap, need_p, blocks);
@@ -1855,7 +1893,8 @@ module frc_tb;
         fail($sformatf("generated block %0d never written", n));
       else if (l2wr_data_of[int'(addresses[n])] !== expected[n])
         fail($sformatf("generated block %0d written as %h, expected %h", n, l2wr_data_of[int'(addresses[n])], expected[n]));
-    $display("%0d blocks ranked at caps 2 to 7, %0d with one subblock alone", ranked, blocks.size() - ranked);
+    $display("%0d blocks ranked at caps 2 to 7 (%0d left out, where C cannot reach the error of P), %0d with one subblock alone",
+             ranked, skipped, blocks.size() - ranked);
     finish_run();
   endtask
 
