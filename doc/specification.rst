@@ -36,7 +36,7 @@ Because a miss always leaves its set at least one way that is not open, at most 
 Eviction and read-merge
 -----------------------
 
-Full blocks are read from the block store in the order in which they completed, each in one access of all eight SRAMs, and sent to the encoder. Partial blocks request their L2 reads, and are merged, lowest row first among those whose older copies have been sent. The block-store read port alternates between full-block reads and merge reads when both wait.
+Full blocks are read from the block store in the order in which they completed, each in one access of all eight SRAMs, and sent to the encoder. Partial blocks request their L2 reads, and are merged, lowest row first among those whose older copies have been sent. The block-store read port alternates between full-block reads and merge reads when both wait. The block store is read for nothing else: each full block and each merge reads its row once, in all eight SRAMs, and no SRAM of the block store has its read enable high in any other cycle.
 
 A partial block requests its old compressed copy from L2 with the block's row as the tag, one request for each read credit. The return is written into row ``tag`` of the return buffer. The merge then reads that row and the block-store row, decodes the old block and replaces every texel whose valid bit is clear by its decoded value. The merged block goes to the encoder. A return for a row with no read pending is dropped and counted in ``CNT_STALE``.
 

@@ -1,3 +1,8 @@
+// reads of each instance, by hierarchical name, for the testbench's count of block-store reads
+package fakeregfile_reads_pkg;
+  int unsigned reads [string];
+endpackage
+
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -34,9 +39,15 @@ module fakeregfile_64x64 (
   // flops still hold their power-up state, and a collision then only spoils data that nothing reads.
   logic armed = 1'b0;
 
+  initial
+    fakeregfile_reads_pkg::reads[$sformatf("%m")] = 0;
+
   always @(posedge rclk) begin
     if (!ren_in && !wen_in) begin
       armed <= 1'b1;
+    end
+    if (ren_in) begin
+      fakeregfile_reads_pkg::reads[$sformatf("%m")]++;
     end
     if (armed && collide) begin
       $error("fakeregfile_64x64 %m: row %0d read and written in one cycle", raddr_in);

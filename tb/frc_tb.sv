@@ -467,7 +467,22 @@ module frc_tb;
         fail($sformatf("L2 read of %h with no write of the merged block", 26'(key)));
   endfunction
 
+  function automatic void clear_store_reads();
+    foreach (fakeregfile_reads_pkg::reads[name])
+      fakeregfile_reads_pkg::reads[name] = 0;
+  endfunction
+
+  // every block-store read is the one read of a full block or of a merge, in all eight macros
+  function automatic void check_store_reads();
+    if (fakeregfile_reads_pkg::reads.num() != 8)
+      fail($sformatf("%0d block-store macros counted their reads, expected 8", fakeregfile_reads_pkg::reads.num()));
+    foreach (fakeregfile_reads_pkg::reads[name])
+      if (fakeregfile_reads_pkg::reads[name] != count_full + count_merged)
+        fail($sformatf("%s read %0d times for %0d full and %0d merged blocks", name, fakeregfile_reads_pkg::reads[name], count_full, count_merged));
+  endfunction
+
   function automatic void link_down();
+    clear_store_reads();
     l2_pending.delete();
     stale_queue.delete();
     foreach (tag_busy[t])
@@ -945,6 +960,7 @@ module frc_tb;
     flush_all();
     wait_cycles(20);
     sb_final();
+    check_store_reads();
     check_counters("at the end");
     $display("since the last reset: %0d writes taken, %0d blocks written (%0d full, %0d merged, %0d lossless), %0d stall cycles, %0d stale returns",
              count_writes, count_blocks, count_full, count_merged, count_lossless, count_stalls, count_stale);
@@ -1414,6 +1430,7 @@ module frc_tb;
     count_lossless = 0;
     count_stale = 0;
     count_stalls = 0;
+    clear_store_reads();
     read_counter_in_flight(12);
 
     // counters count again after the clear
@@ -2213,6 +2230,7 @@ module frc_tb;
     repeat (6)
       @(posedge clk);
     armed = 1;
+    clear_store_reads();
     repeat (6)
       @(posedge pclk);
     #0.3;
