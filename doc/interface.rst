@@ -157,7 +157,7 @@ The block holds read-request credits in a counter that resets to 0 and counts up
 L2 write channel
 ----------------
 
-Write credits work as read credits do: a counter that resets to 0, one credit for each ``l2wr_credit`` pulse, up to 63, and one spent by each ``l2wr_valid``. Blocks leave in the order in which they left the encoder. Two copies of one block address are written in the order in which they were opened.
+Write credits work as read credits do: a counter that resets to 0, one credit for each ``l2wr_credit`` pulse, up to 63, and one spent by each ``l2wr_valid``. Blocks leave in the order in which they left the encoder. Two copies of one block address are written in the order in which they were opened. While ``l2wr_valid`` is low, ``l2wr_addr`` and ``l2wr_data`` keep the last block written. A core reset leaves them undefined until the next block write.
 
 Link state
 ----------

@@ -199,6 +199,9 @@ module frc_tb;
   logic [255:0] l2wr_data_of [int];
   int last_accept_cycle;
   int l2wr_total;
+  bit l2wr_held;
+  logic [25:0] last_l2wr_addr;
+  logic [255:0] last_l2wr_data;
   int l2wr_window [$];
   bit kinds [$];
   bit record_window;
@@ -483,6 +486,7 @@ module frc_tb;
 
   function automatic void link_down();
     clear_store_reads();
+    l2wr_held = 0;
     l2_pending.delete();
     stale_queue.delete();
     foreach (tag_busy[t])
@@ -588,6 +592,10 @@ module frc_tb;
         end
       end
 
+      // the write channel holds the last block between writes, until a core reset
+      if (l2wr_valid !== 1'b1 && l2_link_up === 1'b1 && l2wr_held && {l2wr_addr, l2wr_data} !== {last_l2wr_addr, last_l2wr_data})
+        fail("l2wr_addr or l2wr_data changed while l2wr_valid was low");
+
       // block writes
       if (l2wr_valid === 1'b1) begin
         int key;
@@ -609,6 +617,9 @@ module frc_tb;
         l2wr_cycle_of[key] = cycle;
         l2wr_data_of[key] = l2wr_data;
         l2wr_total++;
+        l2wr_held = 1;
+        last_l2wr_addr = l2wr_addr;
+        last_l2wr_data = l2wr_data;
         if (record_window)
           l2wr_window.push_back(cycle);
       end
