@@ -21,3 +21,13 @@ set ::frc_keep_tree_args {-keep_tree -apply_ndr none}
 proc frc_report_layers {} {
   report_net_routing
 }
+
+# hold and limits on extracted parasitics of the routed design, routed and extracted again round by round
+proc frc_repair_routed_hold {hold_margin rules} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] -rounds 3
+}
+
+# extracted parasitics handed to the timer
+proc frc_extract_for_timing {rules} {
+  extract_parasitics -ext_model_file $rules -for_timing
+}
