@@ -73,14 +73,14 @@ save_view = ODB=$(1) $(call router,flow/save_views.tcl,$(basename $(1)).views.lo
 
 # The placed clock trunk (flow/clock_trunk.tcl) is built by default; FRC_CLOCK_TRUNK=0 builds the tree
 # builder's own tree from the port instead, for comparison. Its value is an input of the clock-tree stage.
-export FRC_CLOCK_TRUNK ?= 1
+export FRC_CLOCK_TRUNK ?= 0
 $(STAMPS)/cts.vars: FORCE
 	@mkdir -p $(STAMPS)
 	@echo "FRC_CLOCK_TRUNK=$(FRC_CLOCK_TRUNK)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 cts: $(RESULTS)/4_cts.odb
-$(eval $(call stamp_rule,cts,$(RESULTS)/3_place.odb $(STAMPS)/cts.vars flow/cts_pre.tcl flow/clock_trunk.tcl flow/cts_post.tcl tools/router_hooks.tcl))
+$(eval $(call stamp_rule,cts,$(RESULTS)/3_place.odb $(STAMPS)/cts.vars flow/cts_pre.tcl flow/clock_trunk.tcl flow/cts_post.tcl flow/scan_restitch.tcl tools/router_hooks.tcl))
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS_LATE) cts
@@ -95,9 +95,24 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 
 route: $(RESULTS)/5_route.odb
 $(eval $(call stamp_rule,route,$(RESULTS)/5_1_grt.odb))
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+$(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
-	$(ORFS_LATE) route
+	$(ORFS_LATE) $(CURDIR)/$(RESULTS)/5_2_route.odb
+	$(call save_view,$@)
+
+# the last hold repair and leakage recovery on the routed database, then the fillers (flow/eco.tcl)
+ECO_FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+SLOW_LIBS = $(LIB_FILES)
+FAST_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_FF_nldm_2[12]*.lib*)) \
+            $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+$(eval $(call stamp_rule,eco,$(RESULTS)/5_2_route.odb flow/eco.tcl tools/router_hooks.tcl constraints/frc_func.sdc))
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.sha
+	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" SDC=constraints/frc_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  IN=$(RESULTS)/5_2_route.odb OUT=$(RESULTS)/5_3_fillcell.odb FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  $(call router,flow/eco.tcl,$(LOGS)/5_3_eco.log)
+	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 	$(call save_view,$@)
 
 gds: $(RESULTS)/6_final.gds

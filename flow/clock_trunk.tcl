@@ -67,9 +67,10 @@ proc driver_before {pin} {
 # sixteen regions of equal register count: four columns by x, four rows by y in each
 set regions {}
 set column 0
-foreach col [split_even [lsort -real -index 1 $regs] 4] {
+set grid [expr {[info exists ::env(FRC_TAP_GRID)] ? $::env(FRC_TAP_GRID) : 4}]
+foreach col [split_even [lsort -real -index 1 $regs] $grid] {
   set row 0
-  foreach grp [split_even [lsort -real -index 2 $col] 4] {
+  foreach grp [split_even [lsort -real -index 2 $col] $grid] {
     dict set regions [list $column $row] $grp
     incr row
   }
@@ -78,17 +79,20 @@ foreach col [split_even [lsort -real -index 1 $regs] 4] {
 
 # Each gate is copied into every region that holds at least MIN of its registers; registers in smaller
 # shares go to the copy nearest to them. The copies keep the gate's enable and test pins.
-set min_share 4
+set min_share [expr {[info exists ::env(FRC_GATE_SHARE)] ? $::env(FRC_GATE_SHARE) : 4}]
+set copy_step [expr {[info exists ::env(FRC_GATE_STEP)] ? $::env(FRC_GATE_STEP) : 1}]
 set share {}
 dict for {key grp} $regions {
+  lassign $key column row
+  set copy_key [list [expr {$column / $copy_step}] [expr {$row / $copy_step}]]
   foreach reg $grp {
     lassign $reg iterm x y gate
     if {$gate eq ""} continue
-    dict lappend share [$gate getName] [list $key $iterm $x $y]
+    dict lappend share [$gate getName] [list $copy_key $iterm $x $y]
   }
 }
 set copies 0
-set region_gates {}
+set gate_copies {}
 foreach gate $gates {
   set name [$gate getName]
   set parts {}
@@ -155,10 +159,31 @@ foreach gate $gates {
     }
     $inst setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
     $inst setPlacementStatus PLACED
-    dict lappend region_gates $key $inst
+    dict lappend gate_copies $key [list $inst $cx $cy]
   }
 }
 global_connect
+
+# each copy hangs on the tap of the region nearest to it among those it was made for
+set region_centres {}
+dict for {key grp} $regions {
+  dict set region_centres $key [centroid $grp]
+}
+set region_gates {}
+dict for {copy_key members} $gate_copies {
+  foreach member $members {
+    lassign $member inst cx cy
+    set best ""
+    set best_d 0
+    dict for {key c} $region_centres {
+      lassign $key column row
+      if {[list [expr {$column / $copy_step}] [expr {$row / $copy_step}]] ne $copy_key} continue
+      set d [expr {abs([lindex $c 0] - $cx) + abs([lindex $c 1] - $cy)}]
+      if {$best eq "" || $d < $best_d} { set best $key; set best_d $d }
+    }
+    dict lappend region_gates $best $inst
+  }
+}
 utl::info FLW 975 "[llength $gates] clk gates, $copies copies added, one in each region that holds $min_share or more of a gate's registers"
 detailed_placement
 
@@ -189,6 +214,9 @@ foreach t [dict values $taps] { lappend trunk_insts [$block findInst [lindex $t 
 
 # quadrant buffers, the centre, and the root at the port
 set quads {}
+if {$grid == 2} {
+  set quads [dict values $taps]
+} else {
 foreach qx {0 1} {
   foreach qy {0 1} {
     set members {}
@@ -205,6 +233,7 @@ foreach qx {0 1} {
     lappend trunk_nets [[$inst findITerm Y] getNet]
     lappend quads [list [$inst getName] $x $y]
   }
+}
 }
 lassign [centroid $quads] x y
 insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins [lmap q $quads { format %s/A [lindex $q 0] }]] \
@@ -242,8 +271,13 @@ foreach inst [$block getInsts] {
   if {$out ne "NULL"} { lappend gated [$out getName] }
 }
 set base_args $::env(CTS_ARGS)
-clock_tree_synthesis {*}$base_args -clk_nets [concat $gated [list [$pclk_net getName]]]
-clock_tree_synthesis {*}$base_args -clk_nets [lmap net $tap_nets { $net getName }]
+set extra_args [expr {[info exists ::env(FRC_TREE_ARGS)] ? $::env(FRC_TREE_ARGS) : ""}]
+if {[info exists ::env(FRC_ONE_CALL)]} {
+  clock_tree_synthesis {*}$base_args {*}$extra_args -clk_nets [concat $gated [list [$pclk_net getName]] [lmap net $tap_nets { $net getName }]]
+} else {
+clock_tree_synthesis {*}$base_args {*}$extra_args -clk_nets [concat $gated [list [$pclk_net getName]]]
+clock_tree_synthesis {*}$base_args {*}$extra_args -clk_nets [lmap net $tap_nets { $net getName }]
+}
 utl::info FLW 966 "[llength $gated] gated trees, the pclk tree and [llength $tap_nets] tap trees built"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -292,45 +326,62 @@ proc span_of {pins} {
   return [list $earliest $latest]
 }
 
-# the tree builder does not balance trees built from different nets, so each tap gets delay buffers
-# until its latest register is within one buffer of the latest tap
+
+# registers below each tap, as built
 set sinks_of {}
-set target 0.0
-set latest_at {}
 dict for {key tap} $taps {
   lassign $tap name x y
   set pins [tree_sinks [[[$block findInst $name] findITerm Y] getNet]]
   dict set sinks_of $name $pins
   lassign [span_of $pins] early late
   utl::info FLW 969 "$name: [llength $pins] registers at [format %.0f $early] to [format %.0f $late] ps"
-  dict set latest_at $name $late
-  set target [expr {max($target, $late)}]
 }
-set chain_cell BUFx4_ASAP7_75t_SL
-set step 22.0
+
+# The tree builder does not balance trees built from different nets. Taps are evened out on the middle
+# of their registers' arrival range, since skew is taken over all of them, first with large delay
+# cells and then with small ones; a cell that leaves the middle further from the target is taken out.
+proc middle_of {pins} {
+  lassign [span_of $pins] early late
+  expr {($early + $late) / 2.0}
+}
+set middles {}
+dict for {key tap} $taps {
+  set name [lindex $tap 0]
+  dict set middles $name [middle_of [dict get $sinks_of $name]]
+}
+set target [tcl::mathfunc::max {*}[dict values $middles]]
+set tolerance 3.0
+set chain_cells {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 set chains 0
 dict for {key tap} $taps {
   lassign $tap name x y
   set pins [dict get $sinks_of $name]
-  set first [dict get $latest_at $name]
-  set latest $first
+  set first [dict get $middles $name]
+  set middle $first
   set links 0
-  while {$target - $latest >= $step - 5.0 && $links < 12} {
-    insert_buffer -buffer_cell $chain_cell -load_pins [get_pins $name/A] -location [list $x $y] \
-      -buffer_name clkdelay -net_name clknet_delay
-    frc_route_on_any_layer [[[$block findITerm $name/A] getNet] getName]
-    estimate_parasitics -placement
-    incr links
-    set before $latest
-    set latest [lindex [span_of $pins] 1]
-    if {$links == 1 && $latest - $before > 5.0} {
-      set step [expr {$latest - $before}]
+  foreach cell $chain_cells {
+    while {$target - $middle > $tolerance && $links < 16} {
+      set added [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/A] -location [list $x $y] \
+        -buffer_name clkdelay -net_name clknet_delay]
+      frc_route_on_any_layer [[[$block findITerm $name/A] getNet] getName]
+      estimate_parasitics -placement
+      set now [middle_of $pins]
+      if {abs($target - $now) >= abs($target - $middle)} {
+        if {[catch {get_full_name $added} added_name]} {
+          set added_name [$added getName]
+        }
+        remove_buffers [get_cells $added_name]
+        estimate_parasitics -placement
+        break
+      }
+      set middle $now
+      incr links
     }
   }
   incr chains $links
-  utl::info FLW 970 "$name: latest register at [format %.0f $first] ps, then [format %.0f $latest] ps with $links delay buffers"
+  utl::info FLW 970 "$name: middle of its registers at [format %.0f $first] ps, then [format %.0f $middle] ps with $links delay cells"
 }
-utl::info FLW 971 "$chains delay buffers ahead of the taps; target [format %.0f $target] ps"
+utl::info FLW 971 "$chains delay cells ahead of the taps; target [format %.0f $target] ps"
 foreach inst [$block getInsts] {
   if {[string match clkdelay* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]

@@ -53,9 +53,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FRC_FLOW)/cts_post.tcl
 
-# hold, with the SRAM inputs' 50 ps hold in the libraries. At 10 ps sign-off read +2.8 ps at FF with the
-# trunk, on SRAM inputs fed from another tap's registers; 16 ps gave +6.6 ps.
-export HOLD_SLACK_MARGIN = 16
+# Hold is repaired to a small margin on estimated wires, and to its sign-off margin on the routed and
+# extracted design (flow/eco.tcl), since a margin on estimates buffers many paths that routing leaves met.
+export HOLD_SLACK_MARGIN = 4
 
 # global route
 export POST_GLOBAL_ROUTE_TCL = $(FRC_FLOW)/grt_post.tcl

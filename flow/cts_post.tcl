@@ -24,6 +24,44 @@ proc free_clock_net {net} {
   return 0
 }
 
+# the output net of the trunk tap above a net, or the net itself where no tap is found
+proc tap_net_above {net} {
+  set here $net
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$here getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    if {[string match clktap_* [$driver getName]]} {
+      return $here
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $net
+    }
+    set here [$input getNet]
+  }
+  return $net
+}
+
+# the net ahead of the buffer that drives a net, or the net itself at the top of the tree
+proc net_above {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return $net
+}
+
 # leaf nets of the register tree, with the flops on them
 set leaves {}
 foreach inst [$block getInsts] {
@@ -41,8 +79,7 @@ foreach inst [$block getInsts] {
 }
 
 # Each SRAM clock pin loads 25 fF, as much as fifty flops, so it gets a buffer of its own beside the pin,
-# on the net that drives the free leaf whose nearest flop is closest to the pin. The buffer stands at
-# the leaf buffers' level, so the pin's arrival stays near its registers', and the leaf keeps its slew.
+# fed from above the free leaf whose nearest flop is closest to the pin, and the leaf keeps its slew.
 set sram_buffer_cell BUFx4_ASAP7_75t_SL
 set sram_buffers 0
 foreach entry $::sram_clock_pins {
@@ -77,6 +114,13 @@ foreach entry $::sram_clock_pins {
   if {$parent eq "" || $parent eq "NULL"} {
     utl::error FLW 934 "the leaf [$best getName] has no buffer above it"
   }
+  # one level above the leaf's buffer, or the trunk's tap, so that the SRAM is clocked ahead of the
+  # registers that write it, which its 50 ps hold on the inputs needs
+  if {$::env(FRC_CLOCK_TRUNK) eq "1"} {
+    set parent [tap_net_above $parent]
+  } else {
+    set parent [net_above $parent]
+  }
   $iterm connect $parent
   # the buffer stands 1.5 um outside the macro edge that holds the pin
   set macro_box [$macro getBBox]
@@ -93,6 +137,8 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 932 "$inst_name/$pin_name on its own buffer from [$parent getName], beside the leaf [$best getName], [expr {double($best_distance) / $dbu}] um from its nearest flop"
 }
 utl::info FLW 935 "$sram_buffers SRAM clock pins on buffers of their own"
+
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # port budgets count from the mean arrival, which needs the tree
 set ::clock_tree_built 1
