@@ -16,6 +16,9 @@ ROUTER_FLOW_VARS = OPENROAD_EXE=$(ROUTER_EXE) YOSYS_EXE=$(shell command -v yosys
 # one router session on a script: $(call router,SCRIPT,LOG)
 router = $(ROUTER_EXE) -exit -no_init -threads 8 $(1) > $(2) 2>&1 || (tail -20 $(2); false)
 
+# the same at four threads, for the hand-off views: $(call view_router,SCRIPT,LOG)
+view_router = $(ROUTER_EXE) -exit -no_init -threads 4 $(1) > $(2) 2>&1 || (tail -20 $(2); false)
+
 # equivalence of the placed netlist with the RTL: $(call equivalence,SYNTH_NETLIST PLACED_NETLIST,RTL_FILES,WORK_DIR)
 equivalence = tools/equivalence.sh $(1) $(3) $(2)
 
