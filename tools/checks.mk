@@ -139,3 +139,34 @@ trial-trunk-rules: cts
 	    > $(TRIAL_DIR)/rules_$$rule.log 2>&1 || { tail -20 $(TRIAL_DIR)/rules_$$rule.log; exit 1; }; \
 	  sed -n '/^RULE /,$$p' $(TRIAL_DIR)/rules_$$rule.log; \
 	done
+
+# Hand-off views checked by use: the abstract and each corner's Liberty in a small parent that
+# places the block (checks/views.tcl, MODE=model), against the hand-off netlist and SPEF timed
+# flat under the same constraints (MODE=flat), compared by checks/views_compare.py.
+VIEWS_CHECK_DIR = $(CHECKS_DIR)/views
+VIEWS_CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+lower = $(shell echo $(1) | tr A-Z a-z)
+
+# $(call views_sessions,VIEWS,MODEL_VIEWS,OUT_DIR,CORNER): a session that stops leaves no figures,
+# which the comparison reports as a failure.
+views_sessions = mkdir -p $(3)/$(4) && \
+	{ env MODE=model CORNER=$(4) WORK_DIR=$(3)/$(4) LEFS="$(VIEWS_CHECK_LEFS)" VIEWS_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SDC=checks/views/parent.sdc $(CHECK_ROUTER) checks/views.tcl > $(3)/$(4)/model.log 2>&1; \
+	  env MODE=flat CORNER=$(4) WORK_DIR=$(3)/$(4) LIBS="$(call view_libs,$(4))" NETLIST=$(1)/frc.v \
+	    SPEF=$(1)/frc_$(call lower,$(4)).spef BLOCK_SDC=constraints/frc_func.sdc SDC=checks/views/parent.sdc \
+	    $(CHECK_ROUTER) checks/views.tcl > $(3)/$(4)/flat.log 2>&1; true; }
+
+.PHONY: check-views check-views-fails
+check-views:
+	rm -rf $(VIEWS_CHECK_DIR)
+	$(foreach corner,$(VIEW_CORNERS),$(call views_sessions,$(VIEWS_DIR),$(VIEWS_DIR),$(VIEWS_CHECK_DIR),$(corner)) && ) true
+	$(call check_run,views,$(VIEWS_CHECK_DIR)/compare.log,python3 checks/views_compare.py $(VIEWS_CHECK_DIR) $(VIEW_CORNERS))
+
+# the SS Liberty with the setup arc of ls_valid 10 ps later
+check-views-fails:
+	rm -rf $(VIEWS_CHECK_DIR)_bad
+	mkdir -p $(VIEWS_CHECK_DIR)_bad/views
+	cp $(VIEWS_DIR)/frc.lef $(VIEWS_CHECK_DIR)_bad/views/
+	python3 checks/views/shift_arc.py $(VIEWS_DIR)/frc_ss.lib $(VIEWS_CHECK_DIR)_bad/views/frc_ss.lib ls_valid setup_rising 10
+	$(call views_sessions,$(VIEWS_DIR),$(VIEWS_CHECK_DIR)_bad/views,$(VIEWS_CHECK_DIR)_bad,SS)
+	$(call check_fails,views,$(VIEWS_CHECK_DIR)_bad/compare.log,python3 checks/views_compare.py $(VIEWS_CHECK_DIR)_bad SS)
