@@ -37,6 +37,35 @@ model = ["sim/fakeregfile_64x64.sv"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
+# committed hand-off views against those that make handoff has just built
+[[rebuilt]]
+committed = "views/frc.lef"
+built = "build/views/frc.lef"
+
+[[rebuilt]]
+committed = "views/frc_ss.lib"
+built = "build/views/frc_ss.lib"
+
+[[rebuilt]]
+committed = "views/frc_tt.lib"
+built = "build/views/frc_tt.lib"
+
+[[rebuilt]]
+committed = "views/frc_ff.lib"
+built = "build/views/frc_ff.lib"
+
+[[rebuilt]]
+committed = "views/frc_func.sdc"
+built = "build/views/frc_func.sdc"
+
+[[rebuilt]]
+committed = "views/frc_shift.sdc"
+built = "build/views/frc_shift.sdc"
+
+[[rebuilt]]
+committed = "views/frc_vt_mix.txt"
+built = "build/views/frc_vt_mix.txt"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
