@@ -117,7 +117,7 @@ routed-timing:
 	grep -hE "^(corner|tns|worst)" $(FLOW_DIR)/timing_routed_ss.rpt $(FLOW_DIR)/timing_routed_ff.rpt
 
 # the whole sign-off run on the routed design, and the own checks on it
-ROUTED_CHECKS = check-xprop check-xprop-netlist check-scan check-vt-mix check-clock-tree check-cells-util
+ROUTED_CHECKS = check-xprop check-xprop-netlist check-scan check-vt-mix check-clock-tree check-cells-util check-views
 ROUTED_INPUTS = XPROP_NETLIST=$(RESULTS)/6_final.v SCAN_NETLIST=$(RESULTS)/6_final.v \
 	VT_LAYOUT=$(RESULTS)/6_final.odb CTS_LAYOUT=$(RESULTS)/6_final.odb CTS_SPEF=$(RESULTS)/6_final.spef \
 	PLACED_DEF=$(RESULTS)/6_final.def
