@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=8 SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/frc.v DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	$(ROUTER_FLOW_VARS) $(FLOW_ARGS)
 
-.PHONY: FORCE all synth outline place views cts grt route gds routed-timing signoff handoff picture layout-picture trunk-picture timing check-flow check-flow-fails check-floorplan check-floorplan-fails equiv early lock ci ci-flow clean
+.PHONY: FORCE all synth outline place views cts grt route gds routed-timing signoff handoff integration-tables picture layout-picture trunk-picture timing check-flow check-flow-fails check-floorplan check-floorplan-fails equiv early lock ci ci-flow clean
 
 all: place
 
@@ -161,6 +161,11 @@ handoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
 	    echo "$$view $$(stat -c %s $(VIEWS_DIR)/$$view) $$(sha256sum $(VIEWS_DIR)/$$view | cut -d' ' -f1)"; \
 	  done; } > $(VIEWS_DIR)/frc_checksums.txt
 	cat $(VIEWS_DIR)/frc_vt_mix.txt $(VIEWS_DIR)/frc_checksums.txt
+
+# pin and port-timing tables of the integration notes, from the committed views
+HANDOFF_RUN ?= whole run G (commit 12801da)
+integration-tables:
+	python3 flow/integration_tables.py --views views --run "$(HANDOFF_RUN)" --document doc/integration.rst
 
 picture: doc/frc_placed.png
 doc/frc_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
