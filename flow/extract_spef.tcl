@@ -15,6 +15,9 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set spef $::env(VIEWS_DIR)/frc_[string tolower [lindex $::env(CORNERS) 0]].spef
 write_spef $spef
+
+# The date is blanked, so that the file and its checksum repeat from one build to the next.
+exec sed -i {1,10s/^\*DATE .*/*DATE ""/} $spef
 foreach corner [lrange $::env(CORNERS) 1 end] {
   file copy -force $spef $::env(VIEWS_DIR)/frc_[string tolower $corner].spef
 }
