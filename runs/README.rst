@@ -195,3 +195,5 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      - 0
      - 52.6% / 57.3%
      - Sign-off runs, Whole run H
+
+The hand-off views built from whole run G's database, and their check against flat timing, are recorded in Hand-off views of whole run G.
