@@ -130,6 +130,7 @@ What was not checked
 
 * The parent's wires to the block are ideal and unrouted, so the check shows that the LEF places and that its pins match the Liberty, not that a parent routes to them. The LEF has no obstruction on M8, where the block's power straps run.
 * The models' pin capacitances, transition and capacitance limits, minimum period and pulse widths are not compared.
+* The models leave out the constraints' exceptions with ``-to``, which are the bounds on the crossings between ``clk`` and ``pclk``. The parent's constraints have none either, so a port path that crossed between the clocks would be timed alike on both sides and pass unseen.
 * The scan shift mode has no model, and its flat timing is left to the parent.
 * Timing through the SRAMs rests on their typical views at every corner and is an estimate.
 * ``make check-views`` runs in ``make signoff`` but not in CI, which stops at placement, and ``make check-views-fails`` needs routed views, so it is not among the CI's failing-input checks either.
