@@ -22,7 +22,10 @@ write_timing_model -library_name frc_$corner $liberty
 set file [open $liberty]
 set lines [split [read -nonewline $file] \n]
 close $file
-set lines [lreplace $lines 0 0 "/* $stamp */" \
+if {[string match "*generated-by*" [lindex $lines 0]]} {
+  set lines [lrange $lines 1 end]
+}
+set lines [linsert $lines 0 "/* $stamp */" \
   "/* The SRAMs inside frc (fakeregfile_64x64 and fakeram7_64x256) have typical views only, */" \
   "/* which are used at every corner, so figures through them are estimates. */"]
 set file [open $liberty w]
@@ -41,10 +44,13 @@ write_abstract_lef -bloat_occupied_layers $lef
 set file [open $lef]
 set lines [split [read -nonewline $file] \n]
 close $file
+if {[string match "*generated-by*" [lindex $lines 0]]} {
+  set lines [lrange $lines 1 end]
+}
 set kept [list "# $stamp"]
 set in_obstruction 0
 set keep_layer 1
-foreach line [lrange $lines 1 end] {
+foreach line $lines {
   if {[regexp {^\s*OBS\s*$} $line]} {
     set in_obstruction 1
   } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
