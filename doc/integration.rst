@@ -21,7 +21,78 @@ Obligations of the shader core and the GPU
 Clocks and timing
 -----------------
 
-Port budgets count from the mean clock arrival at the block's registers. The block's insertion delay (at most 350 ps at SS) is therefore not charged to the ports, and the parent must balance its own clock to that mean. Port registers are clocked within 30 ps of it. In whole run G the mean arrival at the registers is 245 ps at SS, 190 ps at TT and 162 ps at FF, and the port registers lie within 18.7 ps of it at SS (runs: Sign-off runs). Hold inside the block is +6.6 ps at FF in that run, on SRAM write-data pins; timing the block flat inside the parent can read internal hold a few picoseconds worse than the block alone, so the parent's flat timing has to check it.
+``clk`` (909 ps) and ``pclk`` (5 ns) are asynchronous to each other. Every data port is registered next to its pin in the domain of its clock. The APB port, ``scan_in[15]`` and ``scan_out[15]`` belong to ``pclk``, and the other data ports to ``clk``, so no port path crosses between the clocks. The resets are described below.
+
+The block's port budgets count from the mean arrival of each clock at the block's registers, not from its clock pin. Minimum delays are 0 at every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay outside the block
+   * - ``ls_``
+     - ``clk``
+     - 410 ps
+   * - ``l2rd_``, ``l2wr_``, ``l2_link_up``
+     - ``clk``
+     - 455 ps
+   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 364 ps (40% of the period)
+   * - ``apb_``, ``scan_in[15]``, ``scan_out[15]``
+     - ``pclk``
+     - 2 ns (40% of the period)
+
+The parent balances its clock to that mean. Its clock must reach the block's ``clk`` pin earlier than the facing registers of the load-store unit and the L2 slice by the block's mean arrival at each corner (table below), so that the registers on both sides of a port are clocked together. The parent can plan for up to 350 ps of insertion inside the block at SS, which is the specification's cap. Every port register of the block is clocked within 30 ps of the mean. The block's own timing takes each port register at its own arrival against the budget from the mean, so that spread is already inside the block's slacks. A parent timed with the Liberty models sees the insertion in their arcs, and the models' insertion at each corner is the last table of Port timing below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure of whole run G (ps)
+     - SS
+     - TT
+     - FF
+     - read by
+   * - mean arrival of ``clk`` at the registers
+     - 245
+     - 190
+     - 162
+     - sign-off
+   * - ``clk`` port register farthest from that mean, of 774
+     - 18.7
+     - 14.0
+     - 12.8
+     - sign-off
+   * - mean arrival of ``pclk`` at the registers
+     - 56
+     - 42
+     - 34
+     - sign-off
+   * - ``pclk`` port register farthest from that mean, of 51
+     - 0.5
+     - 0.4
+     - 0.4
+     - sign-off
+   * - latest ``clk`` sink (registers 216 to 268, SRAMs 274 to 292)
+     - 292
+     - not measured
+     - not measured
+     - own clock-tree check
+   * - ``clk`` skew at the registers
+     - 52
+     - not measured
+     - not measured
+     - own clock-tree check
+   * - worst hold slack inside the block, both modes
+     - +35.9
+     - +23.2
+     - +6.6
+     - sign-off
+
+The own clock-tree check reads the extracted routed database at SS only. It holds the specification's 30 ps and 350 ps, and it counts 744 port registers, within 18 ps of a mean of 243 ps. Sign-off's own limit on the port registers is 5% of the period (45.5 ps), and it does not check the insertion cap.
+
+The worst hold path at FF ends on the write-data pins of a block-store register file and starts at registers on another tap of the clock trunk. The margin is small, so a parent that times the block flat with a larger derate than the block's 5% can read it negative.
 
 Views
 -----
