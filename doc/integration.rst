@@ -16,7 +16,6 @@ Obligations of the shader core and the GPU
 
 * A block address belongs to one instance at a time. Before another shader core writes a block address that this instance may hold, software flushes this instance (``CONTROL.FLUSH``) and waits for ``STATUS.FLUSH_DONE``. The unit that moves work between shader cores must enforce this, because read-merge writes back whole lines and two instances holding partial writes to one block would lose one core's texels.
 * Flush at the end of every dispatch whose results are read by another agent, since a partial block stays open until its set needs the way.
-* Hold ``rst_n`` low for at least four ``clk`` cycles, and ``presetn`` for at least four ``pclk`` cycles, with the clocks running.
 
 Clocks and timing
 -----------------
@@ -93,6 +92,35 @@ The parent balances its clock to that mean. Its clock must reach the block's ``c
 The own clock-tree check reads the extracted routed database at SS only. It holds the specification's 30 ps and 350 ps, and it counts 744 port registers, within 18 ps of a mean of 243 ps. Sign-off's own limit on the port registers is 5% of the period (45.5 ps), and it does not check the insertion cap.
 
 The worst hold path at FF ends on the write-data pins of a block-store register file and starts at registers on another tap of the clock trunk. The margin is small, so a parent that times the block flat with a larger derate than the block's 5% can read it negative.
+
+Resets
+------
+
+Each domain has its own active-low reset, which enters through a synchronizer of two plain flops without an asynchronous clear. Both edges of the internal reset are therefore timed like any other signal, and a reset takes effect only while its clock runs (Fellfield-FRC specification, Resets). The parent may assert and release either reset at any time relative to its clock. The Liberty models give the resets a setup arc and no hold arc, and the block's constraints bound each reset's path into its synchronizer at one core period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``rst_n`` alone (``clk`` domain)
+     - ``presetn`` alone (``pclk`` domain, APB slave)
+   * - minimum width
+     - four ``clk`` cycles low, with ``clk`` running
+     - four ``pclk`` cycles low, with ``pclk`` running
+   * - state
+     - The gather state, the queues, the encoder pipeline and the credit counters are cleared, and every open block is dropped. Registers and counters take their reset values (Fellfield-FRC interface, APB port).
+     - A transfer in progress ends. The core side finishes or drops the request that it holds and returns to rest. Core state, counters included, is unchanged.
+   * - ports during the reset
+     - ``ls_ready`` and ``l2_link_up`` are low. L2 returns and credits are ignored. APB transfers end with ``apb_pslverr`` set and change nothing.
+     - ``apb_pready`` stays low while ``presetn`` is low or being synchronized, and a transfer waits.
+   * - first access after the reset
+     - ``ls_ready`` is low for the first cycle after the reset. ``l2_link_up`` rises two ``clk`` cycles after the internal reset ends, and the L2 slice grants its first credits only then. An APB transfer that starts within 60 ns of ``rst_n`` rising ends with ``apb_pslverr``, and a later one executes, because the core holds its ready flag low for 32 ``clk`` cycles after its internal reset ends and until it has seen the APB request at rest.
+     - A transfer in the first cycle after ``presetn`` rises waits until the slave leaves reset, then executes.
+   * - checked by
+     - testbench runs ``test=core_reset`` (five resets of 4 to 8 cycles in mid-traffic, with reads outstanding, credits held, and credit pulses and returns during the last reset that must be ignored) and ``test=apb_reset`` (resets of 2, 5 and 50 cycles at eight points across an APB transfer, with accesses from the first cycle after), and the four-state reset simulation (three core resets)
+     - testbench run ``test=apb_reset`` (resets of five ``pclk`` cycles in the middle of transfers with traffic running, each followed by an access that must execute, and the counters checked afterwards), and the four-state reset simulation (two APB resets)
+
+The behaviour is the specification's (Fellfield-FRC specification, Resets) and the interface's (Fellfield-FRC interface, Load-store write port, Link state and APB port). Neither states a cycle count from the ``rst_n`` pin to ``ls_ready`` or ``l2_link_up``, which depends on the synchronizer. The testbench requires ``ls_ready`` low from the fourth cycle of a core reset and rising at most one cycle before ``l2_link_up``, and ``l2_link_up`` low five cycles into a core reset and high eight cycles after it ends (Fellfield-FRC verification, Testbench). The first cycle in which an APB transfer executes after a core reset is bounded by the testbench, not checked, and the number of ``pclk`` cycles before the slave leaves an APB reset is not stated. ``test=apb_reset`` also applies core resets of two cycles, shorter than the minimum, to see that the APB side notices them. What such a pulse does to the core state is not stated.
 
 Views
 -----
