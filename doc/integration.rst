@@ -122,12 +122,80 @@ Each domain has its own active-low reset, which enters through a synchronizer of
 
 The behaviour is the specification's (Fellfield-FRC specification, Resets) and the interface's (Fellfield-FRC interface, Load-store write port, Link state and APB port). Neither states a cycle count from the ``rst_n`` pin to ``ls_ready`` or ``l2_link_up``, which depends on the synchronizer. The testbench requires ``ls_ready`` low from the fourth cycle of a core reset and rising at most one cycle before ``l2_link_up``, and ``l2_link_up`` low five cycles into a core reset and high eight cycles after it ends (Fellfield-FRC verification, Testbench). The first cycle in which an APB transfer executes after a core reset is bounded by the testbench, not checked, and the number of ``pclk`` cycles before the slave leaves an APB reset is not stated. ``test=apb_reset`` also applies core resets of two cycles, shorter than the minimum, to see that the APB side notices them. What such a pulse does to the core state is not stated.
 
+Power
+-----
+
+The block has one supply, ``VDD`` at 0.70 V at TT (0.63 V at SS, 0.77 V at FF), and ``VSS``. Its supply pins are the M9 straps in the LEF, 47 of each rail, 1.6 um wide and as tall as the core. A ``VSS`` and ``VDD`` pair repeats every 5.4 um, the first ``VSS`` strap centred at x = 3.16 um and each ``VDD`` strap 2.7 um east of a ``VSS`` strap (Fellfield-FRC floorplan, Power grid). The block's own M8 straps lie under them and are not in the LEF, so the parent must keep its M8 off the block and join the block's supply on M9 only.
+
+Sign-off computes the block's drop with each rail held ideal at 162 points on its M9 straps, which stand for the parent grid's connections. They lie under pads of 16 by 16 um, 18 for each rail, with the ``VDD`` and ``VSS`` pads staggered. Each pad covers three straps of its rail, and each of those straps takes three points 6 um apart. Positions are in um from the block's lower left corner, and ``signoff/frc.feeds.toml`` lists every point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - pad centres, x
+     - pad centres, y
+     - points
+   * - ``VDD``
+     - 32.86, then every 43.2 to 248.86 (six)
+     - 30, 80, 130
+     - 162
+   * - ``VSS``
+     - 8.56, then every 43.2 to 224.56 (six)
+     - 55, 105, 150
+     - 162
+
+The block's drop below holds for a parent that joins the block's M9 straps at these pads or more densely. A parent that joins them elsewhere, or at fewer places, changes the block's own drop, which must then be computed again.
+
+Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``clk`` at 909 ps), from sign-off's power check of whole run G:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - the nine SRAMs, from their Liberty power and 3 mW each (an estimate)
+     - 78.6
+   * - sequential cells
+     - 15.4
+   * - clock network
+     - 12.9
+   * - combinational cells
+     - 8.1
+   * - total, of which 1.4 mW is leakage
+     - 115.0
+
+The run's energy is 701 nJ. The activity comes from a simulation without cell delays, so glitch power is left out.
+
+In a hierarchy the drops of the levels add. The specification allows 2% of each rail, 14 mV at 0.7 V, from the parent's supply to the block's cells, so the parent's grid may drop only 14 mV less the block's own worst drop before the block's feed points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - limit
+     - block's worst static drop, whole run G
+     - where
+     - left for the parent's grid
+   * - ``VDD``
+     - 14.0 mV
+     - 12.7 mV (1.81%)
+     - block-store register file ``u_block_store.g_macro[6]`` at (93.572, 101.856)
+     - 1.3 mV (0.19%)
+   * - ``VSS``
+     - 14.0 mV
+     - 8.8 mV (1.26%)
+     - block-store register file ``u_block_store.g_macro[1]`` at (85.212, 59.856)
+     - 5.2 mV (0.74%)
+
+The block's drop is static, at the workload's power at TT with 3 mW in each SRAM, and rests on the SRAMs' typical views, so it is an estimate. The block takes 90% of the ``VDD`` limit itself. A parent grid that can't hold 1.3 mV at the ``VDD`` pads needs a denser grid in the block or more feed points, and a new run to show the block's drop with them.
+
 Views
 -----
 
 The LEF, the Liberty files, the SDCs and the Vt-mix count are kept in ``views/`` with a note on how they are renewed. The GDS, the netlist and the SPEF are not committed, and the hand-off record of each run gives their size and SHA-256 (runs: Hand-off views of whole run G).
 
-The LEF has the block's pins as placed, an obstruction over the whole block on each of M1 to M7, and the supply pins ``VDD`` and ``VSS`` on the M9 straps. The block's own M8 straps are not in the LEF, so the parent must keep its M8 off the block and join the block's supply on M9 only.
+The LEF has the block's pins as placed, an obstruction over the whole block on each of M1 to M7, and the supply pins ``VDD`` and ``VSS`` on the M9 straps. The supply pins are described under Power.
 
 Each Liberty file is written with only its corner loaded, from the SPEF that sign-off uses at that corner and from the functional SDC without its driving cell, because a driving cell on the clock port would be counted into every arc. The setup and hold checks in the model hold the block's 5% derate. Its delays and clock tree delays are without it, so the parent applies its own cell derate to the block as to any cell. Both SRAMs have typical views only, which every corner uses, so any figure through them is an estimate, and each Liberty file says so at its head. The model covers the functional mode. The scan shift mode has no model and is timed flat from the netlist and SPEF with ``frc_shift.sdc``. Resets have no hold figure, because their hold is not checked.
 
@@ -569,8 +637,3 @@ Clock insertion from the clock pin to the registers and SRAMs (ps):
      - 35.2
 
 .. generated tables, end
-
-Power
------
-
-The block's power pins are the M9 straps. Static IR drop inside the block is held to 2% of the supply with the feed points on those straps. The parent's own drop adds to this, so the limit is shared between the two levels.
