@@ -190,6 +190,94 @@ In a hierarchy the drops of the levels add. The specification allows 2% of each 
 
 The block's drop is static, at the workload's power at TT with 3 mW in each SRAM, and rests on the SRAMs' typical views, so it is an estimate. The block takes 90% of the ``VDD`` limit itself. A parent grid that can't hold 1.3 mV at the ``VDD`` pads needs a denser grid in the block or more feed points, and a new run to show the block's drop with them.
 
+Scan
+----
+
+The block has full scan in 16 chains, stitched by placement (Fellfield-FRC specification, Test). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 hold the ``clk`` flops and chain 15 the ``pclk`` flops, so no chain crosses between the clocks. ``scan_en`` is the shift enable of every scan flop and the test enable of every clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains, whole run G
+     - clock
+     - flops each
+     - bit at ``scan_out``
+   * - 0, 5, 10
+     - ``clk``
+     - 1,505
+     - inverted
+   * - 1, 3, 4, 6 to 9, 11 to 14
+     - ``clk``
+     - 1,506
+     - as shifted in
+   * - 2
+     - ``clk``
+     - 1,508
+     - as shifted in
+   * - 15
+     - ``pclk``
+     - 59
+     - inverted
+
+The chains hold all 22,648 flops. The scan flop has only an inverting output, so every link of a chain inverts. A bit taken in at an edge reaches ``scan_out`` after L - 1 further edges in a chain of L flops, inverted when L is odd. The buffers at the scan pins do not invert. The project's scan shift simulation of run G's netlist shifted every chain at 10 ns and checked 2,520 bits at the scan outputs without an error.
+
+In shift mode both clocks run at 10 ns, ``scan_en`` is held at 1 and both resets at 1. The shift-mode constraints are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - shift mode
+   * - ``clk`` and ``pclk``
+     - 10 ns each
+   * - uncertainty
+     - 27 ps setup, 8 ps hold
+   * - held
+     - ``scan_en`` = 1, ``rst_n`` = ``presetn`` = 1
+   * - ``clk`` ports with ``scan_in[14:0]`` and ``scan_out[14:0]``
+     - input and output delay at most 4 ns and at least 0, from the mean arrival of ``clk`` at the registers
+   * - ``apb_`` ports with ``scan_in[15]`` and ``scan_out[15]``
+     - input and output delay at most 4 ns and at least 0, from the mean arrival of ``pclk``
+   * - drive and load at the ports
+     - ``BUFx2_ASAP7_75t_R``, 10 fF
+   * - variation
+     - 5% on cells and nets, 10% on the SRAMs
+   * - paths between ``clk`` and ``pclk``
+     - 10 ns at most, no hold check
+
+The tester may change each scan input only from 0 to 4 ns after a clock edge, and it may sample each scan output in the last 4 ns before the next edge. Both windows count from the mean arrival at the block's registers, as the functional budgets do. Sign-off's shift-mode slacks against these budgets in whole run G are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift mode, whole run G
+     - SS
+     - TT
+     - FF
+     - worst path
+   * - setup (ns)
+     - +5.55
+     - +5.69
+     - +5.77
+     - ``apb_psel`` to the APB slave's state
+   * - setup at the outputs (ns)
+     - +5.65
+     - +5.75
+     - +5.81
+     - to ``scan_out[3]`` at SS, ``scan_out[0]`` at TT and FF
+   * - hold (ps)
+     - +35.9
+     - +23.2
+     - +6.6
+     - inside the block, as in the functional mode
+   * - hold at the outputs (ps)
+     - +116.1
+     - +74.5
+     - +51.7
+     - to ``scan_out[7]``
+
+There is no capture mode of its own. A capture with ``scan_en`` low is timed by the functional mode at 909 ps. Sign-off holds ``scan_en`` constant in both modes, so a change of ``scan_en`` is timed at neither. The layout flow leaves ``scan_en`` free during placement and repair, with the 364 ps budget of the functional mode, so its paths to the scan flops and clock gates were repaired but are not signed off. The shift mode has no Liberty model (Views).
+
 Views
 -----
 
