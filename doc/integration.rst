@@ -14,8 +14,10 @@ Obligations of the L2 slice
 Obligations of the shader core and the GPU
 ------------------------------------------
 
-* A block address belongs to one instance at a time. Before another shader core writes a block address that this instance may hold, software flushes this instance (``CONTROL.FLUSH``) and waits for ``STATUS.FLUSH_DONE``. The unit that moves work between shader cores must enforce this, because read-merge writes back whole lines and two instances holding partial writes to one block would lose one core's texels.
-* Flush at the end of every dispatch whose results are read by another agent, since a partial block stays open until its set needs the way.
+* A block address belongs to one instance at a time. Read-merge reads the old line and writes the whole line back, so two instances that both held partial writes to one block would each write back the other's old texels (Fellfield-FRC specification, Ownership of a block address). The unit that moves work between shader cores must enforce this.
+* Before another shader core writes a block address that this instance may hold, software writes ``CONTROL.FLUSH`` to this instance and waits until ``STATUS.FLUSH_DONE`` reads 1. The flush makes every open way start evicting two cycles after the register write is taken in the core domain, and ``FLUSH_DONE`` rises once every block that was open or evicting then has been sent on the L2 write channel (Fellfield-FRC specification, Gather).
+* Writes may continue during a flush, but the blocks that they open are not part of it. This includes a write that was held by a full set and commits after the command, so the shader core must stop writing the addresses that move before the flush. The specification gives software no status of a held write. Where one may be pending, software stops every write to the instance and waits for ``STATUS.IDLE``, which reads 1 only when no way is open or evicting and nothing is in flight (Fellfield-FRC interface, APB port).
+* Flush at the end of every dispatch whose results are read by another agent, because a partial block stays open until its set needs the way.
 
 Clocks and timing
 -----------------
@@ -277,6 +279,35 @@ The tester may change each scan input only from 0 to 4 ns after a clock edge, an
      - to ``scan_out[7]``
 
 There is no capture mode of its own. A capture with ``scan_en`` low is timed by the functional mode at 909 ps. Sign-off holds ``scan_en`` constant in both modes, so a change of ``scan_en`` is timed at neither. The layout flow leaves ``scan_en`` free during placement and repair, with the 364 ps budget of the functional mode, so its paths to the scan flops and clock gates were repaired but are not signed off. The shift mode has no Liberty model (Views).
+
+Vt mix
+------
+
+The count of standard cells per threshold flavour in the routed database is handed over with the views, with fill, decap, tap cells and macros left out. The own Vt check reads the same count on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flavour
+     - cells, whole run G
+     - share
+     - limit of the specification
+   * - SLVT
+     - 9,726
+     - 7.7%
+     - at most 35%
+   * - LVT
+     - 16,127
+     - 12.8%
+     -
+   * - RVT
+     - 100,113
+     - 79.5%
+     - at least 30%
+   * - total
+     - 125,966
+     - 100%
+     -
 
 Views
 -----
