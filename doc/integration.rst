@@ -3,6 +3,8 @@ Integration notes
 
 ``frc`` is one hard macro for each shader core, twelve in the GPU. It is handed over as GDS, an abstract LEF, Liberty at SS, TT and FF, the routed netlist, SPEF at each corner, the SDC of each mode and the count of cells per Vt flavour, all built by ``make handoff`` from the routed database. The ports, registers and protocol rules are in the interface description (Fellfield-FRC interface).
 
+The figures in these notes are of whole run G (commit 12801da), whose sign-off ends SIGNOFF PASS, and each names that run. The items that stay open are listed at the end, under Known limitations.
+
 Obligations of the L2 slice
 ---------------------------
 
@@ -756,3 +758,46 @@ Clock insertion from the clock pin to the registers and SRAMs (ps):
      - 35.2
 
 .. generated tables, end
+
+Known limitations
+-----------------
+
+Open items on the pending list, both of whole run G:
+
+* Cells against the plan. The layout has 125,966 placed cells, 2.52 times the planned 50,000, because the RTL needs about twice the planned cells (Fellfield-FRC floorplan, Outline). The project's own cell-count check fails. The outline was therefore sized from the synthesized netlist, and the die is larger than the plan's (Fellfield-FRC specification, Outline and RTL freeze).
+* Cell ceiling. The 109,424 synthesized and 125,966 placed cells exceed the specification's ceiling of 100,000. Sign-off reads the locked 100,000 as the planned size and allows 1.5 times it, so its size check passes (109,143 cells counted) while the ceiling is missed.
+
+Clocks and timing:
+
+* The specification's insertion cap and port-register spread are checked by the own clock-tree check, at SS only (Clocks and timing).
+* The clock trunk is drawn at the least width with double spacing, because the plan's double width is not on the width table of M6 and M7 (Fellfield-FRC floorplan, Trunk). Sign-off's routing check holds nets with a non-default rule to the LEF's spacing only, so the double spacing is not checked.
+* The trunk's gate copies double the clock network, with 2,229 clock buffers and 303 gates in whole run G against 974 and 48 with the tree builder's own tree in whole run C. Each gate's enable net drives up to sixteen copies across the die. Setup on those nets passes at sign-off, and no own check looks at them apart.
+* A change of ``scan_en`` is not timed at sign-off (Scan).
+* Timing through the SRAMs rests on their typical views at every corner and is an estimate. The extraction rules hold one RC model, so the three corners share one SPEF.
+* The block's constraints bound the crossings between ``clk`` and ``pclk`` at one core period. The Liberty models leave these bounds out, and the views check's parent has none either, so a port path that crossed between the clocks would pass that check unseen. No port path of the block crosses.
+* The flow has changed since whole run G. The tree builder's own tree is now the default, the scan chains are reordered by clock leaf after the tree, and a routed stage repairs hold and recovers leakage on extracted wires. Every figure of run G in these notes will be replaced by the final run's.
+
+Views:
+
+* The views check leaves the parent's wires ideal and unrouted. It shows that the LEF places and that its pins match the Liberty, not that a parent routes to them.
+* The models' pin capacitances, transition and capacitance limits, minimum period and pulse widths are not compared with flat timing.
+* The scan shift mode has no model, and its flat timing is left to the parent.
+* The SPEF names the port nets by the block's ports, so a flat timing inside a parent annotated 831 of them only in part. The block has not been timed flat inside a parent.
+* The views check runs in ``make signoff``, not in CI.
+
+Power and layout:
+
+* The drop is static only, with the supplies ideal at the feed points. No dynamic drop was computed.
+* The SRAMs' power is their Liberty power and 3 mW each, and the activity has no glitches, so the power and the drop are estimates (Power).
+* The DRC deck runs on 89 of the die's 442 windows in each draw. Whole run G's own draw and three more (seeds 2 to 4) passed, and the rest of the die is not checked by the deck. About 124,000 markers in the 13 rule classes that stock blocks break too are not judged.
+* The SRAMs are black boxes at DRC and LVS.
+
+Verification (Fellfield-FRC verification, Limits of the bench):
+
+* Whole run G's mutant draw caught 30 of 30 mutants over all modules and 20 of 20 in control logic. The draws with seeds 2 and 3 on the present testbench caught 27 of 30 and 17 of 20 each. Their survivors are three changes to single texel cells of the cost lanes (seed 2), and one other cost-lane change, the gather unit's row match, an inverted write clock at one register file, the reset of the encoder's used gate, an inverted lane load condition and the evict unit's merge preference (seed 3; runs: Sign-off runs, Further draws on run G's layout). A fault in one texel cell of a cost lane can therefore change the choice of extra bits unseen.
+* Eviction order and the LRU choice are checked only through the data and the order of copies of one address. The round-robin between full and merged blocks is checked only against three merged blocks in a row.
+* The first cycle in which an APB transfer executes after a core reset is bounded, not checked. The testbench's bound of four ``clk`` edges on a read's answer rests on the synchronizer depth of the RTL, which the specification does not state.
+* A counter write in the cycle of a counted event is not exercised.
+* Ports are sampled at clock edges, so a glitch or an unknown value between edges is not seen.
+* Simulation of the RTL from an all-ones start stops at time 0 on the gather unit's open-way assertion. The netlist, which carries no assertions, runs from all ones.
+* The project's SRAM models return a read of a row written at the same edge inverted, and stop the run on such a collision from the first edge at which both ports are idle. A parent simulation with these models behaves the same.
