@@ -3,7 +3,7 @@ Integration notes
 
 ``frc`` is one hard macro for each shader core, twelve in the GPU. It is handed over as GDS, an abstract LEF, Liberty at SS, TT and FF, the routed netlist, SPEF at each corner, the SDC of each mode and the count of cells per Vt flavour, all built by ``make handoff`` from the routed database. The ports, registers and protocol rules are in the interface description (Fellfield-FRC interface).
 
-The figures in these notes are of whole run G (commit 12801da), whose sign-off ends SIGNOFF PASS, and each names that run. The items that stay open are listed at the end, under Known limitations.
+The figures in these notes are of whole run G (commit 12801da), whose sign-off ends SIGNOFF PASS, and each names that run. The project's own cell-count check fails in that run, and it stands with the other open items at the end, under Known limitations.
 
 Obligations of the L2 slice
 ---------------------------
@@ -93,7 +93,7 @@ The parent balances its clock to that mean. Its clock must reach the block's ``c
      - +6.6
      - sign-off
 
-The own clock-tree check reads the extracted routed database at SS only. It holds the specification's 30 ps and 350 ps, and it counts 744 port registers, within 18 ps of a mean of 243 ps. Sign-off's own limit on the port registers is 5% of the period (45.5 ps), and it does not check the insertion cap.
+The own clock-tree check reads the extracted routed database at SS only. It holds both of the specification's limits above, and it counts 744 port registers, within 18 ps of a mean of 243 ps. Sign-off's own limit on the port registers is 5% of the period (45.5 ps), and it does not check the insertion cap.
 
 The worst hold path at FF ends on the write-data pins of a block-store register file and starts at registers on another tap of the clock trunk. The margin is small, so a parent that times the block flat with a larger derate than the block's 5% can read it negative.
 
@@ -124,7 +124,7 @@ Each domain has its own active-low reset, which enters through a synchronizer of
      - testbench runs ``test=core_reset`` (five resets of 4 to 8 cycles in mid-traffic, with reads outstanding, credits held, and credit pulses and returns during the last reset that must be ignored) and ``test=apb_reset`` (resets of 2, 5 and 50 cycles at eight points across an APB transfer, with accesses from the first cycle after), and the four-state reset simulation (three core resets)
      - testbench run ``test=apb_reset`` (resets of five ``pclk`` cycles in the middle of transfers with traffic running, each followed by an access that must execute, and the counters checked afterwards), and the four-state reset simulation (two APB resets)
 
-The behaviour is the specification's (Fellfield-FRC specification, Resets) and the interface's (Fellfield-FRC interface, Load-store write port, Link state and APB port). Neither states a cycle count from the ``rst_n`` pin to ``ls_ready`` or ``l2_link_up``, which depends on the synchronizer. The testbench requires ``ls_ready`` low from the fourth cycle of a core reset and rising at most one cycle before ``l2_link_up``, and ``l2_link_up`` low five cycles into a core reset and high eight cycles after it ends (Fellfield-FRC verification, Testbench). The first cycle in which an APB transfer executes after a core reset is bounded by the testbench, not checked, and the number of ``pclk`` cycles before the slave leaves an APB reset is not stated. ``test=apb_reset`` also applies core resets of two cycles, shorter than the minimum, to see that the APB side notices them. What such a pulse does to the core state is not stated.
+The behaviour is the specification's (Fellfield-FRC specification, Resets) and the interface's (Fellfield-FRC interface, Load-store write port, Link state and APB port). Neither states a cycle count from the ``rst_n`` pin to ``ls_ready`` or ``l2_link_up``, which depends on the synchronizer. The testbench requires ``ls_ready`` low from the fourth cycle of a core reset and rising at most one cycle before ``l2_link_up``, and ``l2_link_up`` low five cycles into a core reset and high eight cycles after it ends (Fellfield-FRC verification, Testbench). The testbench bounds the first cycle in which an APB transfer executes after a core reset, and does not check it. The number of ``pclk`` cycles before the slave leaves an APB reset is not stated. ``test=apb_reset`` also applies core resets of two cycles, shorter than the minimum, to see that the APB side notices them. What such a pulse does to the core state is not stated.
 
 Power
 -----
@@ -280,7 +280,7 @@ The tester may change each scan input only from 0 to 4 ns after a clock edge, an
      - +51.7
      - to ``scan_out[7]``
 
-There is no capture mode of its own. A capture with ``scan_en`` low is timed by the functional mode at 909 ps. Sign-off holds ``scan_en`` constant in both modes, so a change of ``scan_en`` is timed at neither. The layout flow leaves ``scan_en`` free during placement and repair, with the 364 ps budget of the functional mode, so its paths to the scan flops and clock gates were repaired but are not signed off. The shift mode has no Liberty model (Views).
+There is no capture mode of its own. A capture with ``scan_en`` low is timed by the functional mode at 909 ps. Sign-off holds ``scan_en`` constant in both modes, so a change of ``scan_en`` is timed at neither. The layout flow leaves ``scan_en`` free during placement and repair, with the 364 ps budget of the functional mode, so its paths to the scan flops and clock gates were repaired but are not signed off.
 
 Vt mix
 ------
@@ -773,7 +773,7 @@ Clocks and timing:
 * The clock trunk is drawn at the least width with double spacing, because the plan's double width is not on the width table of M6 and M7 (Fellfield-FRC floorplan, Trunk). Sign-off's routing check holds nets with a non-default rule to the LEF's spacing only, so the double spacing is not checked.
 * The trunk's gate copies double the clock network, with 2,229 clock buffers and 303 gates in whole run G against 974 and 48 with the tree builder's own tree in whole run C. Each gate's enable net drives up to sixteen copies across the die. Setup on those nets passes at sign-off, and no own check looks at them apart.
 * A change of ``scan_en`` is not timed at sign-off (Scan).
-* Timing through the SRAMs rests on their typical views at every corner and is an estimate. The extraction rules hold one RC model, so the three corners share one SPEF.
+* Timing through the SRAMs rests on their typical views at every corner and is an estimate. The three corners share one RC model (Views).
 * The block's constraints bound the crossings between ``clk`` and ``pclk`` at one core period. The Liberty models leave these bounds out, and the views check's parent has none either, so a port path that crossed between the clocks would pass that check unseen. No port path of the block crosses.
 * The flow has changed since whole run G. The tree builder's own tree is now the default, the scan chains are reordered by clock leaf after the tree, and a routed stage repairs hold and recovers leakage on extracted wires. Every figure of run G in these notes will be replaced by the final run's.
 
@@ -794,9 +794,9 @@ Power and layout:
 
 Verification (Fellfield-FRC verification, Limits of the bench):
 
-* Whole run G's mutant draw caught 30 of 30 mutants over all modules and 20 of 20 in control logic. The draws with seeds 2 and 3 on the present testbench caught 27 of 30 and 17 of 20 each. Their survivors are three changes to single texel cells of the cost lanes (seed 2), and one other cost-lane change, the gather unit's row match, an inverted write clock at one register file, the reset of the encoder's used gate, an inverted lane load condition and the evict unit's merge preference (seed 3; runs: Sign-off runs, Further draws on run G's layout). A fault in one texel cell of a cost lane can therefore change the choice of extra bits unseen.
+* Whole run G's mutant draw caught 30 of 30 mutants over all modules and 20 of 20 in control logic. The draws with seeds 2 and 3 on the present testbench caught 27 of 30 and 17 of 20 each. Their survivors are three changes to single texel cells of the cost lanes (seed 2), and one other cost-lane change, the gather unit's row match, an inverted write clock at one register file, the reset of the encoder's used gate, an inverted lane load condition and the evict unit's merge preference, in the draw with seed 3 (runs: Sign-off runs, Further draws on run G's layout). A fault in one texel cell of a cost lane can therefore change the choice of extra bits unseen.
 * Eviction order and the LRU choice are checked only through the data and the order of copies of one address. The round-robin between full and merged blocks is checked only against three merged blocks in a row.
-* The first cycle in which an APB transfer executes after a core reset is bounded, not checked. The testbench's bound of four ``clk`` edges on a read's answer rests on the synchronizer depth of the RTL, which the specification does not state.
+* The testbench's bound of four ``clk`` edges on a read's answer rests on the synchronizer depth of the RTL, which the specification does not state. The first cycle in which an APB transfer executes after a core reset is bounded, not checked (Resets).
 * A counter write in the cycle of a counted event is not exercised.
 * Ports are sampled at clock edges, so a glitch or an unknown value between edges is not seen.
 * Simulation of the RTL from an all-ones start stops at time 0 on the gather unit's open-way assertion. The netlist, which carries no assertions, runs from all ones.
