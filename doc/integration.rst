@@ -24,7 +24,7 @@ Obligations of the shader core and the GPU
 Clocks and timing
 -----------------
 
-``clk`` (909 ps) and ``pclk`` (5 ns) are asynchronous to each other. Every data port is registered next to its pin in the domain of its clock. The APB port, ``scan_in[15]`` and ``scan_out[15]`` belong to ``pclk``, and the other data ports to ``clk``, so no port path crosses between the clocks. The resets are described below.
+``clk`` (909 ps) and ``pclk`` (5 ns) are asynchronous to each other. Every data port is registered in the domain of its clock. The APB port, ``scan_in[15]`` and ``scan_out[15]`` belong to ``pclk``, and the other data ports to ``clk``, so no port path crosses between the clocks. The resets are described below.
 
 The block's port budgets count from the mean arrival of each clock at the block's registers, not from its clock pin. Minimum delays are 0 at every port.
 
@@ -87,7 +87,7 @@ The parent balances its clock to that mean. Its clock must reach the block's ``c
      - not measured
      - not measured
      - own clock-tree check
-   * - worst hold slack inside the block, both modes
+   * - worst hold slack at the registers and SRAMs, both modes
      - +35.9
      - +23.2
      - +6.6
@@ -273,14 +273,14 @@ The tester may change each scan input only from 0 to 4 ns after a clock edge, an
      - +35.9
      - +23.2
      - +6.6
-     - inside the block, as in the functional mode
+     - the functional mode's worst paths
    * - hold at the outputs (ps)
      - +116.1
      - +74.5
      - +51.7
      - to ``scan_out[7]``
 
-There is no capture mode of its own. A capture with ``scan_en`` low is timed by the functional mode at 909 ps. Sign-off holds ``scan_en`` constant in both modes, so a change of ``scan_en`` is timed at neither. The layout flow leaves ``scan_en`` free during placement and repair, with the 364 ps budget of the functional mode, so its paths to the scan flops and clock gates were repaired but are not signed off.
+There is no capture mode of its own. A capture with ``scan_en`` low is timed by the functional mode at 909 ps. Sign-off holds ``scan_en`` constant in both modes, so a change of ``scan_en`` is timed at neither. The layout flow leaves ``scan_en`` free during placement and repair, with the 364 ps budget of the functional mode, so the layout's repair sees its paths to the scan flops and clock gates, but sign-off does not.
 
 Vt mix
 ------
@@ -784,7 +784,7 @@ Views:
 * The scan shift mode has no model, and its flat timing is left to the parent.
 * The SPEF names the port nets by the block's ports, so a flat timing inside a parent annotated 831 of them only in part. The block has not been timed flat inside a parent.
 * The views check runs in ``make signoff``, not in CI.
-* The generator of the pin and port-timing tables (``make integration-tables``) sorts their rows by interface group only. Where a group has a row for each clock (scan and resets), the order of the two rows follows the set order of the generator's interpreter, which changes from one invocation to the next, so a rerun on unchanged views can swap them.
+* The generator of the pin and port-timing tables (``make integration-tables``) sorts their rows by interface group only. Where a group has a row for each clock (scan and resets), the order of the two rows follows Python's string hashing, which is seeded afresh at each run, so a rerun on unchanged views can swap them.
 
 Power and layout:
 
