@@ -16,7 +16,7 @@ Obligations of the L2 slice
 Obligations of the shader core and the GPU
 ------------------------------------------
 
-* A block address belongs to one instance at a time. Read-merge reads the old line and writes the whole line back, so two instances that both held partial writes to one block would each write back the other's old texels (Fellfield-FRC specification, Ownership of a block address). The unit that moves work between shader cores must enforce this.
+* A block address belongs to one instance at a time. Read-merge reads the old line and writes the whole line back, so two instances that both held partial writes to one block would each write back the other's old texels (Fellfield-FRC specification, Ownership of a block address). The unit that moves work between shader cores must enforce this. It is named here by its role only, because the project holds no description of the GPU's units.
 * Before another shader core writes a block address that this instance may hold, software writes ``CONTROL.FLUSH`` to this instance and waits until ``STATUS.FLUSH_DONE`` reads 1. The flush makes every open way start evicting two cycles after the register write is taken in the core domain, and ``FLUSH_DONE`` rises once every block that was open or evicting then has been sent on the L2 write channel (Fellfield-FRC specification, Gather).
 * Writes may continue during a flush, but the blocks that they open are not part of it. This includes a write that was held by a full set and commits after the command, so the shader core must stop writing the addresses that move before the flush. The specification gives software no status of a held write. Where one may be pending, software stops every write to the instance and waits for ``STATUS.IDLE``, which reads 1 only when no way is open or evicting and nothing is in flight (Fellfield-FRC interface, APB port).
 * Flush at the end of every dispatch whose results are read by another agent, because a partial block stays open until its set needs the way.
