@@ -124,7 +124,7 @@ Each domain has its own active-low reset, which enters through a synchronizer of
      - testbench runs ``test=core_reset`` (five resets of 4 to 8 cycles in mid-traffic, with reads outstanding, credits held, and credit pulses and returns during the last reset that must be ignored) and ``test=apb_reset`` (resets of 2, 5 and 50 cycles at eight points across an APB transfer, with accesses from the first cycle after), and the four-state reset simulation (three core resets)
      - testbench run ``test=apb_reset`` (resets of five ``pclk`` cycles in the middle of transfers with traffic running, each followed by an access that must execute, and the counters checked afterwards), and the four-state reset simulation (two APB resets)
 
-The behaviour is the specification's (Fellfield-FRC specification, Resets) and the interface's (Fellfield-FRC interface, Load-store write port, Link state and APB port). Neither states a cycle count from the ``rst_n`` pin to ``ls_ready`` or ``l2_link_up``, which depends on the synchronizer. The testbench requires ``ls_ready`` low from the fourth cycle of a core reset and rising at most one cycle before ``l2_link_up``, and ``l2_link_up`` low five cycles into a core reset and high eight cycles after it ends (Fellfield-FRC verification, Testbench). The testbench bounds the first cycle in which an APB transfer executes after a core reset, and does not check it. The number of ``pclk`` cycles before the slave leaves an APB reset is not stated. ``test=apb_reset`` also applies core resets of two cycles, shorter than the minimum, to see that the APB side notices them. What such a pulse does to the core state is not stated.
+The behaviour is the specification's (Fellfield-FRC specification, Resets) and the interface's (Fellfield-FRC interface, Load-store write port, Link state and APB port). Neither states a cycle count from the ``rst_n`` pin to ``ls_ready`` or ``l2_link_up``, which depends on the synchronizer. The testbench requires ``ls_ready`` low from the fourth cycle of a core reset and rising at most one cycle before ``l2_link_up``, and ``l2_link_up`` low five cycles into a core reset and high eight cycles after it ends (Fellfield-FRC verification, Testbench). After a core reset the testbench requires a transfer that starts 6 ``pclk`` cycles or more after ``l2_link_up`` rises to execute, and does not check the first cycle in which one does (Fellfield-FRC verification, Runs). The number of ``pclk`` cycles before the slave leaves an APB reset is not stated. ``test=apb_reset`` also applies core resets of two cycles, shorter than the minimum, to see that the APB side notices them. What such a pulse does to the core state is not stated.
 
 Power
 -----
