@@ -85,6 +85,9 @@ module frc_evict #(
   logic [SLOT_INDEX_BITS-1:0] slot_read;
   logic [SLOT_INDEX_BITS-1:0] slot_write;
   logic [SLOT_BITS-1:0] slot_count;
+  logic [511:0] slot_head_texels;
+  logic [25:0]  slot_head_addr;
+  logic [5:0]   slot_head_row;
   logic        merged_offer;
   logic [5:0]  merged_offer_row;
   logic [25:0] merged_offer_addr;
@@ -221,10 +224,16 @@ module frc_evict #(
   end
 
   // merged block slots, bypassed while empty
+  // The read pointer never takes its fourth code, which reads the last slot
+  // like the third, so the head is two plain selects and never out of range.
+  assign slot_head_texels = slot_read[1] ? slot_texels[2] : slot_read[0] ? slot_texels[1] : slot_texels[0];
+  assign slot_head_addr = slot_read[1] ? slot_addr[2] : slot_read[0] ? slot_addr[1] : slot_addr[0];
+  assign slot_head_row = slot_read[1] ? slot_row[2] : slot_read[0] ? slot_row[1] : slot_row[0];
+
   assign merged_offer = slot_count != '0 || merged_valid;
-  assign merged_offer_row = slot_count != '0 ? slot_row[slot_read] : merged_row;
-  assign merged_offer_addr = slot_count != '0 ? slot_addr[slot_read] : merged_addr;
-  assign merged_offer_texels = slot_count != '0 ? slot_texels[slot_read] : merged_texels;
+  assign merged_offer_row = slot_count != '0 ? slot_head_row : merged_row;
+  assign merged_offer_addr = slot_count != '0 ? slot_head_addr : merged_addr;
+  assign merged_offer_texels = slot_count != '0 ? slot_head_texels : merged_texels;
 
   assign slot_pop = merged_taken && slot_count != '0;
   assign slot_push = merged_valid && !(merged_taken && slot_count == '0);
