@@ -40,6 +40,7 @@ open(sys.argv[2], "w").write(head + ";" + rest)
 PY
 done
 cp -r "$stages" "$work/in/stages"
+threads=${TOOL_THREADS:-8}
 
 # the RTL leaves some values open (ref.findings: x, undriven), so an x of the RTL may take any value
 cat > "$work/rtl.yaml" <<JOB
@@ -58,7 +59,7 @@ reset: {rst_n: 0, presetn: 0}
 reset_cycles: 6
 constants: {scan_en: 0}
 hints: ['in/stages']
-threads: 8
+threads: $threads
 budget_wall_s: 900
 report_json: rtl.json
 log_file: rtl.eqcheck.log
@@ -75,7 +76,7 @@ registers: paired
 clock: ['clk', 'pclk']
 control_rule: off
 constants: {scan_en: 0}
-threads: 8
+threads: $threads
 budget_wall_s: 600
 report_json: layout.json
 log_file: layout.eqcheck.log

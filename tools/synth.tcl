@@ -4,7 +4,11 @@ set rtl_files [lrange $argv 1 end]
 set platform $::env(PLATFORM_DIR)
 file mkdir $out_dir
 
-set_thread_count 8
+set threads 8
+if {[info exists ::env(TOOL_THREADS)]} {
+  set threads $::env(TOOL_THREADS)
+}
+set_thread_count $threads
 
 # slow corner, three thresholds; the first library sets ps
 foreach vt {R L SL} {

@@ -3,6 +3,9 @@ ROUTER_EXE := $(shell command -v laypnr)
 EQUIV_EXE := $(shell command -v eqcheck)
 SIMULATOR_EXE := $(shell command -v poppy)
 
+# threads of synthesis, of the router's own sessions and of the equivalence proofs
+export TOOL_THREADS ?= 8
+
 # synthesis: $(call synthesize,OUT_DIR,RTL_FILES)
 synthesize = mkdir -p $(1) && { PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_EXE) tools/synth.tcl $(1) $(2) > $(1)/synth.log 2>&1 \
 	|| { tail -20 $(1)/synth.log; false; }; } && grep -h "FLOW-040" $(1)/synth.log
@@ -14,7 +17,7 @@ export FRC_ROUTER_HOOKS := $(CURDIR)/tools/router_hooks.tcl
 ROUTER_FLOW_VARS = OPENROAD_EXE=$(ROUTER_EXE) YOSYS_EXE=$(shell command -v yosys) ROUTER_CTS_ARGS='-max_skew 40'
 
 # one router session on a script: $(call router,SCRIPT,LOG)
-router = $(ROUTER_EXE) -exit -no_init -threads 8 $(1) > $(2) 2>&1 || (tail -20 $(2); false)
+router = $(ROUTER_EXE) -exit -no_init -threads $(TOOL_THREADS) $(1) > $(2) 2>&1 || (tail -20 $(2); false)
 
 # equivalence of the placed netlist with the RTL: $(call equivalence,SYNTH_NETLIST PLACED_NETLIST,RTL_FILES,WORK_DIR)
 equivalence = tools/equivalence.sh $(1) $(3) $(2)
