@@ -42,7 +42,13 @@ done
 cp -r "$stages" "$work/in/stages"
 threads=${TOOL_THREADS:-8}
 
-# the RTL leaves some values open (ref.findings: x, undriven), so an x of the RTL may take any value
+# By default the netlist must agree whatever an x of the RTL holds. EQUIV_RTL_X=any lets such an x
+# take any value that serves, which proves less.
+case ${EQUIV_RTL_X:-exact} in
+  exact) golden_x=free ;;
+  any) golden_x=dont_care ;;
+  *) echo "EQUIV_RTL_X must be exact or any" >&2; exit 4 ;;
+esac
 cat > "$work/rtl.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -51,7 +57,7 @@ verilog_design1_top: 'frc'
 verilog_design2_top: 'frc'
 liberty_files: [$lib_list]
 mode: replace
-golden_x: dont_care
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk', 'pclk']
 control_rule: off
