@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=8 SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/frc.v DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	$(ROUTER_FLOW_VARS) $(FLOW_ARGS)
 
-.PHONY: FORCE all synth outline place views cts grt route gds routed-timing signoff handoff picture layout-picture trunk-picture timing check-flow check-flow-fails check-floorplan check-floorplan-fails equiv early lock ci ci-flow clean
+.PHONY: FORCE all synth outline place views cts grt route gds routed-timing signoff handoff picture layout-picture trunk-picture timing check-flow check-flow-fails check-floorplan check-floorplan-fails equiv equiv-fails early lock ci ci-flow clean
 
 all: place
 
@@ -192,6 +192,15 @@ check-floorplan-fails:
 equiv:
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_STAGES=$(SYNTH_DIR)/stages \
 	  $(call equivalence,$(SYNTH_DIR)/frc.v $(RESULTS)/3_place.v,$(RTL_FILES),build/eq)
+
+# the proof must fail on RTL whose x reaches a port, here the APB read data between reads
+EQUIV_BAD_DIR = build/eq_bad
+EQUIV_BAD_RTL = $(subst rtl/frc_apb.sv,tests/cases/frc_apb_prdata_x.sv,$(RTL_FILES))
+equiv-fails:
+	rm -rf $(EQUIV_BAD_DIR)
+	$(call synthesize,$(EQUIV_BAD_DIR)/synth,$(EQUIV_BAD_RTL))
+	! env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_STAGES=$(EQUIV_BAD_DIR)/synth/stages \
+	  $(call equivalence,$(EQUIV_BAD_DIR)/synth/frc.v $(EQUIV_BAD_DIR)/synth/frc.v,$(EQUIV_BAD_RTL),$(EQUIV_BAD_DIR)/proof)
 
 early:
 	signoff run signoff/frc.toml -j 8 --early $(RESULTS)/3_place.def --out build/signoff/early
