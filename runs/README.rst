@@ -195,3 +195,12 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      - 0
      - 52.6% / 57.3%
      - Sign-off runs, Whole run H
+   * - commit a26d0d2, merged-slot head without an x, both equivalence proofs with an x of the RTL matched
+     - placement, equivalence
+     - +9.8
+     - 0
+     - +20.5
+     - 0.099
+     - not routed
+     - 53.0% / 54.6%
+     - Equivalence of the placed netlist in two proofs

@@ -33,7 +33,7 @@ The picture is the placed design of the layout run of the frozen RTL (encoder gr
 
 ## RTL freeze
 
-The RTL is frozen at commit e98c58e with `LANES` = 5. The core is 252.288 by 157.68 um and the die 256.608 by 162.0 um (41,570.5 um2), sized for 53% utilization at the first floorplan (Fellfield-FRC specification, Outline and RTL freeze). An RTL change from here on needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit e98c58e with `LANES` = 5. The core is 252.288 by 157.68 um and the die 256.608 by 162.0 um (41,570.5 um2), sized for 53% utilization at the first floorplan (Fellfield-FRC specification, Outline and RTL freeze). An RTL change from here on needs a reason from a report, a review or a failing test. One such change followed from the equivalence record: the eviction unit reads the head of its three merged-block slots without passing their end (commit a26d0d2), so the equivalence proof no longer lets an x of the RTL take any value. Runs G and H predate it.
 
 ## Layout of the repository
 
@@ -62,7 +62,8 @@ The test command, which CI runs, is `make ci`.
 
 | target | what it does |
 |---|---|
-| `make ci` | sign-off's lock, design, bench, mutant and coverage checks; the flow through placement with its log checks; equivalence of the placed netlist with the RTL; the early sign-off run on the placed DEF; the floorplan check; the model self-test; the SRAM unit bench and its collision case; every project check on its bad input; the four-state reset simulation |
+| `make ci` | sign-off's lock, design, bench, mutant and coverage checks; the flow through placement with its log checks; equivalence of the placed netlist with the RTL, in which an x of the RTL must be matched; the early sign-off run on the placed DEF; the floorplan check; the model self-test; the SRAM unit bench and its collision case; every project check on its bad input; the four-state reset simulation |
+| `make equiv-fails` | the equivalence proof on RTL whose APB read data is x between reads, which must not pass; it ends at the proof's 15-minute budget, so it runs outside CI |
 | `make gds` | the flow from the RTL to the routed database and GDS; a stage reruns when the content of its inputs changes |
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`); about 50 minutes on 8 cores |
 | `make handoff` | the hand-off views in `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF (each corner in a session of its own, from the SDC without its driving cell), netlist, SPEF and SDC |
