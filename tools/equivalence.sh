@@ -40,8 +40,15 @@ open(sys.argv[2], "w").write(head + ";" + rest)
 PY
 done
 cp -r "$stages" "$work/in/stages"
+threads=${TOOL_THREADS:-8}
 
-# the RTL leaves some values open (ref.findings: x, undriven), so an x of the RTL may take any value
+# By default the netlist must agree whatever an x of the RTL holds. EQUIV_RTL_X=any lets such an x
+# take any value that serves, which proves less.
+case ${EQUIV_RTL_X:-exact} in
+  exact) golden_x=free ;;
+  any) golden_x=dont_care ;;
+  *) echo "EQUIV_RTL_X must be exact or any" >&2; exit 4 ;;
+esac
 cat > "$work/rtl.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -50,7 +57,7 @@ verilog_design1_top: 'frc'
 verilog_design2_top: 'frc'
 liberty_files: [$lib_list]
 mode: replace
-golden_x: dont_care
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk', 'pclk']
 control_rule: off
@@ -58,7 +65,7 @@ reset: {rst_n: 0, presetn: 0}
 reset_cycles: 6
 constants: {scan_en: 0}
 hints: ['in/stages']
-threads: 8
+threads: $threads
 budget_wall_s: 900
 report_json: rtl.json
 log_file: rtl.eqcheck.log
@@ -75,7 +82,7 @@ registers: paired
 clock: ['clk', 'pclk']
 control_rule: off
 constants: {scan_en: 0}
-threads: 8
+threads: $threads
 budget_wall_s: 600
 report_json: layout.json
 log_file: layout.eqcheck.log
