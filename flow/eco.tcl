@@ -47,6 +47,7 @@ proc report_state {label} {
 
 frc_extract_for_timing $rules
 report_state "routed"
+set routed_setup [expr {1e12 * [sta::worst_slack_cmd max]}]
 
 
 # Leakage recovery: each SLVT or LVT data cell, from the most setup slack down, goes to RVT (an SLVT
@@ -111,16 +112,25 @@ foreach candidate [lsort -real -decreasing -index 2 $candidates] {
 utl::info FLW 981 "leakage recovery: [llength $candidates] cells above the guard of $guard ps, [dict get $swapped R] to RVT, [dict get $swapped L] to LVT, $kept kept"
 
 # A swap also changes the load on the cells ahead of it, which the check through the cell itself does
-# not see. Swapped cells on paths that end below the guard go back, worst paths first.
+# not see. Swapped cells on paths that end below the guard, or on the nets of such paths, go back,
+# worst paths first, until setup is back at the guard or at the routed figure if that was lower.
+set target [expr {min($guard, $routed_setup)}]
 set reverted 0
 for {set round 0} {$round < 20} {incr round} {
-  if {1e12 * [sta::worst_slack_cmd max] >= $guard} break
+  if {1e12 * [sta::worst_slack_cmd max] >= $target} break
   set names {}
-  foreach path [find_timing_paths -path_delay max -slack_max $guard -group_path_count 500 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max $target -group_path_count 500 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
-      set name [get_full_name [get_property [get_property $point pin] instance]]
-      if {[dict exists $swaps $name]} {
+      set pin [get_property $point pin]
+      if {![catch {get_full_name [get_property $pin instance]} name] && [dict exists $swaps $name]} {
         dict set names $name 1
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      foreach load [get_pins -quiet -of_objects $net] {
+        if {![catch {get_full_name [get_property $load instance]} name] && [dict exists $swaps $name]} {
+          dict set names $name 1
+        }
       }
     }
   }
