@@ -192,9 +192,11 @@ doc/frc_trunk.png: $(RESULTS)/6_final.def flow/trunk_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def LEFS="$(LEF_FILES)" IMAGE=$@ \
 	  openroad -exit -no_init flow/trunk_picture.tcl > $(FLOW_DIR)/trunk_picture.log 2>&1
 
+# the top of the clock tree: the trunk, or the port's net and the two levels that carry the double spacing
+PICTURE_CLOCK_NETS = $(if $(filter 1,$(FRC_CLOCK_TRUNK)),clknet_trunk*,clk clknet_0_clk clknet_1_* clknet_2_*)
 layout-picture: doc/frc_layout.png
 doc/frc_layout.png: $(RESULTS)/6_final.def flow/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def LEFS="$(LEF_FILES)" IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def LEFS="$(LEF_FILES)" IMAGE=$@ CLOCK_NETS="$(PICTURE_CLOCK_NETS)" \
 	  openroad -exit -no_init flow/layout_picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
 
 # placed timing at SS in the functional mode, with the worst endpoints by unit
