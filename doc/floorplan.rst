@@ -141,157 +141,74 @@ Sign-off feeds each rail at points on its M9 straps that stand for the parent gr
 Clock structure
 ---------------
 
-``clk`` enters at the middle of the south edge and reaches about 22,600 flops, the 48 clock gates of the RTL and the 17 clock pins of the nine SRAMs. It is carried by a placed trunk to sixteen taps, and the tree builder drives the leaves from the taps (``flow/clock_trunk.tcl``, run in the clock-tree step before the tree builder). ``pclk`` reaches only the APB slave at the south edge and gets a tree of its own from the tree builder, six buffers in whole run G.
+``clk`` enters at the middle of the south edge and reaches about 22,600 flops, the 48 clock gates of the RTL and the 17 clock pins of the nine SRAMs. The tree builder builds its own tree from the port, balancing the gated branches against the rest. ``pclk`` reaches only the APB slave at the south edge and gets a tree of its own, six buffers.
 
-Regions and clock gates
-~~~~~~~~~~~~~~~~~~~~~~~
+The plan carried ``clk`` on a placed trunk to about sixteen taps. Three attempts at that trunk missed the closure bar for the clock, which asks for skew at the registers and clock power no worse than the tree builder's own tree, at most 350 ps of insertion at SS and port registers within 30 ps of the mean arrival. The structure is chosen by this rule: the one that meets that bar; where both meet it or both miss it, the one with less clock power. The tree builder's own tree meets it, so the flow builds it, and the trunk is kept behind ``FRC_CLOCK_TRUNK=1`` (runs: Clock structure and hold at their causes). This is a miss of the plan. The trunk clocked registers of one tap through a long common path, which spared about 2,000 hold buffers (2,827 against 4,855 in runs J and I), but each of its 303 gate copies and sixteen taps had a tree of its own, which doubled clock power, and its taps could be evened out only in steps of a delay cell, which left 48 to 52 ps of skew against 32.
 
-The register clock pins, counted through the clock gates, are split into sixteen regions of equal count: four columns by x, then four rows by y within each column, 1,411 or 1,412 registers each. A clock gate's registers are spread wide: the decoder's chunk gate has 1,552 registers over 94 by 135 um, and a gate hung whole on one tap made that tap's tree reach across the die. Each gate is therefore copied into every region that holds four or more of its registers. A copy keeps the gate's enable and test-enable nets and takes the gate's registers in its region, registers in smaller shares go to the nearest copy, and the largest share keeps the gate itself. The flow adds 255 copies to the 48 gates, 303 in all. Sign-off's structure check allows cloned gates, and its equivalence checks prove every gate as an enable.
+Top of the tree
+~~~~~~~~~~~~~~~
 
-Trunk
-~~~~~
-
-Each tap (``BUFx12f``, SLVT) stands at the centroid of its region's registers and drives the region's ungated registers and the gates standing in it. Four quadrant buffers stand at the centroids of their four taps, a centre buffer at the centroid of the quadrant buffers (122.4, 81.2 um), and the root buffer 1 um inside the core at the port (128.3, 3.2 um). The spine, the centre net and the four quadrant nets, about 950 um of wire, are held to M6 and M7; the port's 3 um stub to the root keeps to the pin's layer. All seven nets take a double-spacing rule, and the trunk's buffers and nets are fixed against later repair.
-
-The tree builder first builds the trees behind the gates and the ``pclk`` tree, then each tap's tree, which balances the gated branches against the tap's ungated registers. It does not balance trees that it builds from different nets, so each tap then gets ``BUFx4`` delay buffers, about 22 ps each at SS, until its latest register is within one buffer of the latest tap; the flow adds 7.
-
-The plan asks for double width as well as double spacing on the trunk. M6 and M7 allow no width between the least, 0.032 um, and 0.16 um, so double width cannot be drawn. At 0.16 um, global routing took trunk nets off M6 and M7, so the trunk is drawn at the least width with double spacing (``make trial-trunk-rules`` on the clock-tree database of whole run G):
-
-.. list-table::
-   :header-rows: 1
-
-   * - rule on the six trunk nets
-     - nets that leave M6 and M7
-     - wire off M6 and M7 (um)
-   * - double spacing, least width (the flow's)
-     - 0 of 6
-     - 0
-   * - 0.16 um on M6 and M7
-     - 1 of 6
-     - 29.6 of the centre net's 283.3
-   * - 0.16 um at twice the wide-wire spacing, double spacing below
-     - 6 of 6
-     - 892.9 of 954.8
+The port's net and the three levels of buffers below it take a double-spacing rule. Double width is not on the M2 to M7 width tables, whose next legal width is five times the least, so the router would draw it as taper.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 
-The SRAM clock pins are disconnected before the tree is built, so that the tree builder makes no separate macro tree for them. Afterwards each pin gets a ``BUFx4`` of its own, 1.5 um outside the macro edge that holds the pin, driven by the net above the leaf of the register tree whose nearest flop lies closest to the pin. The SRAM thus sits at the leaf level beside the registers around it, which eases the 50 ps input hold of every SRAM pin, and its pin, which loads 25 fF, as much as fifty flops, stays off the register leaf. The first layouts hung the pins on the leaf itself, two to four on one leaf: 211 register clock pins on six leaves then reached 178 ps of slew at TT against the limit of 60 ps, and the SRAMs' insertion 358 ps (runs: Sign-off runs, whole run A). The return buffer's clock pin is 47.6 um from the nearest flop, so its buffer's input net carries the longest wire to an SRAM.
+The SRAM clock pins are disconnected before the tree is built, so that the tree builder makes no separate macro tree for them. Afterwards each pin gets a ``BUFx4`` of its own, 1.5 um outside the macro edge that holds the pin, driven from one level above the leaf of the register tree whose nearest flop lies closest to the pin. The SRAM is thus clocked a few ps ahead of the registers that write it, which covers most of the 50 ps hold of its inputs: at the leaf level, as in run G, the SRAMs came 30 to 40 ps after those registers, and 841 hold buffers stood on SRAM inputs, against 54 in run I. Its pin, which loads 25 fF, as much as fifty flops, stays off the register leaf. The first layouts hung the pins on the leaf itself, two to four on one leaf: 211 register clock pins on six leaves then reached 178 ps of slew at TT against the limit of 60 ps, and the SRAMs' insertion 358 ps (runs: Sign-off runs, whole run A).
 
 Repair
 ~~~~~~
 
-The SDC is read again once the tree is built, with ``::clock_tree_built`` set, so that the port budgets count from the mean arrival at the registers. Setup and hold are then repaired with a hold margin of 16 ps. With 10 ps, sign-off read +2.8 ps of hold at FF on SRAM write-data pins fed from registers of another tap, whose clock paths share the trunk only down to the centre buffer; 16 ps gave +6.6 ps (runs: Sign-off runs, whole run F). The HB delay cells, which the platform bars, are allowed for this repair alone. The double-spacing rule that the flow gives the top of the tree builder's own tree (the port's net and three levels below it) finds the trunk's nets already ruled, and adds none.
+The SDC is read again once the tree is built, with ``::clock_tree_built`` set, so that the port budgets count from the mean arrival at the registers. The scan chains are then ordered by leaf (Scan), and setup and hold are repaired with a hold margin of 4 ps on estimated wires. The HB delay cells, which the platform bars, are allowed for this repair alone. Hold gets its sign-off margin of 11 ps later, on the routed and extracted design (Routed stage), because a margin on estimates buffers many paths that routing leaves met: run G repaired to 16 ps on estimates and took 5,188 hold buffers for +6.6 ps at sign-off.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, routed, SS, extracted (whole run G)
+   * - figure, routed, SS, extracted (run I)
      - ``clk``
      - ``pclk``
    * - insertion at the registers (ps)
-     - 216 to 268
+     - 264 to 296
      - 56 to 57
    * - insertion at the SRAM clock pins (ps)
-     - 274 to 292
+     - 267 to 289
      -
    * - skew at the registers (ps)
-     - 52
-     - 1
+     - 32
+     - 2
    * - port registers from the mean arrival (ps)
-     - within 18 of 243
+     - within 21 of 275
      - within 1 of 56
-   * - trunk: buffers, taps and delay buffers
-     - 6, 16 and 7
+   * - clock gates
+     - 48
      -
-   * - clock gates, of which copies
-     - 303, 255
-     -
-   * - tree buffers below the taps and gates, of which leaf buffers; SRAM buffers
-     - 2,200, 1,772; 17
-     - 6, 5
-   * - hold buffers, clock-tree step and global route
-     - 5,188
+   * - tree buffers; SRAM buffers
+     - 979; 17
+     - 6
+   * - hold buffers, all stages
+     - 4,855
      -
 
-The insertion stays under the cap of 350 ps and the planned 300 ps. Skew at the registers is 52 ps, against 32 ps with the tree builder's own tree; the port registers, whose spread the plan bounds, are within 18 ps of their mean.
+The placed trunk
+~~~~~~~~~~~~~~~~
+
+With ``FRC_CLOCK_TRUNK=1`` the register clock pins, counted through the clock gates, are split into sixteen regions of equal count, four columns by x and then four rows by y. Each clock gate is copied into every region that holds four or more of its registers, because a gate's registers spread wide (the decoder's chunk gate has 1,552 registers over 94 by 135 um); the copies keep the gate's enable and test-enable nets. A tap (``BUFx12f``, SLVT) at each region's centroid drives its ungated registers and its gate copies, four quadrant buffers drive the taps, a centre buffer the quadrant buffers, and a root buffer at the port the centre. The spine, centre and quadrant nets are held to M6 and M7 and take a double-spacing rule; double width cannot be drawn there, since M6 and M7 allow no width between the least, 0.032 um, and 0.16 um, and at 0.16 um global routing took the trunk off M6 and M7 (``make trial-trunk-rules``). The tree builder builds the gated trees and then each tap's tree, and the taps are evened out with ``BUFx4`` and ``BUFx2`` delay cells on the middle of their registers' arrival range. The SRAM clock pins hang on the taps. The attempts and their figures are in runs (Clock structure and hold at their causes).
 
 .. image:: frc_trunk.png
    :width: 600
 
-The picture shows the trunk's wires in the routed layout of whole run G over the outlines of the macros: the spine north from the port to the centre buffer, the centre net to the four quadrant buffers, and each quadrant net to its four taps.
+The picture shows the trunk of whole run G in its routed layout over the outlines of the macros: the spine north from the port to the centre buffer, the centre net to the four quadrant buffers, and each quadrant net to its four taps.
 
-Trunk against the tree builder's own tree
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Routed stage
+------------
 
-``FRC_CLOCK_TRUNK=0`` builds the tree builder's own tree from the port in place of the trunk, and ``make trial-trunk`` builds both on the placed database of whole run G, with wires estimated and no timing repair:
-
-.. list-table::
-   :header-rows: 1
-
-   * - placed database, clock-tree hooks only, SS, wires estimated
-     - placed trunk
-     - tree builder from the port
-   * - insertion at the registers (ps)
-     - 225 to 257
-     - 246 to 268
-   * - insertion at the SRAM clock pins (ps)
-     - 255 to 280
-     - 271 to 288
-   * - skew (ps)
-     - 32
-     - 22
-   * - port registers from the mean (ps)
-     - within 10
-     - within 11
-   * - endpoints that miss hold at FF before repair
-     - 558 (-8.5 ns in all)
-     - 675 (-11.4 ns in all)
-
-Through the whole flow, the two trees compare as below (sign-off and own checks of whole runs C and G; the RTL, placement and flow are the same but for the tree and the hold margin, 10 ps in run C and 16 ps in run G):
-
-.. list-table::
-   :header-rows: 1
-
-   * - routed, extracted
-     - tree builder (run C)
-     - placed trunk (run G)
-   * - insertion at SS (ps)
-     - 311
-     - 292
-   * - skew at the registers, SS (ps)
-     - 32
-     - 52
-   * - port registers from the mean, SS (ps), sign-off
-     - 23.7
-     - 18.7
-   * - clock slew at the registers, TT (ps)
-     - 32.7
-     - 24.5
-   * - setup, SS (ps)
-     - +38.7
-     - +34.8
-   * - hold, FF (ps)
-     - +7.7
-     - +6.6
-   * - hold buffers
-     - 6,965
-     - 5,188
-   * - clock buffers and gates
-     - 974 and 48
-     - 2,229 and 303
-   * - clock power at TT on the workload (mW)
-     - 6.5
-     - 12.9
-
-The trunk costs 6.4 mW of clock power, because each of the 303 gates and 16 taps has a tree of its own, and 20 ps of skew; it gains 19 ps of insertion, 1,777 hold buffers and 5 ps of port-register spread.
-
-Earlier trunks did worse. The first fed each of the 48 gates from a hub beside the centre buffer, and balanced the gates and taps with chains of up to twelve delay buffers: registers in different branches then shared only the spine, and the trunk read 349 ps of insertion, 29 ps of skew and 4,255 hold misses at FF before repair, and took 17,155 hold buffers through global routing (the trunk script of commit 6f4afe4; runs: Sign-off runs, Placed trunks through global routing). Trial runs of ``make trial-trunk``'s steps with changed trunk scripts, on the same placed database, then led to the gate copies. With each gate hung whole on one tap, taps whose registers sat mostly behind gates came 160 ps later than the others, and the balanced trunk read 374 ps of insertion and 1,778 hold misses. With copies in regions that hold 24, 16, 8 and 4 of a gate's registers, it read 337, 315, 282 and 280 ps and 1,042, 628, 547 and 558 misses: at 24, a gate of 128 registers spread over 155 by 142 um had no share large enough, stayed whole on a north-west tap, and took that tap's registers to 309 to 331 ps. The flow copies at four.
+After detailed routing, ``flow/eco.tcl`` times the design on extracted wires at SS and FF, recovers leakage, repairs hold, and places the fillers. Leakage recovery takes each SLVT or LVT data cell, from the most setup slack down, to RVT (an SLVT cell to LVT where RVT is too slow) if the worst setup slack through the cell stays above 25 ps; the flavours differ only in the threshold implant, so the wires stay as routed. A swap also loads the cells ahead of it, so swapped cells on paths that end below 25 ps, or on their nets, go back until setup is there again. Clock cells keep SLVT. Hold is then repaired to 11 ps with the router's repair of routed timing, which reroutes the nets it changes and extracts again. In run I, 14,119 cells went to RVT and 837 to LVT, 176 went back, SLVT fell from 5.5% to 2.2% of the cells, and the routed stage added 957 hold buffers.
 
 Scan
 ----
 
 After the floorplan every ``DFFHQN`` flop is replaced by the ``SDFH`` cell of the same drive and threshold, with ``SE`` on ``scan_en``. Synthesis bars ``DFFHQx4``, which has no scan twin. After the first global placement the flops are stitched into 16 chains by location. Chains 0 to 14 take the ``clk`` flops and chain 15 the ``pclk`` flops. Each ``clk`` chain takes an equal share of the flops by x, runs north through the west half of its share and back south through the east half, so that it starts and ends near the scan pins on the south edge. A synchronizer's first stage is followed in its chain by its second stage, and no chain ends on a flop that takes a signal from the other domain or a raw reset. ``SDFH`` has only ``QN``, so every link of a chain inverts. An input buffer is added on each ``scan_in`` pin, and the port buffer of each ``scan_out`` pin takes the chain's last flop.
+
+Once the clock tree stands, each chain is ordered again by clock leaf (``flow/scan_restitch.tcl``). A chain keeps its flops, its first and last flop and every flop whose output goes to the next flop alone, as a synchronizer's first stage does, so its length, its ends and the check of the chains stay as they were. Its inner flops are grouped by the leaf that clocks them, the groups taken in nearest order from the first flop and the flops within a group in nearest order, so that a shift path mostly starts and ends on one leaf buffer and carries no skew. Stitched by location alone, about 8,500 of 22,379 shift paths lay within one leaf and took 3,393 hold buffers in run G; ordered by leaf, about 20,000 do, and run I took 1,876.
 
 .. list-table::
    :header-rows: 1
