@@ -71,8 +71,8 @@ views:
 ORFS_LATE = $(ORFS) -o $(CURDIR)/$(RESULTS)/3_place.odb -o $(CURDIR)/$(RESULTS)/3_place.sdc
 save_view = ODB=$(1) $(call router,flow/save_views.tcl,$(basename $(1)).views.log)
 
-# The placed clock trunk (flow/clock_trunk.tcl) is built by default; FRC_CLOCK_TRUNK=0 builds the tree
-# builder's own tree from the port instead, for comparison. Its value is an input of the clock-tree stage.
+# The tree builder's own tree is built from the port by default; FRC_CLOCK_TRUNK=1 builds the placed
+# trunk of flow/clock_trunk.tcl instead, for comparison. Its value is an input of the clock-tree stage.
 export FRC_CLOCK_TRUNK ?= 0
 $(STAMPS)/cts.vars: FORCE
 	@mkdir -p $(STAMPS)
