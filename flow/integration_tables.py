@@ -250,12 +250,12 @@ def timing_tables(corners):
     setup = worst("setup", max)
     hold = worst("hold", max)
     inputs = []
-    for key in sorted(set(setup) | set(hold), key=lambda key: [name for name, _ in GROUPS].index(key[0])):
+    for key in sorted(set(setup) | set(hold), key=lambda key: ([name for name, _ in GROUPS].index(key[0]), key[1])):
         inputs.append([key[0], f"``{key[1]}``"] + cells(setup.get(key, {})) + cells(hold.get(key, {})))
     late = worst("output_late", max)
     early = worst("output_early", min)
     outputs = []
-    for key in sorted(set(late) | set(early), key=lambda key: [name for name, _ in GROUPS].index(key[0])):
+    for key in sorted(set(late) | set(early), key=lambda key: ([name for name, _ in GROUPS].index(key[0]), key[1])):
         outputs.append([key[0], f"``{key[1]}``"] + cells(late.get(key, {})) + cells(early.get(key, {})))
     insertion_min = worst("insertion_min", min)
     insertion_max = worst("insertion_max", max)
