@@ -784,7 +784,6 @@ Views:
 * The scan shift mode has no model, and its flat timing is left to the parent.
 * The SPEF names the port nets by the block's ports, so a flat timing inside a parent annotated 831 of them only in part. The block has not been timed flat inside a parent.
 * The views check runs in ``make signoff``, not in CI.
-* The generator of the pin and port-timing tables (``make integration-tables``) sorts their rows by interface group only. Where a group has a row for each clock (scan and resets), the order of the two rows follows Python's string hashing, which is seeded afresh at each run, so a rerun on unchanged views can swap them.
 
 Power and layout:
 
