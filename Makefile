@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=8 SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/frc.v DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	$(ROUTER_FLOW_VARS) $(FLOW_ARGS)
 
-.PHONY: FORCE all synth outline place views cts grt route gds routed-timing signoff handoff picture layout-picture trunk-picture timing check-flow check-flow-fails check-floorplan check-floorplan-fails equiv early lock ci ci-flow clean
+.PHONY: FORCE all synth outline place views cts grt route gds routed-timing signoff handoff integration-tables picture layout-picture trunk-picture timing check-flow check-flow-fails check-floorplan check-floorplan-fails equiv equiv-fails early lock ci ci-flow clean
 
 all: place
 
@@ -71,16 +71,16 @@ views:
 ORFS_LATE = $(ORFS) -o $(CURDIR)/$(RESULTS)/3_place.odb -o $(CURDIR)/$(RESULTS)/3_place.sdc
 save_view = ODB=$(1) $(call router,flow/save_views.tcl,$(basename $(1)).views.log)
 
-# The placed clock trunk (flow/clock_trunk.tcl) is built by default; FRC_CLOCK_TRUNK=0 builds the tree
-# builder's own tree from the port instead, for comparison. Its value is an input of the clock-tree stage.
-export FRC_CLOCK_TRUNK ?= 1
+# The tree builder's own tree is built from the port by default; FRC_CLOCK_TRUNK=1 builds the placed
+# trunk of flow/clock_trunk.tcl instead, for comparison. Its value is an input of the clock-tree stage.
+export FRC_CLOCK_TRUNK ?= 0
 $(STAMPS)/cts.vars: FORCE
 	@mkdir -p $(STAMPS)
 	@echo "FRC_CLOCK_TRUNK=$(FRC_CLOCK_TRUNK)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 cts: $(RESULTS)/4_cts.odb
-$(eval $(call stamp_rule,cts,$(RESULTS)/3_place.odb $(STAMPS)/cts.vars flow/cts_pre.tcl flow/clock_trunk.tcl flow/cts_post.tcl tools/router_hooks.tcl))
+$(eval $(call stamp_rule,cts,$(RESULTS)/3_place.odb $(STAMPS)/cts.vars flow/cts_pre.tcl flow/clock_trunk.tcl flow/cts_post.tcl flow/scan_restitch.tcl tools/router_hooks.tcl))
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS_LATE) cts
@@ -95,9 +95,24 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 
 route: $(RESULTS)/5_route.odb
 $(eval $(call stamp_rule,route,$(RESULTS)/5_1_grt.odb))
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+$(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
-	$(ORFS_LATE) route
+	$(ORFS_LATE) $(CURDIR)/$(RESULTS)/5_2_route.odb
+	$(call save_view,$@)
+
+# the last hold repair and leakage recovery on the routed database, then the fillers (flow/eco.tcl)
+ECO_FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+SLOW_LIBS = $(LIB_FILES)
+FAST_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_FF_nldm_2[12]*.lib*)) \
+            $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+$(eval $(call stamp_rule,eco,$(RESULTS)/5_2_route.odb flow/eco.tcl tools/router_hooks.tcl constraints/frc_func.sdc))
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.sha
+	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" SDC=constraints/frc_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  IN=$(RESULTS)/5_2_route.odb OUT=$(RESULTS)/5_3_fillcell.odb FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  $(call router,flow/eco.tcl,$(LOGS)/5_3_eco.log)
+	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 	$(call save_view,$@)
 
 gds: $(RESULTS)/6_final.gds
@@ -117,7 +132,7 @@ routed-timing:
 	grep -hE "^(corner|tns|worst)" $(FLOW_DIR)/timing_routed_ss.rpt $(FLOW_DIR)/timing_routed_ff.rpt
 
 # the whole sign-off run on the routed design, and the own checks on it
-ROUTED_CHECKS = check-xprop check-xprop-netlist check-scan check-vt-mix check-clock-tree check-cells-util
+ROUTED_CHECKS = check-xprop check-xprop-netlist check-scan check-vt-mix check-clock-tree check-cells-util check-views
 ROUTED_INPUTS = XPROP_NETLIST=$(RESULTS)/6_final.v SCAN_NETLIST=$(RESULTS)/6_final.v \
 	VT_LAYOUT=$(RESULTS)/6_final.odb CTS_LAYOUT=$(RESULTS)/6_final.odb CTS_SPEF=$(RESULTS)/6_final.spef \
 	PLACED_DEF=$(RESULTS)/6_final.def
@@ -125,28 +140,47 @@ ROUTED_INPUTS = XPROP_NETLIST=$(RESULTS)/6_final.v SCAN_NETLIST=$(RESULTS)/6_fin
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-signoff: $(RESULTS)/6_final.gds
+# sign-off's rebuilt check reads the views, so they are built first
+signoff: handoff
 	status=0; \
 	signoff run signoff/frc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/frc || status=1; \
 	$(MAKE) --no-print-directory -k $(ROUTED_INPUTS) $(ROUTED_CHECKS) || status=1; \
 	exit $$status
 
-# hand-off views: abstract LEF, Liberty at SS, TT and FF in a session each, netlist, SPEF and SDC
+# hand-off views in build/views
+# The SPEF is extracted by OpenROAD from the final DEF, as sign-off extracts it, because the
+# router's own extraction read 11% more capacitance than sign-off's on run G. Each corner's
+# Liberty is written in a session of its own, from that SPEF and the SDC without its driving cell.
 VIEWS_DIR = build/views
+HANDOFF_DIR = build/handoff
 VIEW_CORNERS = SS TT FF
 view_libs = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_$(1)_nldm_2[12]*.lib*)) \
             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+UNCOMMITTED_VIEWS = frc.gds frc.v $(foreach corner,$(VIEW_CORNERS),frc_$(shell echo $(corner) | tr A-Z a-z).spef)
 
-handoff: $(RESULTS)/6_final.gds flow/handoff_views.tcl
-	mkdir -p $(VIEWS_DIR)
-	sed '/set_driving_cell/d' constraints/frc_func.sdc > $(VIEWS_DIR)/frc_views.sdc
+handoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
+	rm -rf $(VIEWS_DIR) $(HANDOFF_DIR)
+	mkdir -p $(VIEWS_DIR) $(HANDOFF_DIR)
+	LEFS="$(LEF_FILES)" DEF=$(RESULTS)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) CORNERS="$(VIEW_CORNERS)" VIEWS_DIR=$(VIEWS_DIR) \
+	  openroad -no_splash -no_init -threads 1 -exit flow/extract_spef.tcl > $(HANDOFF_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/extract.log; false; }
+	sed '/set_driving_cell/d' constraints/frc_func.sdc > $(HANDOFF_DIR)/frc_views.sdc
 	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) LIBS="$(call view_libs,$(corner))" ODB=$(RESULTS)/6_final.odb \
-	  SPEF=$(RESULTS)/6_final.spef SDC=$(VIEWS_DIR)/frc_views.sdc VIEWS_DIR=$(VIEWS_DIR) \
-	  $(call router,flow/handoff_views.tcl,$(VIEWS_DIR)/$(corner).log) && ) true
+	  SPEF=$(VIEWS_DIR)/frc_$(shell echo $(corner) | tr A-Z a-z).spef SDC=$(HANDOFF_DIR)/frc_views.sdc VIEWS_DIR=$(VIEWS_DIR) \
+	  $(call view_router,flow/handoff_views.tcl,$(HANDOFF_DIR)/$(corner).log) && ) true
+	cp constraints/frc_func.sdc constraints/frc_shift.sdc $(VIEWS_DIR)/
 	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/frc.gds
 	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/frc.v
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/frc.spef
-	cp $(RESULTS)/6_final.sdc $(VIEWS_DIR)/frc.sdc
+	{ echo "# generated by make handoff: bytes and SHA-256 of the views that are not committed"; \
+	  for view in $(UNCOMMITTED_VIEWS); do \
+	    echo "$$view $$(stat -c %s $(VIEWS_DIR)/$$view) $$(sha256sum $(VIEWS_DIR)/$$view | cut -d' ' -f1)"; \
+	  done; } > $(VIEWS_DIR)/frc_checksums.txt
+	cat $(VIEWS_DIR)/frc_vt_mix.txt $(VIEWS_DIR)/frc_checksums.txt
+
+# pin and port-timing tables of the integration notes, from the committed views
+HANDOFF_RUN ?= whole run G (commit 12801da)
+integration-tables:
+	python3 flow/integration_tables.py --views views --run "$(HANDOFF_RUN)" --document doc/integration.rst
 
 picture: doc/frc_placed.png
 doc/frc_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
@@ -158,9 +192,11 @@ doc/frc_trunk.png: $(RESULTS)/6_final.def flow/trunk_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def LEFS="$(LEF_FILES)" IMAGE=$@ \
 	  openroad -exit -no_init flow/trunk_picture.tcl > $(FLOW_DIR)/trunk_picture.log 2>&1
 
+# the top of the clock tree: the trunk, or the port's net and the two levels that carry the double spacing
+PICTURE_CLOCK_NETS = $(if $(filter 1,$(FRC_CLOCK_TRUNK)),clknet_trunk*,clk clknet_0_clk clknet_1_* clknet_2_*)
 layout-picture: doc/frc_layout.png
 doc/frc_layout.png: $(RESULTS)/6_final.def flow/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def LEFS="$(LEF_FILES)" IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def LEFS="$(LEF_FILES)" IMAGE=$@ CLOCK_NETS="$(PICTURE_CLOCK_NETS)" \
 	  openroad -exit -no_init flow/layout_picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
 
 # placed timing at SS in the functional mode, with the worst endpoints by unit
@@ -192,6 +228,15 @@ check-floorplan-fails:
 equiv:
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_STAGES=$(SYNTH_DIR)/stages \
 	  $(call equivalence,$(SYNTH_DIR)/frc.v $(RESULTS)/3_place.v,$(RTL_FILES),build/eq)
+
+# the proof must fail on RTL whose x reaches a port, here the APB read data between reads
+EQUIV_BAD_DIR = build/eq_bad
+EQUIV_BAD_RTL = $(subst rtl/frc_apb.sv,tests/cases/frc_apb_prdata_x.sv,$(RTL_FILES))
+equiv-fails:
+	rm -rf $(EQUIV_BAD_DIR)
+	$(call synthesize,$(EQUIV_BAD_DIR)/synth,$(EQUIV_BAD_RTL))
+	! env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_STAGES=$(EQUIV_BAD_DIR)/synth/stages \
+	  $(call equivalence,$(EQUIV_BAD_DIR)/synth/frc.v $(EQUIV_BAD_DIR)/synth/frc.v,$(EQUIV_BAD_RTL),$(EQUIV_BAD_DIR)/proof)
 
 early:
 	signoff run signoff/frc.toml -j 8 --early $(RESULTS)/3_place.def --out build/signoff/early

@@ -1,7 +1,9 @@
 Integration notes
 =================
 
-``frc`` is one hard macro for each shader core, twelve in the GPU. It is handed over as GDS, LEF, Liberty at SS, TT and FF, the routed netlist, SPEF and the SDC of each mode. The ports, registers and protocol rules are in the interface description (Fellfield-FRC interface).
+``frc`` is one hard macro for each shader core, twelve in the GPU. It is handed over as GDS, an abstract LEF, Liberty at SS, TT and FF, the routed netlist, SPEF at each corner, the SDC of each mode and the count of cells per Vt flavour, all built by ``make handoff`` from the routed database. The ports, registers and protocol rules are in the interface description (Fellfield-FRC interface).
+
+The figures in these notes are of whole run G (commit 12801da), whose sign-off ends SIGNOFF PASS, and each names that run. The project's own cell-count check fails in that run, and it stands with the other open items at the end, under Known limitations.
 
 Obligations of the L2 slice
 ---------------------------
@@ -14,16 +16,788 @@ Obligations of the L2 slice
 Obligations of the shader core and the GPU
 ------------------------------------------
 
-* A block address belongs to one instance at a time. Before another shader core writes a block address that this instance may hold, software flushes this instance (``CONTROL.FLUSH``) and waits for ``STATUS.FLUSH_DONE``. The unit that moves work between shader cores must enforce this, because read-merge writes back whole lines and two instances holding partial writes to one block would lose one core's texels.
-* Flush at the end of every dispatch whose results are read by another agent, since a partial block stays open until its set needs the way.
-* Hold ``rst_n`` low for at least four ``clk`` cycles, and ``presetn`` for at least four ``pclk`` cycles, with the clocks running.
+* A block address belongs to one instance at a time. Read-merge reads the old line and writes the whole line back, so two instances that both held partial writes to one block would each write back the other's old texels (Fellfield-FRC specification, Ownership of a block address). The unit that moves work between shader cores must enforce this. It is named here by its role only, because the project holds no description of the GPU's units.
+* Before another shader core writes a block address that this instance may hold, software writes ``CONTROL.FLUSH`` to this instance and waits until ``STATUS.FLUSH_DONE`` reads 1. The flush makes every open way start evicting two cycles after the register write is taken in the core domain, and ``FLUSH_DONE`` rises once every block that was open or evicting then has been sent on the L2 write channel (Fellfield-FRC specification, Gather).
+* Writes may continue during a flush, but the blocks that they open are not part of it. This includes a write that was held by a full set and commits after the command, so the shader core must stop writing the addresses that move before the flush. The specification gives software no status of a held write. Where one may be pending, software stops every write to the instance and waits for ``STATUS.IDLE``, which reads 1 only when no way is open or evicting and nothing is in flight (Fellfield-FRC interface, APB port).
+* Flush at the end of every dispatch whose results are read by another agent, because a partial block stays open until its set needs the way.
 
 Clocks and timing
 -----------------
 
-Port budgets count from the mean clock arrival at the block's registers. The block's insertion delay (at most 350 ps at SS) is therefore not charged to the ports, and the parent must balance its own clock to that mean. Port registers are clocked within 30 ps of it. In whole run G the mean arrival at the registers is 245 ps at SS, 190 ps at TT and 162 ps at FF, and the port registers lie within 18.7 ps of it at SS (runs: Sign-off runs). Hold inside the block is +6.6 ps at FF in that run, on SRAM write-data pins; timing the block flat inside the parent can read internal hold a few picoseconds worse than the block alone, so the parent's flat timing has to check it.
+``clk`` (909 ps) and ``pclk`` (5 ns) are asynchronous to each other. Every data port is registered in the domain of its clock. The APB port, ``scan_in[15]`` and ``scan_out[15]`` belong to ``pclk``, and the other data ports to ``clk``, so no port path crosses between the clocks. The resets are described below.
+
+The block's port budgets count from the mean arrival of each clock at the block's registers, not from its clock pin. Minimum delays are 0 at every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay outside the block
+   * - ``ls_``
+     - ``clk``
+     - 410 ps
+   * - ``l2rd_``, ``l2wr_``, ``l2_link_up``
+     - ``clk``
+     - 455 ps
+   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 364 ps (40% of the period)
+   * - ``apb_``, ``scan_in[15]``, ``scan_out[15]``
+     - ``pclk``
+     - 2 ns (40% of the period)
+
+The parent balances its clock to that mean. Its clock must reach the block's ``clk`` pin earlier than the facing registers of the load-store unit and the L2 slice by the block's mean arrival at each corner (table below), so that the registers on both sides of a port are clocked together. The parent can plan for up to 350 ps of insertion inside the block at SS, which is the specification's cap. Every port register of the block is clocked within 30 ps of the mean. The block's own timing takes each port register at its own arrival against the budget from the mean, so that spread is already inside the block's slacks. A parent timed with the Liberty models sees the insertion in their arcs, and the models' insertion at each corner is the last table of Port timing below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure of whole run G (ps)
+     - SS
+     - TT
+     - FF
+     - read by
+   * - mean arrival of ``clk`` at the registers
+     - 245
+     - 190
+     - 162
+     - sign-off
+   * - ``clk`` port register farthest from that mean, of 774
+     - 18.7
+     - 14.0
+     - 12.8
+     - sign-off
+   * - mean arrival of ``pclk`` at the registers
+     - 56
+     - 42
+     - 34
+     - sign-off
+   * - ``pclk`` port register farthest from that mean, of 51
+     - 0.5
+     - 0.4
+     - 0.4
+     - sign-off
+   * - latest ``clk`` sink (registers 216 to 268, SRAMs 274 to 292)
+     - 292
+     - not measured
+     - not measured
+     - own clock-tree check
+   * - ``clk`` skew at the registers
+     - 52
+     - not measured
+     - not measured
+     - own clock-tree check
+   * - worst hold slack at the registers and SRAMs, both modes
+     - +35.9
+     - +23.2
+     - +6.6
+     - sign-off
+
+The own clock-tree check reads the extracted routed database at SS only. It holds both of the specification's limits above, and it counts 744 port registers, within 18 ps of a mean of 243 ps. Sign-off's own limit on the port registers is 5% of the period (45.5 ps), and it does not check the insertion cap.
+
+The worst hold path at FF ends on the write-data pins of a block-store register file and starts at registers on another tap of the clock trunk. The margin is small, so a parent that times the block flat with a larger derate than the block's 5% can read it negative.
+
+Resets
+------
+
+Each domain has its own active-low reset, which enters through a synchronizer of two plain flops without an asynchronous clear. Both edges of the internal reset are therefore timed like any other signal, and a reset takes effect only while its clock runs (Fellfield-FRC specification, Resets). The parent may assert and release either reset at any time relative to its clock. The Liberty models give the resets a setup arc and no hold arc, and the block's constraints bound each reset's path into its synchronizer at one core period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``rst_n`` alone (``clk`` domain)
+     - ``presetn`` alone (``pclk`` domain, APB slave)
+   * - minimum width
+     - four ``clk`` cycles low, with ``clk`` running
+     - four ``pclk`` cycles low, with ``pclk`` running
+   * - state
+     - The gather state, the queues, the encoder pipeline and the credit counters are cleared, and every open block is dropped. Registers and counters take their reset values (Fellfield-FRC interface, APB port).
+     - A transfer in progress ends. The core side finishes or drops the request that it holds and returns to rest. Core state, counters included, is unchanged.
+   * - ports during the reset
+     - ``ls_ready`` and ``l2_link_up`` are low. L2 returns and credits are ignored. APB transfers end with ``apb_pslverr`` set and change nothing.
+     - ``apb_pready`` stays low while ``presetn`` is low or being synchronized, and a transfer waits.
+   * - first access after the reset
+     - ``ls_ready`` is low for the first cycle after the reset. ``l2_link_up`` rises two ``clk`` cycles after the internal reset ends, and the L2 slice grants its first credits only then. An APB transfer that starts within 60 ns of ``rst_n`` rising ends with ``apb_pslverr``, and a later one executes, because the core holds its ready flag low for 32 ``clk`` cycles after its internal reset ends and until it has seen the APB request at rest.
+     - A transfer in the first cycle after ``presetn`` rises waits until the slave leaves reset, then executes.
+   * - checked by
+     - testbench runs ``test=core_reset`` (five resets of 4 to 8 cycles in mid-traffic, with reads outstanding, credits held, and credit pulses and returns during the last reset that must be ignored) and ``test=apb_reset`` (resets of 2, 5 and 50 cycles at eight points across an APB transfer, with accesses from the first cycle after), and the four-state reset simulation (three core resets)
+     - testbench run ``test=apb_reset`` (resets of five ``pclk`` cycles in the middle of transfers with traffic running, each followed by an access that must execute, and the counters checked afterwards), and the four-state reset simulation (two APB resets)
+
+The behaviour is the specification's (Fellfield-FRC specification, Resets) and the interface's (Fellfield-FRC interface, Load-store write port, Link state and APB port). Neither states a cycle count from the ``rst_n`` pin to ``ls_ready`` or ``l2_link_up``, which depends on the synchronizer. The testbench requires ``ls_ready`` low from the fourth cycle of a core reset and rising at most one cycle before ``l2_link_up``, and ``l2_link_up`` low five cycles into a core reset and high eight cycles after it ends (Fellfield-FRC verification, Testbench). After a core reset the testbench requires a transfer that starts 6 ``pclk`` cycles or more after ``l2_link_up`` rises to execute, and does not check the first cycle in which one does (Fellfield-FRC verification, Runs). The number of ``pclk`` cycles before the slave leaves an APB reset is not stated. ``test=apb_reset`` also applies core resets of two cycles, shorter than the minimum, to see that the APB side notices them. What such a pulse does to the core state is not stated.
 
 Power
 -----
 
-The block's power pins are the M9 straps. Static IR drop inside the block is held to 2% of the supply with the feed points on those straps. The parent's own drop adds to this, so the limit is shared between the two levels.
+The block has one supply, ``VDD`` at 0.70 V at TT (0.63 V at SS, 0.77 V at FF), and ``VSS``. Its supply pins are the M9 straps in the LEF, 47 of each rail, 1.6 um wide and as tall as the core. A ``VSS`` and ``VDD`` pair repeats every 5.4 um, the first ``VSS`` strap centred at x = 3.16 um and each ``VDD`` strap 2.7 um east of a ``VSS`` strap (Fellfield-FRC floorplan, Power grid). The block's own M8 straps lie under them and are not in the LEF, so the parent must keep its M8 off the block and join the block's supply on M9 only.
+
+Sign-off computes the block's drop with each rail held ideal at 162 points on its M9 straps, which stand for the parent grid's connections. They lie under pads of 16 by 16 um, 18 for each rail, with the ``VDD`` and ``VSS`` pads staggered. Each pad covers three straps of its rail, and each of those straps takes three points 6 um apart. Positions are in um from the block's lower left corner, and ``signoff/frc.feeds.toml`` lists every point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - pad centres, x
+     - pad centres, y
+     - points
+   * - ``VDD``
+     - 32.86, then every 43.2 to 248.86 (six)
+     - 30, 80, 130
+     - 162
+   * - ``VSS``
+     - 8.56, then every 43.2 to 224.56 (six)
+     - 55, 105, 150
+     - 162
+
+The block's drop below holds for a parent that joins the block's M9 straps at these pads or more densely. A parent that joins them elsewhere, or at fewer places, changes the block's own drop, which must then be computed again.
+
+Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``clk`` at 909 ps), from sign-off's power check of whole run G:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - the nine SRAMs, from their Liberty power and 3 mW each (an estimate)
+     - 78.6
+   * - sequential cells
+     - 15.4
+   * - clock network
+     - 12.9
+   * - combinational cells
+     - 8.1
+   * - total, of which 1.4 mW is leakage
+     - 115.0
+
+The run's energy is 701 nJ. The activity comes from a simulation without cell delays, so glitch power is left out.
+
+In a hierarchy the drops of the levels add. The specification allows 2% of each rail, 14 mV at 0.7 V, from the parent's supply to the block's cells, so the parent's grid may drop only 14 mV less the block's own worst drop before the block's feed points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - limit
+     - block's worst static drop, whole run G
+     - where
+     - left for the parent's grid
+   * - ``VDD``
+     - 14.0 mV
+     - 12.7 mV (1.81%)
+     - block-store register file ``u_block_store.g_macro[6]`` at (93.572, 101.856)
+     - 1.3 mV (0.19%)
+   * - ``VSS``
+     - 14.0 mV
+     - 8.8 mV (1.26%)
+     - block-store register file ``u_block_store.g_macro[1]`` at (85.212, 59.856)
+     - 5.2 mV (0.74%)
+
+The block's drop is static, at the workload's power at TT with 3 mW in each SRAM, and rests on the SRAMs' typical views, so it is an estimate. The block takes 90% of the ``VDD`` limit itself. A parent grid that can't hold 1.3 mV at the ``VDD`` pads needs a denser grid in the block or more feed points, and a new run to show the block's drop with them.
+
+Scan
+----
+
+The block has full scan in 16 chains, stitched by placement (Fellfield-FRC specification, Test). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 hold the ``clk`` flops and chain 15 the ``pclk`` flops, so no chain crosses between the clocks. ``scan_en`` is the shift enable of every scan flop and the test enable of every clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains, whole run G
+     - clock
+     - flops each
+     - bit at ``scan_out``
+   * - 0, 5, 10
+     - ``clk``
+     - 1,505
+     - inverted
+   * - 1, 3, 4, 6 to 9, 11 to 14
+     - ``clk``
+     - 1,506
+     - as shifted in
+   * - 2
+     - ``clk``
+     - 1,508
+     - as shifted in
+   * - 15
+     - ``pclk``
+     - 59
+     - inverted
+
+The chains hold all 22,648 flops. The scan flop has only an inverting output, so every link of a chain inverts. A bit taken in at an edge reaches ``scan_out`` after L - 1 further edges in a chain of L flops, inverted when L is odd. The buffers at the scan pins do not invert. The project's scan shift simulation of run G's netlist shifted every chain at 10 ns and checked 2,520 bits at the scan outputs without an error.
+
+In shift mode both clocks run at 10 ns, ``scan_en`` is held at 1 and both resets at 1. The shift-mode constraints are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - shift mode
+   * - ``clk`` and ``pclk``
+     - 10 ns each
+   * - uncertainty
+     - 27 ps setup, 8 ps hold
+   * - held
+     - ``scan_en`` = 1, ``rst_n`` = ``presetn`` = 1
+   * - ``clk`` ports with ``scan_in[14:0]`` and ``scan_out[14:0]``
+     - input and output delay at most 4 ns and at least 0, from the mean arrival of ``clk`` at the registers
+   * - ``apb_`` ports with ``scan_in[15]`` and ``scan_out[15]``
+     - input and output delay at most 4 ns and at least 0, from the mean arrival of ``pclk``
+   * - drive and load at the ports
+     - ``BUFx2_ASAP7_75t_R``, 10 fF
+   * - variation
+     - 5% on cells and nets, 10% on the SRAMs
+   * - paths between ``clk`` and ``pclk``
+     - 10 ns at most, no hold check
+
+The tester may change each scan input only from 0 to 4 ns after a clock edge, and it may sample each scan output in the last 4 ns before the next edge. Both windows count from the mean arrival at the block's registers, as the functional budgets do. Sign-off's shift-mode slacks against these budgets in whole run G are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift mode, whole run G
+     - SS
+     - TT
+     - FF
+     - worst path
+   * - setup (ns)
+     - +5.55
+     - +5.69
+     - +5.77
+     - ``apb_psel`` to the APB slave's state
+   * - setup at the outputs (ns)
+     - +5.65
+     - +5.75
+     - +5.81
+     - to ``scan_out[3]`` at SS, ``scan_out[0]`` at TT and FF
+   * - hold (ps)
+     - +35.9
+     - +23.2
+     - +6.6
+     - the functional mode's worst paths
+   * - hold at the outputs (ps)
+     - +116.1
+     - +74.5
+     - +51.7
+     - to ``scan_out[7]``
+
+There is no capture mode of its own. A capture with ``scan_en`` low is timed by the functional mode at 909 ps. Sign-off holds ``scan_en`` constant in both modes, so a change of ``scan_en`` is timed at neither. The layout flow leaves ``scan_en`` free during placement and repair, with the 364 ps budget of the functional mode, so the layout's repair sees its paths to the scan flops and clock gates, but sign-off does not.
+
+Vt mix
+------
+
+The count of standard cells per threshold flavour in the routed database is handed over with the views, with fill, decap, tap cells and macros left out. The own Vt check reads the same count on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flavour
+     - cells, whole run G
+     - share
+     - limit of the specification
+   * - SLVT
+     - 9,726
+     - 7.7%
+     - at most 35%
+   * - LVT
+     - 16,127
+     - 12.8%
+     -
+   * - RVT
+     - 100,113
+     - 79.5%
+     - at least 30%
+   * - total
+     - 125,966
+     - 100%
+     -
+
+Views
+-----
+
+The LEF, the Liberty files, the SDCs and the Vt-mix count are kept in ``views/`` with a note on how they are renewed. The GDS, the netlist and the SPEF are not committed, and the hand-off record of each run gives their size and SHA-256 (runs: Hand-off views of whole run G).
+
+The LEF has the block's pins as placed, an obstruction over the whole block on each of M1 to M7, and the supply pins ``VDD`` and ``VSS`` on the M9 straps. The supply pins are described under Power.
+
+Each Liberty file is written with only its corner loaded, from the SPEF that sign-off uses at that corner and from the functional SDC without its driving cell, because a driving cell on the clock port would be counted into every arc. The setup and hold checks in the model hold the block's 5% derate. Its delays and clock tree delays are without it, so the parent applies its own cell derate to the block as to any cell. Both SRAMs have typical views only, which every corner uses, so any figure through them is an estimate, and each Liberty file says so at its head. The model covers the functional mode. The scan shift mode has no model and is timed flat from the netlist and SPEF with ``frc_shift.sdc``. Resets have no hold figure, because their hold is not checked.
+
+The SPEF is extracted from the final layout with the platform's extraction rules and cut resistances, as sign-off extracts it. The rules hold one model, so the three corners' files carry the same RC, as sign-off's do.
+
+Checking the views
+------------------
+
+``make check-views`` places the block from its LEF in a parent whose ports carry the block's port names and lie on the parent's edge beside the block's pins, with the clocks entering at the parent's ports. At each corner it times that parent with the block's Liberty, and times the block flat from the hand-off netlist and SPEF, both under the parent's constraints (``checks/views/parent.sdc``: the core and APB clocks, the block's uncertainty and derate, and zero port delays). The wires between parent and block are left ideal, so both timings see the block alone. It compares the worst setup and hold slack from every input, the latest and earliest arrival at every output, and the clock insertion of both clocks without derate.
+
+Slacks must agree within 2 ps, because the model and the flat timing share every term of a slack but the block's own check. Arrivals and insertion must agree within 1% of the flat figure or 2 ps, whichever is larger, which leaves room for the model's interpolation between the load points of its tables and matches the 1% that sign-off allows between committed and rebuilt Liberty figures. A view that can't be read, a pin that is in one view and not the other, or a figure beyond its tolerance fails the check. ``make check-views-fails`` runs it on the SS Liberty with the setup arc of ``ls_valid`` moved 10 ps later, which must fail.
+
+.. generated tables, begin
+
+The tables below are generated by ``make integration-tables`` from the views of whole run G (commit 12801da).
+
+Pins
+----
+
+The block is 256.608 by 162.000 um. Positions are the pin centres in um from the block's lower left corner, along the edge that holds the pin. Pins of one bus that follow one another on an edge and layer share a row, and where their order along the edge is not that of their bits, the row says so (the LEF gives each pin's place).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - direction
+     - edge
+     - layer
+     - position
+   * - ``ls_valid``
+     - input
+     - west
+     - M4
+     - y 14.892
+   * - ``ls_ready``
+     - output
+     - west
+     - M4
+     - y 52.716
+   * - ``ls_quad[0]``
+     - input
+     - west
+     - M4
+     - y 53.484
+   * - ``ls_mask[2:0]``
+     - input
+     - west
+     - M4
+     - y 54.156 to 55.212
+   * - ``ls_quad[1]``
+     - input
+     - west
+     - M4
+     - y 55.980
+   * - ``ls_addr[25:0]``
+     - input
+     - west
+     - M4
+     - y 57.228 to 122.028, bits mixed
+   * - ``ls_data[43,34,31,19:18,11,7,5]``
+     - input
+     - west
+     - M4
+     - y 122.796 to 125.676, bits mixed
+   * - ``ls_mask[3]``
+     - input
+     - west
+     - M4
+     - y 125.964
+   * - ``ls_data[127:44,42:35,33:32,30:20,17:12,10:8,6,4:0]``
+     - input
+     - west
+     - M4
+     - y 126.252 to 145.836, bits mixed
+   * - ``l2rd_req_addr[25:3]``
+     - output
+     - north
+     - M5
+     - x 19.116 to 35.244, bits mixed
+   * - ``l2rd_req_tag[5:3,1:0]``
+     - output
+     - north
+     - M5
+     - x 35.340 to 39.276, bits mixed
+   * - ``l2rd_req_addr[1:0]``
+     - output
+     - north
+     - M5
+     - x 39.372 to 39.756
+   * - ``l2rd_req_tag[2]``
+     - output
+     - north
+     - M5
+     - x 39.852
+   * - ``l2rd_req_addr[2]``
+     - output
+     - north
+     - M5
+     - x 40.332
+   * - ``l2rd_rsp_tag[2]``
+     - input
+     - north
+     - M5
+     - x 41.388
+   * - ``l2rd_req_valid``
+     - output
+     - north
+     - M5
+     - x 41.964
+   * - ``l2rd_rsp_tag[5:3,1:0]``
+     - input
+     - north
+     - M5
+     - x 42.252 to 43.308, bits mixed
+   * - ``l2wr_addr[25,23,7,4]``
+     - output
+     - north
+     - M5
+     - x 43.884 to 44.172, bits mixed
+   * - ``l2wr_valid``
+     - output
+     - north
+     - M5
+     - x 44.268
+   * - ``l2wr_addr[19]``
+     - output
+     - north
+     - M5
+     - x 44.652
+   * - ``l2rd_req_credit``
+     - input
+     - north
+     - M5
+     - x 44.748
+   * - ``l2wr_addr[18]``
+     - output
+     - north
+     - M5
+     - x 45.132
+   * - ``l2rd_rsp_valid``
+     - input
+     - north
+     - M5
+     - x 45.228
+   * - ``l2wr_addr[24,22:20,17:8,6:5,3:0]``
+     - output
+     - north
+     - M5
+     - x 46.956 to 58.860, bits mixed
+   * - ``l2rd_rsp_data[255:0]``
+     - input
+     - north
+     - M5
+     - x 73.164 to 97.644, bits mixed
+   * - ``l2_link_up``
+     - output
+     - north
+     - M5
+     - x 115.980
+   * - ``l2wr_credit``
+     - input
+     - north
+     - M5
+     - x 137.868
+   * - ``l2wr_data[255:0]``
+     - output
+     - north
+     - M5
+     - x 139.692 to 251.052, bits mixed
+   * - ``apb_pwdata[31:1]``
+     - input
+     - south
+     - M5
+     - x 2.028 to 4.908, bits mixed
+   * - ``scan_in[10,0]``
+     - input
+     - south
+     - M5
+     - x 5.004 to 5.100
+   * - ``presetn``
+     - input
+     - south
+     - M5
+     - x 34.956
+   * - ``apb_pready``
+     - output
+     - south
+     - M5
+     - x 36.684
+   * - ``rst_n``
+     - input
+     - south
+     - M5
+     - x 36.972
+   * - ``apb_pslverr``
+     - output
+     - south
+     - M5
+     - x 37.068
+   * - ``apb_psel``
+     - input
+     - south
+     - M5
+     - x 37.452
+   * - ``apb_penable``
+     - input
+     - south
+     - M5
+     - x 37.548
+   * - ``apb_paddr[9:6]``
+     - input
+     - south
+     - M5
+     - x 38.316 to 38.604
+   * - ``apb_pwdata[0]``
+     - input
+     - south
+     - M5
+     - x 39.372
+   * - ``apb_pwrite``
+     - input
+     - south
+     - M5
+     - x 39.564
+   * - ``apb_paddr[11:10,5:0]``
+     - input
+     - south
+     - M5
+     - x 39.756 to 41.292, bits mixed
+   * - ``pclk``
+     - input
+     - south
+     - M5
+     - x 42.540
+   * - ``apb_prdata[31:0]``
+     - output
+     - south
+     - M5
+     - x 43.500 to 53.196, bits mixed
+   * - ``scan_en``
+     - input
+     - south
+     - M5
+     - x 122.124
+   * - ``clk``
+     - input
+     - south
+     - M5
+     - x 128.316
+   * - ``scan_out[15:0]``
+     - output
+     - south
+     - M5
+     - x 154.188 to 156.108, bits mixed
+   * - ``scan_in[15:11,9:1]``
+     - input
+     - south
+     - M5
+     - x 253.260 to 254.508, bits mixed
+
+Port timing
+-----------
+
+The figures are read from each corner's Liberty at a transition of 20 ps on the clock and data pins and a load of 10 fF. Setup and hold are counted from the clock edge at the block's clock pin and hold the block's 5% derate. Clock to output and insertion are without the derate, which the parent applies to the block's arcs.
+
+Setup and hold at the inputs, worst over each group's pins (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clock
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - load-store write port
+     - ``clk``
+     - -7.5
+     - -36.2
+     - -52.2
+     - 149.6
+     - 128.4
+     - 119.8
+   * - L2 read request and return
+     - ``clk``
+     - -4.0
+     - -31.6
+     - -46.4
+     - 172.4
+     - 141.6
+     - 125.3
+   * - L2 write
+     - ``clk``
+     - -87.7
+     - -82.2
+     - -77.9
+     - 180.1
+     - 144.5
+     - 127.1
+   * - APB
+     - ``pclk``
+     - 372.3
+     - 245.8
+     - 174.9
+     - -8.1
+     - -0.9
+     - 3.9
+   * - scan
+     - ``clk``
+     - 15.9
+     - -12.5
+     - -30.4
+     - 168.4
+     - 130.8
+     - 114.1
+   * - scan
+     - ``pclk``
+     - 120.2
+     - 84.2
+     - 61.2
+     - -62.2
+     - -45.2
+     - -30.2
+   * - resets
+     - ``clk``
+     - -157.3
+     - -131.2
+     - -114.8
+     - 
+     - 
+     - 
+   * - resets
+     - ``pclk``
+     - 56.9
+     - 33.5
+     - 19.4
+     - 
+     - 
+     - 
+
+Clock to output, latest and earliest over each group's pins (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clock
+     - late SS
+     - late TT
+     - late FF
+     - early SS
+     - early TT
+     - early FF
+   * - load-store write port
+     - ``clk``
+     - 490.6
+     - 354.9
+     - 280.7
+     - 453.0
+     - 335.8
+     - 269.7
+   * - L2 read request and return
+     - ``clk``
+     - 438.6
+     - 316.4
+     - 249.5
+     - 378.8
+     - 280.1
+     - 224.9
+   * - L2 write
+     - ``clk``
+     - 466.2
+     - 340.0
+     - 270.5
+     - 358.5
+     - 266.7
+     - 214.6
+   * - L2 link
+     - ``clk``
+     - 413.4
+     - 307.6
+     - 250.2
+     - 386.6
+     - 293.5
+     - 240.2
+   * - APB
+     - ``pclk``
+     - 223.8
+     - 152.0
+     - 112.1
+     - 181.1
+     - 127.6
+     - 97.3
+   * - scan
+     - ``clk``
+     - 545.9
+     - 398.9
+     - 316.3
+     - 355.9
+     - 265.4
+     - 215.4
+   * - scan
+     - ``pclk``
+     - 231.0
+     - 162.7
+     - 124.0
+     - 226.3
+     - 158.9
+     - 121.0
+
+Clock insertion from the clock pin to the registers and SRAMs (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - early SS
+     - early TT
+     - early FF
+     - late SS
+     - late TT
+     - late FF
+   * - ``clk``
+     - 202.6
+     - 160.0
+     - 137.8
+     - 298.6
+     - 231.3
+     - 194.0
+   * - ``pclk``
+     - 48.4
+     - 38.2
+     - 32.3
+     - 56.4
+     - 42.7
+     - 35.2
+
+.. generated tables, end
+
+Known limitations
+-----------------
+
+Open items on the pending list, both of whole run G:
+
+* Cells against the plan. The layout has 125,966 placed cells, 2.52 times the planned 50,000, because the RTL needs about twice the planned cells (Fellfield-FRC floorplan, Outline). The project's own cell-count check fails. The outline was therefore sized from the synthesized netlist, and the die is larger than the plan's (Fellfield-FRC specification, Outline and RTL freeze).
+* Cell ceiling. The 109,424 synthesized and 125,966 placed cells exceed the specification's ceiling of 100,000. Sign-off reads the locked 100,000 as the planned size and allows 1.5 times it, so its size check passes (109,143 cells counted) while the ceiling is missed.
+
+Clocks and timing:
+
+* The specification's insertion cap and port-register spread are checked by the own clock-tree check, at SS only (Clocks and timing).
+* The clock trunk is drawn at the least width with double spacing, because the plan's double width is not on the width table of M6 and M7 (Fellfield-FRC floorplan, Trunk). Sign-off's routing check holds nets with a non-default rule to the LEF's spacing only, so the double spacing is not checked.
+* The trunk's gate copies double the clock network, with 2,229 clock buffers and 303 gates in whole run G against 974 and 48 with the tree builder's own tree in whole run C. Each gate's enable net drives up to sixteen copies across the die. Setup on those nets passes at sign-off, and no own check looks at them apart.
+* A change of ``scan_en`` is not timed at sign-off (Scan).
+* Timing through the SRAMs rests on their typical views at every corner and is an estimate. The three corners share one RC model (Views).
+* The block's constraints bound the crossings between ``clk`` and ``pclk`` at one core period. The Liberty models leave these bounds out, and the views check's parent has none either, so a port path that crossed between the clocks would pass that check unseen. No port path of the block crosses.
+* The flow has changed since whole run G. The tree builder's own tree is now the default, the scan chains are reordered by clock leaf after the tree, and a routed stage repairs hold and recovers leakage on extracted wires. Every figure of run G in these notes will be replaced by the final run's.
+
+Views:
+
+* The views check leaves the parent's wires ideal and unrouted. It shows that the LEF places and that its pins match the Liberty, not that a parent routes to them.
+* The models' pin capacitances, transition and capacitance limits, minimum period and pulse widths are not compared with flat timing.
+* The scan shift mode has no model, and its flat timing is left to the parent.
+* The SPEF names the port nets by the block's ports, so a flat timing inside a parent annotated 831 of them only in part. The block has not been timed flat inside a parent.
+* The views check runs in ``make signoff``, not in CI.
+
+Power and layout:
+
+* The drop is static only, with the supplies ideal at the feed points. No dynamic drop was computed.
+* The SRAMs' power is their Liberty power and 3 mW each, and the activity has no glitches, so the power and the drop are estimates (Power).
+* The DRC deck runs on 89 of the die's 442 windows in each draw. Whole run G's own draw and three more (seeds 2 to 4) passed, and the rest of the die is not checked by the deck. About 124,000 markers in the 13 rule classes that stock blocks break too are not judged.
+* The SRAMs are black boxes at DRC and LVS.
+
+Verification (Fellfield-FRC verification, Limits of the bench):
+
+* Whole run G's mutant draw caught 30 of 30 mutants over all modules and 20 of 20 in control logic. The draws with seeds 2 and 3 on the present testbench caught 27 of 30 and 17 of 20 each. Their survivors are three changes to single texel cells of the cost lanes (seed 2), and one other cost-lane change, the gather unit's row match, an inverted write clock at one register file, the reset of the encoder's used gate, an inverted lane load condition and the evict unit's merge preference, in the draw with seed 3 (runs: Sign-off runs, Further draws on run G's layout). A fault in one texel cell of a cost lane can therefore change the choice of extra bits unseen.
+* Eviction order and the LRU choice are checked only through the data and the order of copies of one address. The round-robin between full and merged blocks is checked only against three merged blocks in a row.
+* The testbench's bound of four ``clk`` edges on a read's answer rests on the synchronizer depth of the RTL, which the specification does not state. The first cycle in which an APB transfer executes after a core reset is bounded, not checked (Resets).
+* A counter write in the cycle of a counted event is not exercised.
+* Ports are sampled at clock edges, so a glitch or an unknown value between edges is not seen.
+* Simulation of the RTL from an all-ones start stops at time 0 on the gather unit's open-way assertion. The netlist, which carries no assertions, runs from all ones.
+* The project's SRAM models return a read of a row written at the same edge inverted, and stop the run on such a collision from the first edge at which both ports are idle. A parent simulation with these models behaves the same.
