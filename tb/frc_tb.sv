@@ -1572,7 +1572,9 @@ module frc_tb;
     logic [25:0] partial_blocks [$];
     int first;
     int run_length;
+    int full_run;
     int fulls_left;
+    int merged_left;
     int spent;
 
     // use up the write credits in hand
@@ -1597,16 +1599,25 @@ module frc_tb;
     wr_hold = 0;
     flush_all();
     fulls_left = 0;
+    merged_left = 0;
     for (int n = first; n < kinds.size(); n++)
-      if (!kinds[n])
+      if (kinds[n])
+        merged_left++;
+      else
         fulls_left++;
     run_length = 0;
+    full_run = 0;
     for (int n = first; n < kinds.size(); n++) begin
-      if (!kinds[n])
+      if (kinds[n])
+        merged_left--;
+      else
         fulls_left--;
       run_length = kinds[n] ? run_length + 1 : 0;
+      full_run = kinds[n] ? 0 : full_run + 1;
       if (run_length == 3 && fulls_left > 0)
         fail($sformatf("three merged blocks in a row while %0d full blocks waited", fulls_left));
+      if (full_run == 3 && merged_left > 0)
+        fail($sformatf("three full blocks in a row while %0d merged blocks waited", merged_left));
     end
   endtask
 
