@@ -208,5 +208,22 @@ ci:
 ci-flow:
 	$(MAKE) --no-print-directory -j 1 $(CI_FLOW_STEPS)
 
+# build steps of the faults that sign-off plants in its copy of the project (tests/faults/)
+FAULTS_DIR = build/checks/faults
+.PHONY: fault-restitch fault-slvt
+
+# the stitch again on the database saved before it, into the netlist and chain list that check-scan reads
+fault-restitch:
+	mkdir -p $(FAULTS_DIR) $(dir $(SCAN_CHAINS))
+	env LIBS="$(LIB_FILES)" IN=$(RESULTS)/3_2_place_iop.odb REPORTS_DIR=$(dir $(SCAN_CHAINS)) NETLIST=$(SCAN_NETLIST) \
+	  $(CHECK_ROUTER) tests/faults/scan_restitch.tcl > $(FAULTS_DIR)/restitch.log 2>&1 || { tail -20 $(FAULTS_DIR)/restitch.log; false; }
+	grep -h "FLW-0921" $(FAULTS_DIR)/restitch.log
+
+# RVT cells of the north half swapped to SLVT in the layout that check-vt-mix reads
+fault-slvt:
+	mkdir -p $(FAULTS_DIR)
+	env LAYOUT=$(VT_LAYOUT) $(CHECK_ROUTER) tests/faults/vt_slvt_swap.tcl > $(FAULTS_DIR)/slvt.log 2>&1 || { tail -20 $(FAULTS_DIR)/slvt.log; false; }
+	grep -h "^swapped" $(FAULTS_DIR)/slvt.log
+
 clean:
 	rm -rf build/synth build/flow build/eq $(STAMPS)
