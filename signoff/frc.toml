@@ -78,3 +78,37 @@ reason = "held stable while apb_req is high and taken by the core only once the 
 scheme = "qualified"
 from = ["u_regs.core_err", "u_regs.core_rdata"]
 reason = "held until the request falls and taken by the APB side only once the synchronized acknowledge is seen"
+
+# Faults of this design, each planted in a copy of the project and its build (tests/faults/).
+# The stitch and Vt faults damage built files, so their copies need those files whatever their size.
+
+[[fault]]
+name = "encoder_tie_break"
+patch = "tests/faults/encoder_tie_break.patch"
+fails = "bench:run/test=encoder"
+
+[[fault]]
+name = "decoder_clamp"
+patch = "tests/faults/decoder_clamp.patch"
+fails = "bench:run/test=cases"
+
+[[fault]]
+name = "clock_gate_reset"
+patch = "tests/faults/clock_gate_reset.patch"
+command = "make check-xprop"
+says = "144 short of pulses"
+
+[[fault]]
+name = "scan_stitch_first_flop"
+patch = "tests/faults/scan_stitch_first_flop.patch"
+build = "make fault-restitch"
+command = "make check-scan"
+says = "CHECK scan_shift FAIL 16 chains"
+needs = ["build/flow/results/asap7/frc/base/3_2_place_iop.odb", "build/flow/results/asap7/frc/base/3_place.v"]
+
+[[fault]]
+name = "vt_slvt"
+build = "make fault-slvt VT_LAYOUT=build/flow/results/asap7/frc/base/6_final.odb"
+command = "make check-vt-mix VT_LAYOUT=build/flow/results/asap7/frc/base/6_final.odb"
+says = "SLVT above 35%"
+needs = ["build/flow/results/asap7/frc/base/6_final.odb"]
