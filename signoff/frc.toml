@@ -99,6 +99,12 @@ command = "make check-xprop"
 says = "144 short of pulses"
 
 [[fault]]
+name = "gather_gate_reset"
+patch = "tests/faults/gather_gate_reset.patch"
+command = "make check-xprop"
+says = "unknown data, 4 errors"
+
+[[fault]]
 name = "scan_stitch_first_flop"
 patch = "tests/faults/scan_stitch_first_flop.patch"
 build = "make fault-restitch"
