@@ -204,5 +204,23 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      - not routed
      - 53.0% / 54.6%
      - Equivalence of the placed netlist in two proofs
+   * - run I, commit ae7e2be, tree builder's own tree, SRAM clocks one level up, chains by leaf, routed stage
+     - routed; sign-off slack, clocks, power and electrical
+     - +29.3
+     - 0
+     - +13.2
+     - not read
+     - not read
+     - not read
+     - Clock structure and hold at their causes
+   * - run J, commit ae7e2be with ``FRC_CLOCK_TRUNK=1`` (trunk attempt 1)
+     - routed; sign-off slack, clocks, power and electrical
+     - +24.8
+     - 0
+     - +13.1
+     - not read
+     - not read
+     - not read
+     - Clock structure and hold at their causes
 
 The hand-off views built from whole run G's database, and their check against flat timing, are recorded in Hand-off views of whole run G.
