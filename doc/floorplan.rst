@@ -201,7 +201,7 @@ The picture shows the trunk of whole run G in its routed layout over the outline
 Routed stage
 ------------
 
-After detailed routing, ``flow/eco.tcl`` times the design on extracted wires at SS and FF, recovers leakage, repairs hold, and places the fillers. Leakage recovery takes each SLVT or LVT data cell, from the most setup slack down, to RVT (an SLVT cell to LVT where RVT is too slow) if the worst setup slack through the cell stays above 25 ps; the flavours differ only in the threshold implant, so the wires stay as routed. A swap also loads the cells ahead of it, so swapped cells on paths that end below 25 ps, or on their nets, go back until setup is there again. Clock cells keep SLVT. Hold is then repaired to 11 ps with the router's repair of routed timing, which reroutes the nets it changes and extracts again. In run I, 14,119 cells went to RVT and 837 to LVT, 176 went back, SLVT fell from 5.5% to 2.2% of the cells, and the routed stage added 957 hold buffers.
+After detailed routing, ``flow/eco.tcl`` times the design on extracted wires at SS and FF, recovers leakage, repairs hold, and places the fillers. Leakage recovery takes each SLVT or LVT data cell, from the most setup slack down, to RVT (an SLVT cell to LVT where RVT is too slow) if the worst setup slack through the cell stays above 25 ps; the flavours differ only in the threshold implant, so the wires stay as routed. A swap also loads the cells ahead of it, so swapped cells on paths that end below 25 ps, or on their nets, go back until setup is there again. Clock cells keep SLVT. Hold is then repaired to 11 ps with the router's repair of routed timing, which reroutes the nets it changes and extracts again. In whole run K, 12,524 cells went to RVT and 860 to LVT, 7 went back, and SLVT fell from 5.9% to 2.4% of the cells. Sign-off's leakage at TT was 1.24 mW, against 1.30 mW for the same layout taken through the routed stage with no swap; the standard cells' share fell from 0.138 to 0.077 mW, and the SRAMs' 1.16 mW is the rest.
 
 Scan
 ----

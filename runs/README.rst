@@ -222,5 +222,14 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      - not read
      - not read
      - Clock structure and hold at their causes
+   * - whole run K, commit 886ddc5 (layout of e5816e2): tree builder's tree, chains by leaf, routed stage, faults, views
+     - sign-off, SIGNOFF PASS
+     - +27.3
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 52.6% / 55.7%
+     - Sign-off runs, Whole run K
 
-The hand-off views built from whole run G's database, and their check against flat timing, are recorded in Hand-off views of whole run G.
+The hand-off views built from whole run G's database, and their check against flat timing, are recorded in Hand-off views, and those of whole run K there too.

@@ -1,5 +1,5 @@
 Clock structure and hold at their causes
-=======================================
+========================================
 
 Whole run G (commit 12801da) signed off with the placed trunk of sixteen taps. Against whole run C, which had the tree builder's own tree on the same RTL and placement, it had 52 ps of skew at the registers against 32 ps and 12.9 mW of clock power against 6.5 mW, for 292 ps of insertion against 311 ps and 5,188 hold buffers against 6,965. The closure bar for the clock structure is skew and clock power no worse than the tree builder's own tree, at most 350 ps of insertion at SS, and port registers within 30 ps of the mean arrival. The bar for hold is at least +10 ps at FF in both modes, with fewer hold buffers than run G.
 

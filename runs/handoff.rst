@@ -1,10 +1,52 @@
-Hand-off views of whole run G
-=============================
+Hand-off views
+==============
+
+Whole run K
+-----------
+
+``make signoff`` of whole run K built the views from its routed database (``make handoff``), sign-off's ``rebuilt`` check found the committed copies equal (7 of 7), and ``make check-views`` read ``CHECK views PASS LEF and Liberty at SS TT FF agree with flat timing, 4974 figures, worst 0.53 ps``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - bytes
+     - SHA-256 (files not committed)
+   * - GDS
+     - ``frc.gds``
+     - 176,536,162
+     - 08491465d2786ee53756850cfecc0343724bd41c730aba3bbaff0ef6eca8cfdc
+   * - routed netlist
+     - ``frc.v``
+     - 16,621,027
+     - 2300891b6c11abc449dd61a343a1777eb193a77a0802dcd3670e9dcb04d5bf90
+   * - SPEF, SS, TT and FF (one RC, three equal files)
+     - ``frc_ss.spef``, ``frc_tt.spef``, ``frc_ff.spef``
+     - 227,317,108 each
+     - b9c9aa1fbbcb8937a95fa14c7507a2eb89e3d804aeca4eac5a8ee513a4a0f1bd
+   * - abstract LEF
+     - ``views/frc.lef``
+     - 139,883
+     -
+   * - Liberty SS, TT, FF
+     - ``views/frc_ss.lib``, ``frc_tt.lib``, ``frc_ff.lib``
+     - 2,267,978 / 2,314,860 / 2,262,933
+     -
+   * - Vt-mix count
+     - ``views/frc_vt_mix.txt``
+     - 213
+     -
+
+The Vt-mix count is 2,948 SLVT (2.4%), 5,811 LVT (4.7%) and 114,244 RVT (92.9%) of 123,003 standard cells.
+
+Whole run G
+-----------
 
 The views were built by ``make handoff`` from the routed database of whole run G (commit 12801da), copied into the build folder unchanged, and checked with ``make check-views`` and ``make check-views-fails``. Sign-off's ``rebuilt`` check compared the committed views with those just built (``signoff run signoff/frc.toml --only rebuilt -j 4``). Two builds gave the same LEF, Liberty, SDC and Vt-mix files byte for byte.
 
 Views
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -45,12 +87,12 @@ Views
 The Vt-mix count is 9,726 SLVT (7.7%), 16,127 LVT (12.8%) and 100,113 RVT (79.5%) of 125,966 standard cells, as the own Vt check reads it on the same database.
 
 Extraction
-----------
+~~~~~~~~~~
 
 The router's own extraction, with the platform's rules and sign-off's cut resistances, was tried first. On the 131,314 nets that it shares with sign-off's parasitics of run G it read 148.7 pF in total against sign-off's 134.2 pF (+10.8%), and per net +14.1% at the median (+5.5% to +34.9% from the 5th to the 95th percentile). The SPEF is therefore extracted by OpenROAD from the final DEF with the same rules, cut resistances and extraction corner as sign-off's generated script. Its file equals sign-off's ``SS.spef`` of run G except for the header's date, which the build blanks so that the checksum repeats.
 
 Model against flat timing
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first comparison at SS, with the parent's constraints carrying no derate, agreed at the inputs but not at the outputs. The model's clock-to-output arcs and clock-tree arcs are written without the block's 5% derate, while its setup and hold checks hold it::
 

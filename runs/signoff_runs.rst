@@ -267,6 +267,95 @@ Run H is run G's design with the bench's ``test=encoder`` and the two checks add
 
 The own checks read as in run G: xprop, scan shift, Vt mix (SLVT 7.7%) and the clock tree (292 ps, skew 52 ps) pass, and cells against the plan fails on the same 125,966 cells.
 
+Whole run K: commit 886ddc5 (13:36)
+-----------------------------------
+
+Run K is the closure of the clock structure, hold and leakage (runs: Clock structure and hold at their causes), with the tree builder's own tree, SRAM clock pins one level above their leaf, scan chains ordered by clock leaf, the routed stage, the merged-slot head of the evict unit read without an unknown, the bench's tests for the surviving mutants, the design's six faults and the committed hand-off views. The layout was built from a fresh clone of commit e5816e2 (``make handoff``, about 20 minutes), and the clone was then brought to commit 886ddc5, which changes no input of the layout, before ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4``, which rewrote ``runs/signoff.csv``. The sign-off run took 95 minutes at four jobs, the faults check 19 of them; at more jobs the faults check had run out of memory on this machine.
+
+::
+
+   PASS  rebuilt      7 of 7 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 1106 s
+   PASS  rtl          7 of 7 items passed, 1717 s
+   PASS  equiv        6 of 6 items passed, 3295 s
+   PASS  power        4 of 4 items passed, 3744 s
+   PASS  clocks       16 of 16 items passed, 3878 s
+   PASS  ir           2 of 2 items passed, 4041 s
+   PASS  routing      6 of 6 items passed, 4514 s
+   PASS  gatesim      24 of 24 items passed, 4719 s
+   PASS  drc          3 of 3 items passed, 5021 s
+           note: the deck ran on 89 of the die's 442 windows; --seed draws others
+           note: 124715 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 5134 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 1148 s
+   SIGNOFF PASS frc: 30 passed; not applicable: frozen, antenna, levels, record
+
+   CHECK xprop PASS 0 unknown in 856 samples (3 core and 2 APB resets, 18 reads, 19 blocks written), 0 blocks with
+         unknown data, 0 errors, clock gates: 48 bound, 48 idle through a reset, 0 short of pulses
+   CHECK scan_shift PASS 16 chains, 22648 scan flops, 59 to 1507 long, 2504 bits checked, 0 errors
+   CHECK vt_mix PASS SLVT 2.4% (2948), LVT 4.7% (5811), RVT 92.9% (114244) of 123003 cells, ...
+   CHECK clock_tree PASS clk: insertion 293 ps (registers 261 to 293, SRAMs 259 to 280 ps), skew 32 ps, 744 port
+         registers within 17 ps of the mean 272 ps; pclk: insertion 72 ps ..., parasitics extracted
+   CHECK cells_util FAIL 123003 placed cells, 2.46 times the planned 50000, utilization 52.6% at the first floorplan
+   CHECK views PASS LEF and Liberty at SS TT FF agree with flat timing, 4974 figures, worst 0.53 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - run G, SS / TT / FF
+     - run K, SS / TT / FF
+   * - setup, functional mode (ps)
+     - +34.8 / +258.7 / +301.5
+     - +27.3 / +197.1 / +262.6
+   * - setup, shift mode (ns)
+     - +5.55 / +5.69 / +5.77
+     - +5.57 / +5.70 / +5.78
+   * - hold, both modes (ps)
+     - +35.9 / +23.2 / +6.6
+     - +31.7 / +20.2 / +13.1
+   * - mean clock arrival at the registers (ps)
+     - 245 / 190 / 162
+     - 272 / 207 / 171
+   * - skew at the registers, SS (ps), own check
+     - 52
+     - 32
+   * - port registers from the mean, SS (ps)
+     - 18.7
+     - 16.8
+   * - clock slew at the registers, TT (ps)
+     - 24.5
+     - 33.3
+   * - clock power at TT (mW)
+     - 12.9
+     - 6.43
+   * - hold buffers
+     - 5,188
+     - 4,224
+   * - SLVT / LVT / RVT
+     - 7.7% / 12.8% / 79.5%
+     - 2.4% / 4.7% / 92.9%
+   * - leakage at TT (mW)
+     - 1.43
+     - 1.24
+   * - power at TT (mW)
+     - 115.0
+     - 107.9
+   * - cells, synthesized / placed
+     - 109,424 / 125,966
+     - 110,031 / 123,003
+   * - IR drop VDD / VSS
+     - 1.81% / 1.26%
+     - 1.80% / 1.24%
+
+Every slack item passed, so TNS is 0 in every mode and corner. Setup at SS gave up 7.5 ps to leakage recovery, whose guard is 25 ps on the router's extraction, which reads about 5 ps worse than sign-off's here. The hold buffers count those named by the flow's and the routed stage's repairs. The layout has 841,769 um of wire and no router violation. The one own check that fails, cells against the plan, is on the pending list.
+
+Release run
+-----------
+
+``signoff run signoff/frc.toml --release -j 4`` was started on run K's build and checkout once run K had ended.
+
 Further draws on run G's layout
 -------------------------------
 

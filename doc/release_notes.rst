@@ -1,0 +1,68 @@
+Fellfield-FRC release 1.0
+=========================
+
+Release 1.0 is the block as handed to chip integration: the RTL frozen at commit e98c58e with one later change (the head of the evict unit's merged-block slots, read without an unknown), its testbench and unit benches, the constraints of both modes, the layout flow to GDS with its routed stage, the hand-off views in ``views/`` and the documents in ``doc/``. Its figures are those of whole run K, ``make signoff SIGNOFF_ARGS=--record`` on commit 886ddc5, whose layout was built from commit e5816e2; no later commit changes an input of the layout.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - where
+   * - RTL, one module per file, with the SRAM, clock-gate and synchronizer wrappers
+     - ``rtl/``
+   * - self-checking testbench, unit benches and the reference model
+     - ``tb/``, ``tests/``, ``model/``
+   * - constraints of the functional and scan shift modes
+     - ``constraints/``
+   * - synthesis, floorplan, pins, macros, grid, scan, placement, clock tree, routing and the routed stage
+     - ``flow/``, ``tools/``, ``Makefile``
+   * - sign-off configuration, locked limits, pending list and the design's faults
+     - ``signoff/``, ``tests/faults/``
+   * - abstract LEF, Liberty at SS, TT and FF, SDCs and the Vt-mix count
+     - ``views/``
+   * - specification, interface, floorplan, verification, review and integration notes
+     - ``doc/``
+   * - run table and run records
+     - ``runs/``
+
+The GDS, the routed netlist and the SPEF of each corner are not committed. ``make handoff`` builds them, and the hand-off record in ``runs/`` gives their size and SHA-256 for run K.
+
+Closed in this release
+----------------------
+
+* Clock structure: the tree builder's own tree, chosen over three attempts at the plan's placed trunk by the rule in the floorplan document (Clock structure), with the SRAM clock pins one level above their leaf. Run K: 293 ps of insertion at SS, 32 ps of skew at the registers, port registers within 17 ps of the mean, 6.43 mW of clock power at TT.
+* Hold: scan chains ordered by clock leaf after the tree, and hold repaired to its sign-off margin on the routed and extracted design. Run K: hold +13.1 ps at FF in both modes, with 4,224 hold buffers against run G's 5,188.
+* Leakage recovery on the routed database, with the Vt mix met in the database that signs off. Run K: SLVT 2.4%, LVT 4.7%, RVT 92.9% of 123,003 cells; leakage at TT 1.24 mW against 1.30 mW without the recovery (standard cells 0.077 against 0.138 mW).
+* Tests for every surviving mutant of the earlier draws, and draws with seeds 2, 3 and 4 on the final bench (Fellfield-FRC verification).
+* The unknowns of the RTL listed, the one that the RTL did not need removed, and the equivalence proof with an unknown of the RTL matched (runs: Equivalence).
+* Hand-off views built by ``make handoff`` and checked by use against the block's flat timing at each corner (``make check-views``), and compared with the committed copies by sign-off's ``rebuilt`` check.
+* Six faults of this design, each caught by sign-off or by an own check (Fellfield-FRC verification, Faults).
+* Integration notes for the GPU integration lead (Fellfield-FRC integration notes).
+
+Open
+----
+
+* The design has 123,003 placed cells, 2.46 times the planned 50,000 and over the specification's ceiling of 100,000 (pending: cells_util, cells_ceiling). The locked ``cells = 100000`` is read by sign-off as the planned size, which allows 1.5 times it, so sign-off's size check passes where the specification's ceiling is missed.
+* The plan's placed clock trunk is not built: three attempts missed the closure bar for the clock, and the tree builder's own tree is kept by the rule in the floorplan document (runs: Clock structure and hold at their causes).
+* The release run (``signoff run --release`` on run K's database) was started after run K; its verdict is recorded in Sign-off runs, Release run.
+* Surviving mutants of the draws with seeds 3 and 4 and the two score-gate reset mutants of seed 2, which change nothing that the specification defines (Fellfield-FRC verification).
+* The SRAMs are black boxes at DRC and LVS, with typical-only timing views, so figures through them are estimates. Glitch power is left out of the power figures.
+* The kit's DRC deck runs on 89 of the die's 442 windows a draw.
+* The APB inputs are not flopped at the pin (design review, F2).
+* Further weaknesses are listed in the integration notes (Known limitations) and in the verification document (Limits of the bench).
+
+Rebuilding every view from the checkout
+---------------------------------------
+
+The installed tools listed in the tools document (``tools/``) and the ``signoff`` command are needed. From a clean checkout, with ``build`` empty or a link to an empty folder:
+
+.. code-block:: sh
+
+   make gds        # synthesis, layout flow, routed stage, GDS
+   make handoff    # views in build/views: GDS, LEF, Liberty, netlist, SPEF, SDC, Vt-mix count
+   make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4
+
+``make handoff`` alone also runs the flow when the build folder is empty. The LEF, Liberty, SDC and Vt-mix files that it writes equal the committed ones in ``views/`` byte for byte; the GDS, netlist and SPEF have the SHA-256 sums that the hand-off record gives.

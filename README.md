@@ -2,34 +2,40 @@
 
 Fellfield-FRC is the fixed-rate compression encoder in the load-store path of a mobile GPU's shader core. It gathers storage-image writes of 2x2 RGBA8 quads into 4x4 blocks, compresses every block to 256 bits and writes it to L2, merging partly written blocks with their old compressed copy first. The block is one flat ASAP7 hard macro, `frc`, clocked at 1.1 GHz (909 ps), with eight 64x64 two-port register files as the block store and one 64x256 SRAM as the L2 return buffer.
 
-**The block is signed off.** Whole sign-off runs G and H (Sign-off runs), the last on commit 8592839 with run G's layout and figures, end SIGNOFF PASS on the routed database and GDS with the plan's placed clock trunk: a trunk on M6 and M7 from the middle of the south edge to sixteen taps, each clock gate copied into the tap regions that hold its registers, and the tree builder driving the leaves (Fellfield-FRC floorplan, Clock structure). Runs C to E signed off the same RTL with the tree builder's own tree. The trunk is drawn at the least width with double spacing, because the plan's double width is not on the width table of M6 and M7. One item stays open: the project's own cell-count check fails, because the design has 2.5 times the planned 50,000 cells, and the pending list in `signoff/` records it.
+**Release 1.0.** Whole sign-off run K (Sign-off runs, runs: Clock structure and hold at their causes) ends SIGNOFF PASS (30 checks passed, faults and the committed views included) on the routed database and GDS, with the project's own checks run on the same database. The clock is the tree builder's own tree from the port, with the SRAM clock pins one level above their leaf, and the scan chains are ordered by clock leaf once the tree stands. A routed stage recovers leakage and repairs hold on extracted wires (Fellfield-FRC floorplan, Clock structure and Routed stage). The plan's placed clock trunk missed the closure bar in three attempts and is kept only behind `FRC_CLOCK_TRUNK=1`. Open items: the project's own cell-count check fails, because the design has about 2.5 times the planned 50,000 cells, and the pending list in `signoff/` records it with the cell ceiling; the release run (`signoff run --release`) is recorded in runs (Sign-off runs, Release run). The release notes (Fellfield-FRC release 1.0) list what is closed and open.
 
-![placed frc, units in colour](doc/frc_placed.png)
+![routed frc: units in colour, SRAMs, M8 and M9 straps, top of the clock tree](doc/frc_layout.png)
 
-The picture is the placed design of the layout run of the frozen RTL (encoder green, packer yellow, decoder cyan, read-merge magenta, eviction red, gather dark green, block store blue). The routed layout and the clock trunk's wires are drawn in the same folder (`doc/`).
+The picture is run K's routed layout drawn with the signal layers off (encoder green, packer yellow, decoder cyan, read-merge magenta, eviction red, gather dark green, block store blue), under the M8 and M9 supply straps, with the top of the clock tree and the pins highlighted. The placed units alone and the trunk of the earlier run G are drawn in the same folder (`doc/`).
 
 ## Targets and results
 
+Every figure is of whole run K (make signoff on commit 886ddc5, whose layout was built from commit e5816e2), from sign-off's report unless the run column names an own check.
+
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup with 5% OCV, functional mode | 909 ps, slack >= 0 | WNS +34.8 ps at SS, +258.7 at TT, +301.5 at FF; TNS 0 at each | whole sign-off run G |
-| shift mode, setup | 10 ns | WNS +5.55 ns at SS, +5.69 at TT, +5.77 at FF; TNS 0 | run G |
-| hold, both modes | slack >= 0 | +35.9 / +23.2 / +6.6 ps at SS / TT / FF; TNS 0 | run G |
-| SRAM input hold | 50 ps at every corner | met (inside the hold slack above; the worst hold path ends on an SRAM write-data pin) | run G |
-| clock insertion at SS | <= 350 ps | 292 ps (registers 216 to 268 ps, SRAMs 274 to 292 ps), skew 52 ps, through the placed trunk | own clock-tree check on run G's database |
-| port registers about the mean arrival | within 30 ps | within 18.7 ps of 245 ps at SS (sign-off), 18 ps (own check) | run G |
-| clock slew at the registers, TT | <= 60 ps | 24.5 ps | run G |
-| Vt mix on the routed database | SLVT <= 35%, RVT >= 30% | SLVT 7.7%, LVT 12.8%, RVT 79.5% of 125,966 cells | own Vt check on run G's database |
-| utilization | 53% at the first floorplan | 52.6% at the first floorplan, 57.3% routed | own cells check and sign-off placement, run G |
-| cells | about 50,000 (ceiling 100,000) | 109,424 synthesized, 125,966 placed: over the plan (own check fails) | run G |
-| encoder rate | <= 2.0 cycles a block | 2.000 | run G bench, `test=workload` |
-| completing write to `l2wr_valid` | <= 20 cycles | 18 | run G bench, `test=latency` |
-| coverage of lines and branches | >= 90% | 100% (961 of 961) / 100% (335 of 335) | run G coverage |
-| mutants caught | >= 85% and >= 70% | 100% (30 of 30) and 100% (20 of 20); draws with seeds 2 and 3 each 90% (27 of 30) and 85% (17 of 20) | run H mutants; the seeds on the same bench |
-| router DRC | 0 | 0 violations, no overflow | run G's layout |
-| kit DRC deck | no class beyond a stock block's | 0 beyond the 13 classes that stock blocks break, on 89 of the die's 442 windows | run G drc |
-| static IR drop | <= 2% per rail | VDD 1.81% (12.7 mV), VSS 1.26% (8.8 mV) | run G ir |
-| power | (recorded) | 115.0 mW at TT on the workload (SRAMs 78.6, clock 12.9, leakage 1.4) | run G power |
+| core clock, setup with 5% OCV, functional mode | 909 ps, slack >= 0 | WNS +27.3 ps at SS, +197.1 at TT, +262.6 at FF; TNS 0 at each | sign-off slack |
+| shift mode, setup | 10 ns | WNS +5.57 ns at SS, +5.70 at TT, +5.78 at FF; TNS 0 | sign-off slack |
+| hold, functional and shift mode | slack >= 0 (closure: >= +10 ps at FF) | +31.7 / +20.2 / +13.1 ps at SS / TT / FF in each mode; TNS 0 | sign-off slack |
+| SRAM input hold | 50 ps at every corner | met (inside the hold slack above) | sign-off slack |
+| clock insertion at SS | <= 350 ps | 293 ps (registers 261 to 293 ps, SRAMs 259 to 280 ps); mean arrival 272 / 207 / 171 ps at SS / TT / FF (sign-off) | own clock-tree check |
+| skew at the registers, SS | no worse than the tree builder's own tree (32 ps, run C) | 32 ps (own check), 31.4 ps (sign-off) | own clock-tree check; sign-off |
+| port registers about the mean arrival | within 30 ps | within 16.8 ps of the mean at SS (sign-off), 17 ps (own check) | sign-off clocks; own check |
+| clock slew at the registers, TT | <= 60 ps | 33.3 ps | sign-off clocks |
+| clock power at TT on the workload | no worse than the tree builder's own tree (6.5 mW, run C) | 6.43 mW (1,013 tree buffers, 48 gates, 17 SRAM buffers) | sign-off power |
+| hold buffers | fewer than run G's 5,188 | 4,224 (hold repair on estimates and in the routed stage) | own count on the final database |
+| Vt mix on the routed database | SLVT <= 35%, RVT >= 30% | SLVT 2.4%, LVT 4.7%, RVT 92.9% of 123,003 cells | own Vt check |
+| leakage at TT | (recorded) | 1.24 mW after leakage recovery, 1.30 mW without it; standard cells 0.077 against 0.138 mW (-44%), SRAMs 1.16 mW in both | sign-off power of run K, and of run K's layout taken through the routed stage with no swap (`SETUP_GUARD=1e10`, `--only power`) |
+| utilization | 53% at the first floorplan | 52.6% at the first floorplan, 55.7% routed | own cells check and sign-off placement |
+| cells | about 50,000 (ceiling 100,000) | 110,031 synthesized, 123,003 placed: over the plan (own check fails) | sign-off size and placement |
+| encoder rate | <= 2.0 cycles a block | 2.000 | bench, `test=workload` |
+| completing write to `l2wr_valid` | <= 20 cycles | 18 | bench, `test=latency` |
+| coverage of lines and branches | >= 90% | 100% / 100% | sign-off coverage |
+| mutants caught | >= 85% and >= 70% | 100% (30 of 30) and 100% (20 of 20); seeds 2, 3 and 4: 30, 28 and 27 of 30, and 18, 18 and 17 of 20 | sign-off mutants; draws with seeds 2 to 4 on the bench of the same commit |
+| router DRC | 0 | 0 violations | sign-off routing |
+| kit DRC deck | no class beyond a stock block's | 0 beyond the 13 classes that stock blocks break (124,715 markers there), on 89 of the die's 442 windows | sign-off drc |
+| static IR drop | <= 2% per rail | VDD 1.80% (12.6 mV), VSS 1.24% (8.7 mV) | sign-off ir |
+| power | (recorded) | 107.9 mW at TT on the workload (SRAMs 78.6, sequential 15.2, combinational 7.6, clock 6.4; leakage 1.24) | sign-off power |
 
 ## RTL freeze
 
@@ -65,12 +71,12 @@ The test command, which CI runs, is `make ci`.
 |---|---|
 | `make ci` | sign-off's lock, design, bench, mutant and coverage checks; the flow through placement with its log checks; equivalence of the placed netlist with the RTL, in which an x of the RTL must be matched; the early sign-off run on the placed DEF; the floorplan check; the model self-test; the SRAM unit bench and its collision case; every project check on its bad input; the four-state reset simulation |
 | `make equiv-fails` | the equivalence proof on RTL whose APB read data is x between reads, which must not pass; it ends at the proof's 15-minute budget, so it runs outside CI |
-| `make gds` | the flow from the RTL to the routed database and GDS; a stage reruns when the content of its inputs changes |
-| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`); about 50 minutes on 8 cores |
+| `make gds` | the flow from the RTL to the routed database and GDS, with the routed stage between detailed routing and the fillers; a stage reruns when the content of its inputs changes |
+| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run and the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`); run K took about 20 minutes of flow and views and 95 minutes of sign-off with `SIGNOFF_JOBS=4`, since the faults check builds the bench in copies of the project and more jobs ran out of memory |
 | `make handoff` | the hand-off views in `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF (each corner in a session of its own, from the SDC without its driving cell), netlist, SPEF at each corner as sign-off extracts it, the SDC of each mode, the Vt-mix count, and the size and SHA-256 of the views that are not committed; `make signoff` builds them first |
 | `make check-views` | the abstract LEF and each corner's Liberty timed in a parent that places the block, against the block's flat timing from the hand-off netlist and SPEF (`make check-views-fails` on a Liberty with one arc moved) |
 | `make integration-tables` | the pin and port-timing tables of the integration notes, from the views in `views/` (`HANDOFF_RUN` names the run) |
 | `make sim-bench` | the testbench's runs in the four-state simulator |
-| `make picture layout-picture trunk-picture` | the pictures in `doc/`: the placed units, the routed layout and the clock trunk's wires, from the placed and final DEF |
-| `make trial-trunk` | the clock-tree step alone on the placed database, with the placed trunk and with the tree builder's own tree, each with its clock-tree check and hold misses at FF; `FRC_CLOCK_TRUNK=0` builds the tree builder's own tree in the whole flow |
+| `make picture layout-picture trunk-picture` | the pictures in `doc/`: the placed units, the routed layout (units, SRAMs, straps, the top of the clock tree and the pins), and the trunk's wires of a layout built with `FRC_CLOCK_TRUNK=1`, from the placed and final DEF |
+| `make trial-trunk` | the clock-tree step alone on the placed database, with the placed trunk and with the tree builder's own tree, each with its clock-tree check and hold misses at FF; `FRC_CLOCK_TRUNK=1` builds the trunk in the whole flow |
 | `make trial-trunk-rules` | global routing of the clock-tree database with the trunk's nets under the flow's rule and under two rules of 0.16 um width, with the length that each leaves off M6 and M7 |
