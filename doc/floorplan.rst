@@ -163,29 +163,29 @@ The SDC is read again once the tree is built, with ``::clock_tree_built`` set, s
 .. list-table::
    :header-rows: 1
 
-   * - figure, routed, SS, extracted (run I)
+   * - figure, routed, SS, extracted (whole run K)
      - ``clk``
      - ``pclk``
    * - insertion at the registers (ps)
-     - 264 to 296
-     - 56 to 57
+     - 261 to 293
+     - 71 to 72
    * - insertion at the SRAM clock pins (ps)
-     - 267 to 289
+     - 259 to 280
      -
    * - skew at the registers (ps)
      - 32
-     - 2
+     - 1
    * - port registers from the mean arrival (ps)
-     - within 21 of 275
-     - within 1 of 56
+     - within 17 of 272
+     - within 1 of 71
    * - clock gates
      - 48
      -
-   * - tree buffers; SRAM buffers
-     - 979; 17
-     - 6
+   * - tree buffers of both clocks; SRAM buffers
+     - 1,013; 17
+     -
    * - hold buffers, all stages
-     - 4,855
+     - 4,224
      -
 
 The placed trunk
