@@ -3,7 +3,7 @@ Integration notes
 
 ``frc`` is one hard macro for each shader core, twelve in the GPU. It is handed over as GDS, an abstract LEF, Liberty at SS, TT and FF, the routed netlist, SPEF at each corner, the SDC of each mode and the count of cells per Vt flavour, all built by ``make handoff`` from the routed database. The ports, registers and protocol rules are in the interface description (Fellfield-FRC interface).
 
-The figures in these notes are of whole run G (commit 12801da), whose sign-off ends SIGNOFF PASS, and each names that run. The project's own cell-count check fails in that run, and it stands with the other open items at the end, under Known limitations.
+The figures in these notes are of whole run K (``make signoff SIGNOFF_ARGS=--record`` on commit 886ddc5, with the layout built from commit e5816e2), whose sign-off ends SIGNOFF PASS, and each names that run. Run K has the RTL with the evict unit's merged-slot head read by two selects, the tree builder's own clock tree from the port, scan chains ordered by clock leaf once the tree stands, and a routed stage that recovers leakage and repairs hold on extracted wires (Fellfield-FRC floorplan, Clock structure, Routed stage and Scan). The project's own cell-count check fails in that run, so ``make signoff`` ends with an error after the sign-off verdict, and the item stands with the other open ones at the end, under Known limitations.
 
 Obligations of the L2 slice
 ---------------------------
@@ -25,6 +25,8 @@ Clocks and timing
 -----------------
 
 ``clk`` (909 ps) and ``pclk`` (5 ns) are asynchronous to each other. Every data port is registered in the domain of its clock. The APB port, ``scan_in[15]`` and ``scan_out[15]`` belong to ``pclk``, and the other data ports to ``clk``, so no port path crosses between the clocks. The resets are described below.
+
+Inside the block ``clk`` is the tree builder's own tree from the port, through the 48 clock gates of the RTL, with no trunk. Each SRAM clock pin has a buffer of its own, driven from one level above the leaf of its nearest registers, so the SRAMs are clocked a little ahead of the registers that write them. ``pclk`` has a small tree of its own.
 
 The block's port budgets count from the mean arrival of each clock at the block's registers, not from its clock pin. Minimum delays are 0 at every port.
 
@@ -52,50 +54,50 @@ The parent balances its clock to that mean. Its clock must reach the block's ``c
 .. list-table::
    :header-rows: 1
 
-   * - figure of whole run G (ps)
+   * - figure of whole run K (ps)
      - SS
      - TT
      - FF
      - read by
    * - mean arrival of ``clk`` at the registers
-     - 245
-     - 190
-     - 162
+     - 272
+     - 207
+     - 171
      - sign-off
-   * - ``clk`` port register farthest from that mean, of 774
-     - 18.7
-     - 14.0
-     - 12.8
+   * - ``clk`` port register farthest from that mean, of 773
+     - 16.8
+     - 11.8
+     - 10.7
      - sign-off
    * - mean arrival of ``pclk`` at the registers
-     - 56
+     - 71
+     - 52
      - 42
-     - 34
      - sign-off
    * - ``pclk`` port register farthest from that mean, of 51
-     - 0.5
+     - 0.7
      - 0.4
      - 0.4
      - sign-off
-   * - latest ``clk`` sink (registers 216 to 268, SRAMs 274 to 292)
-     - 292
+   * - latest ``clk`` sink (registers 261 to 293, SRAMs 259 to 280)
+     - 293
      - not measured
      - not measured
      - own clock-tree check
    * - ``clk`` skew at the registers
-     - 52
+     - 32
      - not measured
      - not measured
      - own clock-tree check
    * - worst hold slack at the registers and SRAMs, both modes
-     - +35.9
-     - +23.2
-     - +6.6
+     - +31.7
+     - +20.2
+     - +13.1
      - sign-off
 
-The own clock-tree check reads the extracted routed database at SS only. It holds both of the specification's limits above, and it counts 744 port registers, within 18 ps of a mean of 243 ps. Sign-off's own limit on the port registers is 5% of the period (45.5 ps), and it does not check the insertion cap.
+The own clock-tree check reads the extracted routed database at SS only. It holds both of the specification's limits above, and it counts 744 port registers, within 17 ps of a mean of 272 ps. Sign-off's own limit on the port registers is 5% of the period (45.5 ps), and it does not check the insertion cap.
 
-The worst hold path at FF ends on the write-data pins of a block-store register file and starts at registers on another tap of the clock trunk. The margin is small, so a parent that times the block flat with a larger derate than the block's 5% can read it negative.
+The worst hold path at every corner, in both modes, is a scan shift path that ends on the scan input of a flop. At FF it runs from ``u_encoder.staged_width[12]`` to ``u_encoder.staged_width[13]``, and at SS from the core reset synchronizer's output to ``u_gather.flush_rows[1]``. The routed stage repaired hold to 11 ps, so a parent that times the block flat with a larger derate than the block's 5% can read such a path negative.
 
 Resets
 ------
@@ -151,7 +153,7 @@ Sign-off computes the block's drop with each rail held ideal at 162 points on it
 
 The block's drop below holds for a parent that joins the block's M9 straps at these pads or more densely. A parent that joins them elsewhere, or at fewer places, changes the block's own drop, which must then be computed again.
 
-Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``clk`` at 909 ps), from sign-off's power check of whole run G:
+Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``clk`` at 909 ps), from sign-off's power check of whole run K:
 
 .. list-table::
    :header-rows: 1
@@ -161,15 +163,15 @@ Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``
    * - the nine SRAMs, from their Liberty power and 3 mW each (an estimate)
      - 78.6
    * - sequential cells
-     - 15.4
+     - 15.2
    * - clock network
-     - 12.9
+     - 6.4
    * - combinational cells
-     - 8.1
-   * - total, of which 1.4 mW is leakage
-     - 115.0
+     - 7.6
+   * - total, of which 1.2 mW is leakage
+     - 107.9
 
-The run's energy is 701 nJ. The activity comes from a simulation without cell delays, so glitch power is left out.
+The run's energy is 658 nJ. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 In a hierarchy the drops of the levels add. The specification allows 2% of each rail, 14 mV at 0.7 V, from the parent's supply to the block's cells, so the parent's grid may drop only 14 mV less the block's own worst drop before the block's feed points:
 
@@ -178,31 +180,31 @@ In a hierarchy the drops of the levels add. The specification allows 2% of each 
 
    * - rail
      - limit
-     - block's worst static drop, whole run G
+     - block's worst static drop, whole run K
      - where
      - left for the parent's grid
    * - ``VDD``
      - 14.0 mV
-     - 12.7 mV (1.81%)
+     - 12.6 mV (1.80%)
      - block-store register file ``u_block_store.g_macro[6]`` at (93.572, 101.856)
-     - 1.3 mV (0.19%)
+     - 1.4 mV (0.20%)
    * - ``VSS``
      - 14.0 mV
-     - 8.8 mV (1.26%)
+     - 8.7 mV (1.24%)
      - block-store register file ``u_block_store.g_macro[1]`` at (85.212, 59.856)
-     - 5.2 mV (0.74%)
+     - 5.3 mV (0.76%)
 
-The block's drop is static, at the workload's power at TT with 3 mW in each SRAM, and rests on the SRAMs' typical views, so it is an estimate. The block takes 90% of the ``VDD`` limit itself. A parent grid that can't hold 1.3 mV at the ``VDD`` pads needs a denser grid in the block or more feed points, and a new run to show the block's drop with them.
+The block's drop is static, at the workload's power at TT with 3 mW in each SRAM, and rests on the SRAMs' typical views, so it is an estimate. The block takes 90% of the ``VDD`` limit itself. A parent grid that can't hold 1.4 mV at the ``VDD`` pads needs a denser grid in the block or more feed points, and a new run to show the block's drop with them.
 
 Scan
 ----
 
-The block has full scan in 16 chains, stitched by placement (Fellfield-FRC specification, Test). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 hold the ``clk`` flops and chain 15 the ``pclk`` flops, so no chain crosses between the clocks. ``scan_en`` is the shift enable of every scan flop and the test enable of every clock gate.
+The block has full scan in 16 chains, stitched by placement (Fellfield-FRC specification, Test). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 hold the ``clk`` flops and chain 15 the ``pclk`` flops, so no chain crosses between the clocks. Once the clock tree stands, the inner flops of each chain are ordered again by the clock leaf that drives them, and the chain keeps its flops, its ends and its length as stitched (Fellfield-FRC floorplan, Scan). ``scan_en`` is the shift enable of every scan flop and the test enable of every clock gate.
 
 .. list-table::
    :header-rows: 1
 
-   * - chains, whole run G
+   * - chains, whole run K
      - clock
      - flops each
      - bit at ``scan_out``
@@ -210,20 +212,20 @@ The block has full scan in 16 chains, stitched by placement (Fellfield-FRC speci
      - ``clk``
      - 1,505
      - inverted
-   * - 1, 3, 4, 6 to 9, 11 to 14
+   * - 3, 4, 6 to 9, 11 to 14
      - ``clk``
      - 1,506
      - as shifted in
-   * - 2
+   * - 1, 2
      - ``clk``
-     - 1,508
-     - as shifted in
+     - 1,507
+     - inverted
    * - 15
      - ``pclk``
      - 59
      - inverted
 
-The chains hold all 22,648 flops. The scan flop has only an inverting output, so every link of a chain inverts. A bit taken in at an edge reaches ``scan_out`` after L - 1 further edges in a chain of L flops, inverted when L is odd. The buffers at the scan pins do not invert. The project's scan shift simulation of run G's netlist shifted every chain at 10 ns and checked 2,520 bits at the scan outputs without an error.
+The chains hold all 22,648 flops. The scan flop has only an inverting output, so every link of a chain inverts. A bit taken in at an edge reaches ``scan_out`` after L - 1 further edges in a chain of L flops, inverted when L is odd. The buffers at the scan pins do not invert. The lengths are those of the flow's chain report. The project's scan shift simulation of run K's routed netlist shifted every chain at 10 ns and checked 2,504 bits at the scan outputs without an error.
 
 In shift mode both clocks run at 10 ns, ``scan_en`` is held at 1 and both resets at 1. The shift-mode constraints are:
 
@@ -249,72 +251,88 @@ In shift mode both clocks run at 10 ns, ``scan_en`` is held at 1 and both resets
    * - paths between ``clk`` and ``pclk``
      - 10 ns at most, no hold check
 
-The tester may change each scan input only from 0 to 4 ns after a clock edge, and it may sample each scan output in the last 4 ns before the next edge. Both windows count from the mean arrival at the block's registers, as the functional budgets do. Sign-off's shift-mode slacks against these budgets in whole run G are:
+The tester may change each scan input only from 0 to 4 ns after a clock edge, and it may sample each scan output in the last 4 ns before the next edge. Both windows count from the mean arrival at the block's registers, as the functional budgets do. Sign-off's shift-mode slacks against these budgets in whole run K are:
 
 .. list-table::
    :header-rows: 1
 
-   * - shift mode, whole run G
+   * - shift mode, whole run K
      - SS
      - TT
      - FF
      - worst path
    * - setup (ns)
-     - +5.55
-     - +5.69
-     - +5.77
-     - ``apb_psel`` to the APB slave's state
+     - +5.57
+     - +5.70
+     - +5.78
+     - ``apb_penable`` to the APB slave's request register
    * - setup at the outputs (ns)
-     - +5.65
-     - +5.75
-     - +5.81
-     - to ``scan_out[3]`` at SS, ``scan_out[0]`` at TT and FF
+     - +5.58
+     - +5.71
+     - +5.79
+     - to ``scan_out[2]``
    * - hold (ps)
-     - +35.9
-     - +23.2
-     - +6.6
-     - the functional mode's worst paths
+     - +31.7
+     - +20.2
+     - +13.1
+     - the functional mode's worst paths, which are shift paths (Clocks and timing)
    * - hold at the outputs (ps)
-     - +116.1
-     - +74.5
-     - +51.7
-     - to ``scan_out[7]``
+     - +121.0
+     - +78.8
+     - +55.0
+     - to ``apb_prdata[8]``
 
 There is no capture mode of its own. A capture with ``scan_en`` low is timed by the functional mode at 909 ps. Sign-off holds ``scan_en`` constant in both modes, so a change of ``scan_en`` is timed at neither. The layout flow leaves ``scan_en`` free during placement and repair, with the 364 ps budget of the functional mode, so the layout's repair sees its paths to the scan flops and clock gates, but sign-off does not.
 
 Vt mix
 ------
 
-The count of standard cells per threshold flavour in the routed database is handed over with the views, with fill, decap, tap cells and macros left out. The own Vt check reads the same count on the same database.
+The count of standard cells per threshold flavour in the routed database is handed over with the views, with fill, decap, tap cells and macros left out. The own Vt check reads the same count on the same database. Most data cells are RVT because the routed stage moves SLVT and LVT data cells to a higher threshold wherever setup keeps 25 ps of slack, while clock cells keep SLVT (Fellfield-FRC floorplan, Routed stage).
 
 .. list-table::
    :header-rows: 1
 
    * - flavour
-     - cells, whole run G
+     - cells, whole run K
      - share
      - limit of the specification
    * - SLVT
-     - 9,726
-     - 7.7%
+     - 2,948
+     - 2.4%
      - at most 35%
    * - LVT
-     - 16,127
-     - 12.8%
+     - 5,811
+     - 4.7%
      -
    * - RVT
-     - 100,113
-     - 79.5%
+     - 114,244
+     - 92.9%
      - at least 30%
    * - total
-     - 125,966
+     - 123,003
      - 100%
      -
 
 Views
 -----
 
-The LEF, the Liberty files, the SDCs and the Vt-mix count are kept in ``views/`` with a note on how they are renewed. The GDS, the netlist and the SPEF are not committed, and the hand-off record of each run gives their size and SHA-256 (runs: Hand-off views of whole run G).
+The LEF, the Liberty files, the SDCs and the Vt-mix count are kept in ``views/`` with a note on how they are renewed. The committed views are of whole run K. The GDS, the netlist and the SPEF are not committed. The hand-off record in runs covers whole run G only (runs: Hand-off views of whole run G), so the size and SHA-256 of run K's files, as ``make handoff`` wrote them, are given here. The three SPEF files are identical, because the extraction rules hold one RC model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file, whole run K
+     - bytes
+     - SHA-256
+   * - ``frc.gds``
+     - 176,536,162
+     - ``08491465d2786ee53756850cfecc0343724bd41c730aba3bbaff0ef6eca8cfdc``
+   * - ``frc.v``
+     - 16,621,027
+     - ``2300891b6c11abc449dd61a343a1777eb193a77a0802dcd3670e9dcb04d5bf90``
+   * - ``frc_ss.spef``, ``frc_tt.spef``, ``frc_ff.spef``
+     - 227,317,108 each
+     - ``b9c9aa1fbbcb8937a95fa14c7507a2eb89e3d804aeca4eac5a8ee513a4a0f1bd``
 
 The LEF has the block's pins as placed, an obstruction over the whole block on each of M1 to M7, and the supply pins ``VDD`` and ``VSS`` on the M9 straps. The supply pins are described under Power.
 
@@ -327,7 +345,7 @@ Checking the views
 
 ``make check-views`` places the block from its LEF in a parent whose ports carry the block's port names and lie on the parent's edge beside the block's pins, with the clocks entering at the parent's ports. At each corner it times that parent with the block's Liberty, and times the block flat from the hand-off netlist and SPEF, both under the parent's constraints (``checks/views/parent.sdc``: the core and APB clocks, the block's uncertainty and derate, and zero port delays). The wires between parent and block are left ideal, so both timings see the block alone. It compares the worst setup and hold slack from every input, the latest and earliest arrival at every output, and the clock insertion of both clocks without derate.
 
-Slacks must agree within 2 ps, because the model and the flat timing share every term of a slack but the block's own check. Arrivals and insertion must agree within 1% of the flat figure or 2 ps, whichever is larger, which leaves room for the model's interpolation between the load points of its tables and matches the 1% that sign-off allows between committed and rebuilt Liberty figures. A view that can't be read, a pin that is in one view and not the other, or a figure beyond its tolerance fails the check. ``make check-views-fails`` runs it on the SS Liberty with the setup arc of ``ls_valid`` moved 10 ps later, which must fail.
+Slacks must agree within 2 ps, because the model and the flat timing share every term of a slack but the block's own check. Arrivals and insertion must agree within 1% of the flat figure or 2 ps, whichever is larger, which leaves room for the model's interpolation between the load points of its tables and matches the 1% that sign-off allows between committed and rebuilt Liberty figures. A view that can't be read, a pin that is in one view and not the other, or a figure beyond its tolerance fails the check. ``make check-views-fails`` runs it on the SS Liberty with the setup arc of ``ls_valid`` moved 10 ps later, which must fail. On whole run K's views the check passed, with 4,974 figures compared and the worst 0.53 ps apart.
 
 .. generated tables, begin
 
@@ -942,40 +960,47 @@ Clock insertion from the clock pin to the registers and SRAMs (ps):
 Known limitations
 -----------------
 
-Open items on the pending list, both of whole run G:
+Open items on the pending list, here with whole run K's figures:
 
-* Cells against the plan. The layout has 125,966 placed cells, 2.52 times the planned 50,000, because the RTL needs about twice the planned cells (Fellfield-FRC floorplan, Outline). The project's own cell-count check fails. The outline was therefore sized from the synthesized netlist, and the die is larger than the plan's (Fellfield-FRC specification, Outline and RTL freeze).
-* Cell ceiling. The 109,424 synthesized and 125,966 placed cells exceed the specification's ceiling of 100,000. Sign-off reads the locked 100,000 as the planned size and allows 1.5 times it, so its size check passes (109,143 cells counted) while the ceiling is missed.
+* Cells against the plan. The layout has 123,003 placed cells, 2.46 times the planned 50,000, because the RTL needs about twice the planned cells (Fellfield-FRC floorplan, Outline). The project's own cell-count check fails. The outline was therefore sized from the synthesized netlist, and the die is larger than the plan's (Fellfield-FRC specification, Outline and RTL freeze).
+* Cell ceiling. The 110,031 synthesized and 123,003 placed cells exceed the specification's ceiling of 100,000. Sign-off reads the locked 100,000 as the planned size and allows 1.5 times it, so its size check passes (109,785 cells counted, buffers and ties aside) while the ceiling is missed.
 
 Clocks and timing:
 
+* The clock structure is a miss of the plan. The plan's placed trunk was not kept, because three attempts at it missed the closure bar for the clock on clock power and skew, and the block has the tree builder's own tree instead (runs: Clock structure and hold at their causes). The trunk's gain, about 2,000 fewer hold buffers in runs I and J, is given up.
 * The specification's insertion cap and port-register spread are checked by the own clock-tree check, at SS only (Clocks and timing).
-* The clock trunk is drawn at the least width with double spacing, because the plan's double width is not on the width table of M6 and M7 (Fellfield-FRC floorplan, Trunk). Sign-off's routing check holds nets with a non-default rule to the LEF's spacing only, so the double spacing is not checked.
-* The trunk's gate copies double the clock network, with 2,229 clock buffers and 303 gates in whole run G against 974 and 48 with the tree builder's own tree in whole run C. Each gate's enable net drives up to sixteen copies across the die. Setup on those nets passes at sign-off, and no own check looks at them apart.
+* The port's clock net and the three levels of buffers below it are drawn at the least width with double spacing, because double width is not on the width tables of M2 to M7 (Fellfield-FRC floorplan, Top of the tree). Sign-off's routing check holds nets with a non-default rule to the LEF's spacing only, so the double spacing is not checked.
 * A change of ``scan_en`` is not timed at sign-off (Scan).
 * Timing through the SRAMs rests on their typical views at every corner and is an estimate. The three corners share one RC model (Views).
 * The block's constraints bound the crossings between ``clk`` and ``pclk`` at one core period. The Liberty models leave these bounds out, and the views check's parent has none either, so a port path that crossed between the clocks would pass that check unseen. No port path of the block crosses.
-* The flow has changed since whole run G. The tree builder's own tree is now the default, the scan chains are reordered by clock leaf after the tree, and a routed stage repairs hold and recovers leakage on extracted wires. Every figure of run G in these notes will be replaced by the final run's.
 
 Views:
 
 * The views check leaves the parent's wires ideal and unrouted. It shows that the LEF places and that its pins match the Liberty, not that a parent routes to them.
 * The models' pin capacitances, transition and capacitance limits, minimum period and pulse widths are not compared with flat timing.
 * The scan shift mode has no model, and its flat timing is left to the parent.
-* The SPEF names the port nets by the block's ports, so a flat timing inside a parent annotated 831 of them only in part. The block has not been timed flat inside a parent.
+* Sign-off's mean arrival of ``pclk`` at SS in whole run K (70.6 ps) lies 7.4 ps above the models' late ``pclk`` insertion at SS (63.2 ps), while that of ``clk`` (272 ps) lies inside the models' range. Sign-off times the clock ports with the constraints' driving cell, which the models leave out, and the difference was not traced further.
+* The SPEF names the port nets by the block's ports, so a flat timing inside a parent annotated 831 of them only in part (tried on whole run G's views). The block has not been timed flat inside a parent.
 * The views check runs in ``make signoff``, not in CI.
 
 Power and layout:
 
 * The drop is static only, with the supplies ideal at the feed points. No dynamic drop was computed.
 * The SRAMs' power is their Liberty power and 3 mW each, and the activity has no glitches, so the power and the drop are estimates (Power).
-* The DRC deck runs on 89 of the die's 442 windows in each draw. Whole run G's own draw and three more (seeds 2 to 4) passed, and the rest of the die is not checked by the deck. About 124,000 markers in the 13 rule classes that stock blocks break too are not judged.
+* The DRC deck runs on 89 of the die's 442 windows in each draw. Whole run K's own draw passed, and the rest of its die is not checked by the deck. The three further draws (seeds 2 to 4) passed on whole run G's layout and were not repeated on run K's. The 124,715 markers of run K's draw in the 13 rule classes that stock blocks break too are not judged.
 * The SRAMs are black boxes at DRC and LVS.
 
 Verification (Fellfield-FRC verification, Limits of the bench):
 
-* Whole run G's mutant draw caught 30 of 30 mutants over all modules and 20 of 20 in control logic. The draws with seeds 2 and 3 on the present testbench caught 27 of 30 and 17 of 20 each. Their survivors are three changes to single texel cells of the cost lanes (seed 2), and one other cost-lane change, the gather unit's row match, an inverted write clock at one register file, the reset of the encoder's used gate, an inverted lane load condition and the evict unit's merge preference, in the draw with seed 3 (runs: Sign-off runs, Further draws on run G's layout). A fault in one texel cell of a cost lane can therefore change the choice of extra bits unseen.
-* Eviction order and the LRU choice are checked only through the data and the order of copies of one address. The round-robin between full and merged blocks is checked only against three merged blocks in a row.
+* Whole run K's mutant draw caught 30 of 30 mutants over all modules and 20 of 20 in control logic. The four final draws on commit c7439c8 (seeds 2, 3 and 4 and the default) passed the bars, and these mutants survive them as misses of the testbench, none waived (Fellfield-FRC verification, Mutant draws on this testbench):
+
+  * seed 2: the reset term of the enable of lane 4's score gate stuck at 0, and that gate's reset input stuck at 0
+  * seed 3: one bit of the gather unit's row match of the allocated rows, the write clock of register file 1 inverted, the reset term of the encoder's used gate stuck at 0, and the evict unit's merge preference at the read port held at 1
+  * seed 4: bit 6 of the evict unit's ``queue_count - 1`` stuck at 0, lane 0's score gate held open, one bit of lane 1's low-bit mask of subblock 13 inverted at the load, the block store's read register loaded in every cycle, the packer's half-payload gate held open, and the evict unit's preference for merged blocks held at 0
+
+  The last of these is caught by the symmetric round-robin check of ``test=directed``, which came after the four draws and after whole run K's bench, and the draws were not repeated on it. For each of the others the verification document gives the reason, from the RTL, why no run fails, and none was proved.
+* The cost lanes' error sums are seen only through the extra flags, and ``test=encoder`` probes one residual at a time, so a fault in one texel cell of a cost lane is found only for the residuals probed.
+* Eviction order and the LRU choice are checked only through the data and the order of copies of one address. The round-robin between full and merged blocks is checked only in the directed run, against a run of three blocks of one kind.
 * The testbench's bound of four ``clk`` edges on a read's answer rests on the synchronizer depth of the RTL, which the specification does not state. The first cycle in which an APB transfer executes after a core reset is bounded, not checked (Resets).
 * A counter write in the cycle of a counted event is not exercised.
 * Ports are sampled at clock edges, so a glitch or an unknown value between edges is not seen.
