@@ -176,4 +176,4 @@ What was not checked
 * The scan shift mode has no model, and its flat timing is left to the parent.
 * Timing through the SRAMs rests on their typical views at every corner and is an estimate.
 * ``make check-views`` runs in ``make signoff`` but not in CI, which stops at placement, and ``make check-views-fails`` needs routed views, so it is not among the CI's failing-input checks either.
-* The views are of run G's database. ``make handoff`` rebuilds them from the final database, and the committed views and the integration tables must then be renewed.
+* Run G's views were replaced by run K's in ``views/`` (Whole run K above).
