@@ -10,7 +10,7 @@ The picture is run K's routed layout drawn with the signal layers off (encoder g
 
 ## Targets and results
 
-Every figure is of whole run K (make signoff on commit 886ddc5, whose layout was built from commit e5816e2), from sign-off's report unless the run column names an own check.
+Every figure is of whole run K (make signoff on commit 886ddc5, whose layout was built from commit e5816e2), from sign-off's report unless the run column names an own check. Later commits add one check to the bench's round-robin run and change documents; CI on commit bf4aa72 (lock, design, bench, coverage and mutants, and the flow to placement) passed with HOME unset.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
