@@ -47,7 +47,7 @@ Open
 
 * The design has 123,003 placed cells, 2.46 times the planned 50,000 and over the specification's ceiling of 100,000 (pending: cells_util, cells_ceiling). The locked ``cells = 100000`` is read by sign-off as the planned size, which allows 1.5 times it, so sign-off's size check passes where the specification's ceiling is missed.
 * The plan's placed clock trunk is not built: three attempts missed the closure bar for the clock, and the tree builder's own tree is kept by the rule in the floorplan document (runs: Clock structure and hold at their causes).
-* The release run (``signoff run --release`` on run K's database) was started after run K; its verdict is recorded in Sign-off runs, Release run.
+* The release run (``signoff run --release`` on run K's database) was stopped during its last check, faults, with every other check passed and none failed, so it reached no verdict (Sign-off runs, Release run). The project's own cells check fails in run K, so the block is released with that item open.
 * Surviving mutants of the draws with seeds 3 and 4 and the two score-gate reset mutants of seed 2, which change nothing that the specification defines (Fellfield-FRC verification).
 * The SRAMs are black boxes at DRC and LVS, with typical-only timing views, so figures through them are estimates. Glitch power is left out of the power figures.
 * The kit's DRC deck runs on 89 of the die's 442 windows a draw.

@@ -354,7 +354,7 @@ Every slack item passed, so TNS is 0 in every mode and corner. Setup at SS gave 
 Release run
 -----------
 
-``signoff run signoff/frc.toml --release -j 4`` was started on run K's build and checkout once run K had ended.
+``signoff run signoff/frc.toml --release -j 4`` ran on run K's build and checkout once run K had ended, and was stopped after 104 minutes, while its last check, faults, was still running, to end the session between runs. It reached no verdict. Every other check had passed, the same 29 as in run K (slack, clocks, power, ir, drc, mutants, equivalence, RTL and the rest), and nothing had failed. Whether the release bars count the project's own rows of the pending list (cells_util, cells_ceiling) as open was therefore not seen; run K's own cells check fails, so a release cannot be claimed.
 
 Further draws on run G's layout
 -------------------------------

@@ -2,7 +2,7 @@
 
 Fellfield-FRC is the fixed-rate compression encoder in the load-store path of a mobile GPU's shader core. It gathers storage-image writes of 2x2 RGBA8 quads into 4x4 blocks, compresses every block to 256 bits and writes it to L2, merging partly written blocks with their old compressed copy first. The block is one flat ASAP7 hard macro, `frc`, clocked at 1.1 GHz (909 ps), with eight 64x64 two-port register files as the block store and one 64x256 SRAM as the L2 return buffer.
 
-**Release 1.0.** Whole sign-off run K (Sign-off runs, runs: Clock structure and hold at their causes) ends SIGNOFF PASS (30 checks passed, faults and the committed views included) on the routed database and GDS, with the project's own checks run on the same database. The clock is the tree builder's own tree from the port, with the SRAM clock pins one level above their leaf, and the scan chains are ordered by clock leaf once the tree stands. A routed stage recovers leakage and repairs hold on extracted wires (Fellfield-FRC floorplan, Clock structure and Routed stage). The plan's placed clock trunk missed the closure bar in three attempts and is kept only behind `FRC_CLOCK_TRUNK=1`. Open items: the project's own cell-count check fails, because the design has about 2.5 times the planned 50,000 cells, and the pending list in `signoff/` records it with the cell ceiling; the release run (`signoff run --release`) is recorded in runs (Sign-off runs, Release run). The release notes (Fellfield-FRC release 1.0) list what is closed and open.
+**Release 1.0.** Whole sign-off run K (Sign-off runs, runs: Clock structure and hold at their causes) ends SIGNOFF PASS (30 checks passed, faults and the committed views included) on the routed database and GDS, with the project's own checks run on the same database. The clock is the tree builder's own tree from the port, with the SRAM clock pins one level above their leaf, and the scan chains are ordered by clock leaf once the tree stands. A routed stage recovers leakage and repairs hold on extracted wires (Fellfield-FRC floorplan, Clock structure and Routed stage). The plan's placed clock trunk missed the closure bar in three attempts and is kept only behind `FRC_CLOCK_TRUNK=1`. Open items: the project's own cell-count check fails, because the design has about 2.5 times the planned 50,000 cells, and the pending list in `signoff/` records it with the cell ceiling; the release run (`signoff run --release`) was stopped during its last check, faults, with every other check passed, and reached no verdict (Sign-off runs, Release run). The release notes (Fellfield-FRC release 1.0) list what is closed and open.
 
 ![routed frc: units in colour, SRAMs, M8 and M9 straps, top of the clock tree](doc/frc_layout.png)
 
