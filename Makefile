@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=8 SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/frc.v DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	$(ROUTER_FLOW_VARS) $(FLOW_ARGS)
 
-.PHONY: FORCE all synth outline place views cts grt route gds routed-timing signoff handoff integration-tables picture layout-picture trunk-picture timing check-flow check-flow-fails check-floorplan check-floorplan-fails equiv equiv-fails early lock ci ci-flow clean
+.PHONY: FORCE all synth outline place views cts grt route gds routed-timing clock-latency signoff handoff integration-tables picture layout-picture trunk-picture timing check-flow check-flow-fails check-floorplan check-floorplan-fails equiv equiv-fails early lock ci ci-flow clean
 
 all: place
 
@@ -130,6 +130,16 @@ routed-timing:
 	CORNER=FF LIBS="$(FF_LIB_FILES)" SDC=constraints/frc_func.sdc ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
 	  $(call router,flow/routed_timing.tcl,$(FLOW_DIR)/timing_routed_ff.rpt)
 	grep -hE "^(corner|tns|worst)" $(FLOW_DIR)/timing_routed_ss.rpt $(FLOW_DIR)/timing_routed_ff.rpt
+
+# clock latency at SS with and without the constraints' driving cell on the clock ports,
+# which sign-off's figures include and the timing models leave out
+clock-latency:
+	sed '/set_driving_cell/d' constraints/frc_func.sdc > $(FLOW_DIR)/frc_no_driver.sdc
+	CORNER=SS LIBS="$(LIB_FILES)" SDC=constraints/frc_func.sdc ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS_DIR)/frc_ss.spef \
+	  $(call router,flow/clock_latency.tcl,$(FLOW_DIR)/clock_latency_driver.rpt)
+	CORNER=SS LIBS="$(LIB_FILES)" SDC=$(FLOW_DIR)/frc_no_driver.sdc ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS_DIR)/frc_ss.spef \
+	  $(call router,flow/clock_latency.tcl,$(FLOW_DIR)/clock_latency_no_driver.rpt)
+	grep -H "^mean_arrival" $(FLOW_DIR)/clock_latency_driver.rpt $(FLOW_DIR)/clock_latency_no_driver.rpt
 
 # the whole sign-off run on the routed design, and the own checks on it
 ROUTED_CHECKS = check-xprop check-xprop-netlist check-scan check-vt-mix check-clock-tree check-cells-util check-views

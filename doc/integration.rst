@@ -979,7 +979,7 @@ Views:
 * The views check leaves the parent's wires ideal and unrouted. It shows that the LEF places and that its pins match the Liberty, not that a parent routes to them.
 * The models' pin capacitances, transition and capacitance limits, minimum period and pulse widths are not compared with flat timing.
 * The scan shift mode has no model, and its flat timing is left to the parent.
-* Sign-off's mean arrival of ``pclk`` at SS in whole run K (70.6 ps) lies 7.4 ps above the models' late ``pclk`` insertion at SS (63.2 ps), while that of ``clk`` (272 ps) lies inside the models' range. Sign-off times the clock ports with the constraints' driving cell, which the models leave out, and the difference was not traced further.
+* Sign-off's mean arrival of ``pclk`` at SS in whole run K (70.6 ps) lies 7.4 ps above the models' late ``pclk`` insertion at SS (63.2 ps). Sign-off times the clock ports with the constraints' driving cell (a BUFx2), and the models leave it out so that the parent's own driver counts instead. ``make clock-latency`` on run K's database and SS parasitics puts the late-derated mean arrival at the ``pclk`` registers at 75.9 ps with the driving cell and 55.6 ps without it, and at the ``clk`` registers at 290.8 and 281.5 ps, so the driving cell adds 20.3 ps to ``pclk`` and 9.3 ps to ``clk``. That is more than the gap. The rest follows from the different measures (sign-off's is a mean over the registers, the models' insertion is the latest over both edges), and was not split further. The parent's driver sees the pins' own capacitance (3.48 fF at ``pclk`` and 1.40 fF at ``clk`` in the SS model).
 * The SPEF names the port nets by the block's ports, so a flat timing inside a parent annotated 831 of them only in part (tried on whole run G's views). The block has not been timed flat inside a parent.
 * The views check runs in ``make signoff``, not in CI.
 
