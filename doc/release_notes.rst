@@ -1,7 +1,7 @@
 Fellfield-FRC release 1.0
 =========================
 
-Release 1.0 is the block as handed to chip integration: the RTL frozen at commit e98c58e with one later change (the head of the evict unit's merged-block slots, read without an unknown), its testbench and unit benches, the constraints of both modes, the layout flow to GDS with its routed stage, the hand-off views in ``views/`` and the documents in ``doc/``. Its figures are those of whole run K, ``make signoff SIGNOFF_ARGS=--record`` on commit 886ddc5, whose layout was built from commit e5816e2; no later commit changes an input of the layout.
+Release 1.0 is the block as handed to chip integration: the RTL frozen at commit e98c58e with one later change (the head of the evict unit's merged-block slots, read without an unknown), its testbench and unit benches, the constraints of both modes, the layout flow to GDS with its routed stage, the hand-off views in ``views/`` and the documents in ``doc/``. Its figures are those of whole run K, ``make signoff SIGNOFF_ARGS=--record`` on commit 886ddc5, whose layout was built from commit e5816e2; no later commit changes an input of the layout. The release run, ``signoff run --release`` on commit a8996ea with run K's layout, ends SIGNOFF PASS with 31 checks passed (Sign-off runs, Release run).
 
 Contents
 --------
@@ -41,13 +41,14 @@ Closed in this release
 * Hand-off views built by ``make handoff`` and checked by use against the block's flat timing at each corner (``make check-views``), and compared with the committed copies by sign-off's ``rebuilt`` check.
 * Six faults of this design, each caught by sign-off or by an own check (Fellfield-FRC verification, Faults).
 * Integration notes for the GPU integration lead (Fellfield-FRC integration notes).
+* The release run: ``signoff run --release`` on run K's layout, SIGNOFF PASS with 31 checks passed, faults, rebuilt views and the record included (Sign-off runs, Release run).
 
 Open
 ----
 
 * The design has 123,003 placed cells, 2.46 times the planned 50,000 and over the specification's ceiling of 100,000 (pending: cells_util, cells_ceiling). The locked ``cells = 100000`` is read by sign-off as the planned size, which allows 1.5 times it, so sign-off's size check passes where the specification's ceiling is missed.
 * The plan's placed clock trunk is not built: three attempts missed the closure bar for the clock, and the tree builder's own tree is kept by the rule in the floorplan document (runs: Clock structure and hold at their causes).
-* The release run (``signoff run --release`` on run K's database) was stopped during its last check, faults, with every other check passed and none failed, so it reached no verdict (Sign-off runs, Release run). The project's own cells check fails in run K, so the block is released with that item open.
+* The project's own cell-count check fails (above). The release bars of sign-off do not read the project's own rows of the pending list, so the release run passes with that item open.
 * Surviving mutants of the draws with seeds 3 and 4 and the two score-gate reset mutants of seed 2, which change nothing that the specification defines (Fellfield-FRC verification).
 * The SRAMs are black boxes at DRC and LVS, with typical-only timing views, so figures through them are estimates. Glitch power is left out of the power figures.
 * The kit's DRC deck runs on 89 of the die's 442 windows a draw.
@@ -63,6 +64,7 @@ The installed tools listed in the tools document (``tools/``) and the ``signoff`
 
    make gds        # synthesis, layout flow, routed stage, GDS
    make handoff    # views in build/views: GDS, LEF, Liberty, netlist, SPEF, SDC, Vt-mix count
-   make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4
+   make signoff SIGNOFF_JOBS=4      # SIGNOFF_ARGS=--record also rewrites runs/signoff.csv
+   signoff run signoff/frc.toml --release -j 4 --out build/signoff/release    # the release bars, without --record
 
 ``make handoff`` alone also runs the flow when the build folder is empty. The LEF, Liberty, SDC and Vt-mix files that it writes equal the committed ones in ``views/`` byte for byte; the GDS, netlist and SPEF have the SHA-256 sums that the hand-off record gives.

@@ -231,5 +231,14 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      - 0
      - 52.6% / 55.7%
      - Sign-off runs, Whole run K
+   * - release run, commit a8996ea (run K's layout)
+     - sign-off with the release bars, SIGNOFF PASS
+     - +27.3
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 52.6% / 55.7%
+     - Sign-off runs, Release run
 
 The hand-off views built from whole run G's database, and their check against flat timing, are recorded in Hand-off views, and those of whole run K there too.

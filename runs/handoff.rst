@@ -40,6 +40,8 @@ Whole run K
 
 The Vt-mix count is 2,948 SLVT (2.4%), 5,811 LVT (4.7%) and 114,244 RVT (92.9%) of 123,003 standard cells.
 
+Before the release run (Sign-off runs, Release run), ``make handoff`` built the views again from the same database on commit a8996ea. The LEF, the Liberty files, the SDCs and the Vt-mix count equal the committed ones byte for byte, the GDS, netlist and SPEF have the SHA-256 sums above, and the release run's ``rebuilt`` check passed 7 of 7.
+
 Whole run G
 -----------
 

@@ -354,7 +354,21 @@ Every slack item passed, so TNS is 0 in every mode and corner. Setup at SS gave 
 Release run
 -----------
 
-``signoff run signoff/frc.toml --release -j 4`` ran on run K's build and checkout once run K had ended, and was stopped after 104 minutes, while its last check, faults, was still running, to end the session between runs. It reached no verdict. Every other check had passed, the same 29 as in run K (slack, clocks, power, ir, drc, mutants, equivalence, RTL and the rest), and nothing had failed. Whether the release bars count the project's own rows of the pending list (cells_util, cells_ceiling) as open was therefore not seen; run K's own cells check fails, so a release cannot be claimed.
+The release run was made on run K's build and checkout, with the checkout brought to commit a8996ea, whose only change to an input of sign-off since run K is the symmetric round-robin check of the bench. ``make handoff`` first rebuilt the views from the routed database: the LEF, the three Liberty files, both SDCs and the Vt-mix count equal the committed ones byte for byte, and the GDS, the netlist and the SPEF have the SHA-256 sums of run K (Hand-off views). The own checks on the same database gave the results of run K (cells_util fails and is pending, every other passes, views worst 0.53 ps).
+
+``signoff run signoff/frc.toml --release -j 4 --out build/signoff/release`` then took 100 minutes and ended:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 3057 s
+   PASS  slack        36 of 36 items passed, 3437 s
+   PASS  drc          3 of 3 items passed, 4787 s
+   PASS  mutants      2 of 2 items passed, 4887 s
+   PASS  faults       6 of 6 items passed, 1102 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS frc: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures equal run K's (the record check compared 17 of them with ``runs/signoff.csv``), and its draw of mutants caught 30 of 30 and 20 of 20. The release bars do not read the project's own rows of the pending list, so cells_util and cells_ceiling stay open as the project's own items and are not signed off by this run. A first attempt with ``--record`` added was refused by sign-off before any check ran ("CI and releases compare figures with the record; write it in a run of your own"), so the record stays that of run K.
 
 Further draws on run G's layout
 -------------------------------

@@ -2,7 +2,7 @@
 
 Fellfield-FRC is the fixed-rate compression encoder in the load-store path of a mobile GPU's shader core. It gathers storage-image writes of 2x2 RGBA8 quads into 4x4 blocks, compresses every block to 256 bits and writes it to L2, merging partly written blocks with their old compressed copy first. The block is one flat ASAP7 hard macro, `frc`, clocked at 1.1 GHz (909 ps), with eight 64x64 two-port register files as the block store and one 64x256 SRAM as the L2 return buffer.
 
-**Release 1.0.** Whole sign-off run K (Sign-off runs, runs: Clock structure and hold at their causes) ends SIGNOFF PASS (30 checks passed, faults and the committed views included) on the routed database and GDS, with the project's own checks run on the same database. The clock is the tree builder's own tree from the port, with the SRAM clock pins one level above their leaf, and the scan chains are ordered by clock leaf once the tree stands. A routed stage recovers leakage and repairs hold on extracted wires (Fellfield-FRC floorplan, Clock structure and Routed stage). The plan's placed clock trunk missed the closure bar in three attempts and is kept only behind `FRC_CLOCK_TRUNK=1`. Open items: the project's own cell-count check fails, because the design has about 2.5 times the planned 50,000 cells, and the pending list in `signoff/` records it with the cell ceiling; the release run (`signoff run --release`) was stopped during its last check, faults, with every other check passed, and reached no verdict (Sign-off runs, Release run). The release notes (Fellfield-FRC release 1.0) list what is closed and open.
+**Release 1.0.** Whole sign-off run K (Sign-off runs, runs: Clock structure and hold at their causes) ends SIGNOFF PASS (30 checks passed, faults and the committed views included) on the routed database and GDS, with the project's own checks run on the same database. The clock is the tree builder's own tree from the port, with the SRAM clock pins one level above their leaf, and the scan chains are ordered by clock leaf once the tree stands. A routed stage recovers leakage and repairs hold on extracted wires (Fellfield-FRC floorplan, Clock structure and Routed stage). The plan's placed clock trunk missed the closure bar in three attempts and is kept only behind `FRC_CLOCK_TRUNK=1`. Open items: the project's own cell-count check fails, because the design has about 2.5 times the planned 50,000 cells, and the pending list in `signoff/` records it with the cell ceiling; sign-off's release bars do not read the project's own rows. The release run (`signoff run --release -j 4` on commit a8996ea with run K's layout) ends SIGNOFF PASS with 31 checks passed (Sign-off runs, Release run). The release notes (Fellfield-FRC release 1.0) list what is closed and open.
 
 ![routed frc: units in colour, SRAMs, M8 and M9 straps, top of the clock tree](doc/frc_layout.png)
 
@@ -74,6 +74,8 @@ The test command, which CI runs, is `make ci`.
 | `make gds` | the flow from the RTL to the routed database and GDS, with the routed stage between detailed routing and the fillers; a stage reruns when the content of its inputs changes |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run and the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`); run K took about 20 minutes of flow and views and 95 minutes of sign-off with `SIGNOFF_JOBS=4`, since the faults check builds the bench in copies of the project and more jobs ran out of memory |
 | `make handoff` | the hand-off views in `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF (each corner in a session of its own, from the SDC without its driving cell), netlist, SPEF at each corner as sign-off extracts it, the SDC of each mode, the Vt-mix count, and the size and SHA-256 of the views that are not committed; `make signoff` builds them first |
+| `signoff run signoff/frc.toml --release -j 4 --out build/signoff/release` | sign-off with the release bars, on a build that `make signoff` has made; about 100 minutes on run K's layout; sign-off refuses `--record` here |
+| `make clock-latency` | clock arrival at the registers at SS with and without the constraints' driving cell on the clock ports (Fellfield-FRC integration notes, Known limitations) |
 | `make check-views` | the abstract LEF and each corner's Liberty timed in a parent that places the block, against the block's flat timing from the hand-off netlist and SPEF (`make check-views-fails` on a Liberty with one arc moved) |
 | `make integration-tables` | the pin and port-timing tables of the integration notes, from the views in `views/` (`HANDOFF_RUN` names the run) |
 | `make sim-bench` | the testbench's runs in the four-state simulator |
