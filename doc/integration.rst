@@ -987,7 +987,7 @@ Power and layout:
 
 * The drop is static only, with the supplies ideal at the feed points. No dynamic drop was computed.
 * The SRAMs' power is their Liberty power and 3 mW each, and the activity has no glitches, so the power and the drop are estimates (Power).
-* The DRC deck runs on 89 of the die's 442 windows in each draw. Whole run K's own draw passed, and the rest of its die is not checked by the deck. The three further draws (seeds 2 to 4) passed on whole run G's layout and were not repeated on run K's. The 124,715 markers of run K's draw in the 13 rule classes that stock blocks break too are not judged.
+* The DRC deck runs on 89 of the die's 442 windows in each draw. Run K's own draw and three further draws on its layout (seeds 2 to 4) passed, and the part of the die that none of the four drew is not checked by the deck. The 124,715 markers of run K's draw in the 13 rule classes that stock blocks break too are not judged.
 * The SRAMs are black boxes at DRC and LVS.
 
 Verification (Fellfield-FRC verification, Limits of the bench):

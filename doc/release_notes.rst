@@ -51,7 +51,7 @@ Open
 * The project's own cell-count check fails (above). The release bars of sign-off do not read the project's own rows of the pending list, so the release run passes with that item open.
 * Surviving mutants of the draws with seeds 3 and 4 and the two score-gate reset mutants of seed 2, which change nothing that the specification defines (Fellfield-FRC verification).
 * The SRAMs are black boxes at DRC and LVS, with typical-only timing views, so figures through them are estimates. Glitch power is left out of the power figures.
-* The kit's DRC deck runs on 89 of the die's 442 windows a draw.
+* The kit's DRC deck runs on 89 of the die's 442 windows a draw. Four draws on run K's layout passed (Sign-off runs, Further draws on run K's layout), and the windows that none drew are not checked.
 * The APB inputs are not flopped at the pin (design review, F2).
 * Further weaknesses are listed in the integration notes (Known limitations) and in the verification document (Limits of the bench).
 

@@ -370,6 +370,32 @@ The release run was made on run K's build and checkout, with the checkout brough
 
 Its figures equal run K's (the record check compared 17 of them with ``runs/signoff.csv``), and its draw of mutants caught 30 of 30 and 20 of 20. The release bars do not read the project's own rows of the pending list, so cells_util and cells_ceiling stay open as the project's own items and are not signed off by this run. A first attempt with ``--record`` added was refused by sign-off before any check ran ("CI and releases compare figures with the record; write it in a run of your own"), so the record stays that of run K.
 
+Further draws on run K's layout
+-------------------------------
+
+Three more DRC draws ran on run K's layout and GDS after the release run, side by side at two jobs each (``signoff run signoff/frc.toml --only drc --seed N -j 2``, each in its own folder), about 29 minutes each. Each covers 89 of the die's 442 windows, drawn independently, so the four draws overlap in part, and how many windows they cover together was not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - verdict
+     - markers in the stock classes, not judged
+   * - (run K's and the release run's draw)
+     - PASS
+     - 124,715 in 13 classes
+   * - 2
+     - PASS
+     - 126,194 in 14 classes
+   * - 3
+     - PASS
+     - 124,739 in 15 classes
+   * - 4
+     - PASS
+     - 125,724 in 15 classes
+
+Every draw checks the GDS against the database (no wire, via, pin or cell missing) and finds no marker outside the stock classes. The classes that stock blocks also break differ a little between draws, because not every window holds every class.
+
 Further draws on run G's layout
 -------------------------------
 
