@@ -238,6 +238,24 @@ equiv-fails:
 	! env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_STAGES=$(EQUIV_BAD_DIR)/synth/stages \
 	  $(call equivalence,$(EQUIV_BAD_DIR)/synth/frc.v $(EQUIV_BAD_DIR)/synth/frc.v,$(EQUIV_BAD_RTL),$(EQUIV_BAD_DIR)/proof)
 
+# Each survivor of the mutant draws is proved against the original RTL, in a miter of the units that its
+# argument needs (checks/mutants/survivors.txt), and each prints PROVED, REFUTED or UNDECIDED. REFUTED and
+# UNDECIDED are listed as misses in Verification (Mutant proofs), never as passes, so the target fails on
+# either. Four proofs run at a time, each on one thread, and MUTANTS='NAME ...' picks some of them.
+MUTANT_DIR ?= build/mutants
+MUTANT_JOBS ?= 4
+MUTANTS ?=
+.PHONY: mutant-proofs mutant-proofs-fails
+mutant-proofs:
+	mkdir -p $(MUTANT_DIR)
+	python3 checks/mutants/run_all.py checks/mutants/survivors.txt $(MUTANT_DIR) $(MUTANT_JOBS) $(MUTANTS)
+
+# the same proofs must refute each of three mutants that the testbench catches
+mutant-proofs-fails:
+	mkdir -p $(MUTANT_DIR)
+	python3 checks/mutants/run_all.py checks/mutants/caught.txt $(MUTANT_DIR) $(MUTANT_JOBS) > $(MUTANT_DIR)/caught.txt; \
+	  status=$$?; cat $(MUTANT_DIR)/caught.txt; test $$status -ne 0 && ! grep -v ': REFUTED (' $(MUTANT_DIR)/caught.txt
+
 early:
 	signoff run signoff/frc.toml -j 8 --early $(RESULTS)/3_place.def --out build/signoff/early
 
