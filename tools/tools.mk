@@ -36,3 +36,10 @@ check-tools:
 
 # core outline at the planned utilization, from the synthesized cells: $(call outline,SYNTH_DIR)
 outline = python3 tools/outline.py $(1)/cells.txt
+
+# a mutant of the packer against the original, by the equivalence checker (tools/README.rst, Mutant proofs)
+MUTANT_EQUIV_PATCH ?= tests/cases/mutants/s4_108_half_gate_open.patch
+MUTANT_EQUIV_DIR ?= build/mutant_eq
+.PHONY: mutant-equiv
+mutant-equiv:
+	PLATFORM_DIR=$(PLATFORM_DIR) TOOL_THREADS=1 tools/mutant_equivalence.sh $(MUTANT_EQUIV_PATCH) $(MUTANT_EQUIV_DIR)
