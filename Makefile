@@ -250,7 +250,8 @@ mutant-proofs:
 	mkdir -p $(MUTANT_DIR)
 	python3 checks/mutants/run_all.py checks/mutants/survivors.txt $(MUTANT_DIR) $(MUTANT_JOBS) $(MUTANTS)
 
-# the same proofs must refute each of three mutants that the testbench catches
+# the same proofs must refute mutants that the testbench catches, in the encoder, packer, block-store and
+# eviction miters and in the packer lemma
 mutant-proofs-fails:
 	mkdir -p $(MUTANT_DIR)
 	python3 checks/mutants/run_all.py checks/mutants/caught.txt $(MUTANT_DIR) $(MUTANT_JOBS) > $(MUTANT_DIR)/caught.txt; \
