@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import pathlib
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -35,14 +37,19 @@ def verdict(word, detail):
     sys.exit(0)
 
 
+# each tool runs in a process group of its own, so that a time-out also ends the solvers it started
 def run(command, log, seconds):
+    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=out,
+                               start_new_session=True)
     try:
-        done = subprocess.run(command, capture_output=True, text=True, timeout=seconds, cwd=out)
-    except subprocess.TimeoutExpired as expired:
-        (out / log).write_text(f"{expired.stdout or ''}{expired.stderr or ''}\ntime-out after {seconds} s\n")
+        text, _ = process.communicate(timeout=seconds)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        text, _ = process.communicate()
+        (out / log).write_text(f"{text}\ntime-out after {seconds} s\n")
         return None
-    (out / log).write_text(done.stdout + done.stderr)
-    return done
+    (out / log).write_text(text)
+    return process
 
 
 # original and mutated copies, the mutated one with its modules renamed m_*
