@@ -1621,6 +1621,118 @@ module frc_tb;
     end
   endtask
 
+  // A flush taken in the cycle of an allocation must still end. Writes open a new block in every
+  // cycle, only in sets whose bit 1 is clear, while CONTROL.FLUSH crosses, and the writes start
+  // one core cycle later in each round. Once no block has been written for 200 cycles with
+  // credits in hand and no read pending, every flushed block has been sent, so FLUSH_DONE must
+  // read 1, and every write taken before the transfer began must have reached L2.
+  task automatic flush_on_allocation();
+    int flush_cycle;
+    int quiet;
+    int failed;
+    logic [31:0] status;
+    set_credits(16, 100, 16, 100);
+    latency_min = 4;
+    latency_max = 20;
+    failed = errors;
+    for (int phase = 0; phase < 8 && errors == failed; phase++) begin
+      fork
+        begin
+          wait_cycles(phase);
+          for (int n = 0; n < 32; n++)
+            push_write(new_address(((n % 8) / 2) * 4 + n % 2), 2'(n % 4), 4'(1 + n % 15), random_quad(), 0, 1'b1);
+        end
+        begin
+          @(posedge pclk);
+          flush_cycle = cycle;
+          write_ok(REG_CONTROL, 32'h1, "CONTROL during allocations");
+        end
+      join
+      wait_ls_drained();
+
+      // wait for the block writes to stop
+      quiet = 0;
+      while (quiet < 200 || l2_pending.size() > 0) begin
+        int total;
+        total = l2wr_total;
+        @(posedge clk);
+        quiet = l2wr_total == total ? quiet + 1 : 0;
+      end
+      if (sb_unsent(flush_cycle) > 0)
+        fail($sformatf("%0d writes taken before a flush not sent 200 cycles after the last block write (phase %0d)", sb_unsent(flush_cycle), phase));
+      read_status(status);
+      if (!status[0])
+        fail($sformatf("FLUSH_DONE low 200 cycles after the last block write of a flush during allocations (phase %0d)", phase));
+      flush_all();
+    end
+  endtask
+
+  // complete a full block and return its latency, with the count of merged blocks written
+  // between the completing write and the full block
+  task automatic complete_full(logic [25:0] block, logic [511:0] texels, output int latency, output int merged_ahead);
+    int accepted;
+    int first;
+    push_write(block, 2'(3), 4'hf, texels[511:384]);
+    wait_ls_drained();
+    accepted = last_accept_cycle;
+    first = kinds.size();
+    wait_written(block, 1, 400);
+    latency = l2wr_cycle_of[int'(block)] - accepted;
+    merged_ahead = 0;
+    for (int n = first; n < kinds.size(); n++)
+      merged_ahead += kinds[n];
+  endtask
+
+  // The read port alternates between full-block and merge reads when both wait, and the encoder
+  // takes the two kinds in turn, so a full block completed while merges wait is written at most
+  // one cycle later than alone, plus two cycles for each merged block written ahead of it. The
+  // merges here start at once when the last of 24 L2 returns has been written, because a return
+  // takes the buffer port from a waiting merge read. The completing write is swept over the
+  // cycles around that point.
+  task automatic full_behind_merges();
+    logic [25:0] block;
+    logic [511:0] texels;
+    int alone;
+    int latency;
+    int merged_ahead;
+    int worst;
+    set_credits(32, 100, 16, 100);
+    latency_min = 60;
+    latency_max = 60;
+
+    // latency with nothing else in flight
+    block = new_address(2);
+    texels = random_block(1);
+    for (int q = 0; q < 3; q++)
+      push_write(block, 2'(q), 4'hf, texels[128*q +: 128]);
+    wait_ls_drained();
+    wait_cycles(20);
+    complete_full(block, texels, alone, merged_ahead);
+
+    worst = 0;
+    for (int left = 0; left < 12; left++) begin
+      for (int n = 0; n < 24; n++)
+        push_write(new_address(n % 16), 2'(n % 4), 4'h7, random_quad());
+      wait_ls_drained();
+      write_ok(REG_CONTROL, 32'h1, "CONTROL");
+      block = new_address(2);
+      texels = random_block(1);
+      for (int q = 0; q < 3; q++)
+        push_write(block, 2'(q), 4'hf, texels[128*q +: 128]);
+      wait_ls_drained();
+      while (l2_pending.size() > left)
+        @(posedge clk);
+      complete_full(block, texels, latency, merged_ahead);
+      if (latency - 2 * merged_ahead > worst)
+        worst = latency - 2 * merged_ahead;
+      if (latency > alone + 1 + 2 * merged_ahead)
+        fail($sformatf("full block written %0d cycles after its completing write while merges waited, %0d alone, with %0d merged blocks ahead",
+                       latency, alone, merged_ahead));
+      flush_all();
+    end
+    $display("full blocks behind merges: at most %0d cycles less two per merged block ahead, %0d alone", worst, alone);
+  endtask
+
   // back-to-back writes to one texel, one block and one set never stall
   task automatic burst_no_stall(int set);
     logic [25:0] blocks [3];
@@ -1656,6 +1768,8 @@ module frc_tb;
       burst_no_stall(pass == 0 ? 6 : 13);
     end
     round_robin();
+    full_behind_merges();
+    flush_on_allocation();
     finish_run();
   endtask
 
