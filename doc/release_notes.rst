@@ -36,7 +36,7 @@ Closed in this release
 * Clock structure: the tree builder's own tree, chosen over three attempts at the plan's placed trunk by the rule in the floorplan document (Clock structure), with the SRAM clock pins one level above their leaf. Run K: 293 ps of insertion at SS, 32 ps of skew at the registers, port registers within 17 ps of the mean, 6.43 mW of clock power at TT.
 * Hold: scan chains ordered by clock leaf after the tree, and hold repaired to its sign-off margin on the routed and extracted design. Run K: hold +13.1 ps at FF in both modes, with 4,224 hold buffers against run G's 5,188.
 * Leakage recovery on the routed database, with the Vt mix met in the database that signs off. Run K: SLVT 2.4%, LVT 4.7%, RVT 92.9% of 123,003 cells; leakage at TT 1.24 mW against 1.30 mW without the recovery (standard cells 0.077 against 0.138 mW).
-* Tests for every surviving mutant of the earlier draws, and draws with seeds 2, 3 and 4 on the final bench (Fellfield-FRC verification).
+* Tests for every surviving mutant of the earlier draws, draws with seeds 2, 3 and 4 on the bench, and a proof against the original RTL for each survivor of those draws: eight proved, the read port's merge preference refuted and then caught by a new check of ``test=directed`` (Fellfield-FRC verification, Mutant proofs).
 * The unknowns of the RTL listed, the one that the RTL did not need removed, and the equivalence proof with an unknown of the RTL matched (runs: Equivalence).
 * Hand-off views built by ``make handoff`` and checked by use against the block's flat timing at each corner (``make check-views``), and compared with the committed copies by sign-off's ``rebuilt`` check.
 * Six faults of this design, each caught by sign-off or by an own check (Fellfield-FRC verification, Faults).
@@ -49,7 +49,7 @@ Open
 * The design has 123,003 placed cells, 2.46 times the planned 50,000 and over the specification's ceiling of 100,000 (pending: cells_util, cells_ceiling). The locked ``cells = 100000`` is read by sign-off as the planned size, which allows 1.5 times it, so sign-off's size check passes where the specification's ceiling is missed.
 * The plan's placed clock trunk is not built: three attempts missed the closure bar for the clock, and the tree builder's own tree is kept by the rule in the floorplan document (runs: Clock structure and hold at their causes).
 * The project's own cell-count check fails (above). The release bars of sign-off do not read the project's own rows of the pending list, so the release run passes with that item open.
-* Surviving mutants of the draws with seeds 3 and 4 and the two score-gate reset mutants of seed 2, which change nothing that the specification defines (Fellfield-FRC verification).
+* Surviving mutants. The seed-3 draw on the final bench caught 28 of 30 and 19 of 20. Its survivors are the gather's row match of set 12, which changes ``FLUSH_DONE`` only for a block that the specification leaves out of the flush, register file 1's write clock, whose proof stayed undecided, and the used gate's reset term, which is proved to change no defined output. The draws with seeds 2 and 4 were not repeated on the final bench (Fellfield-FRC verification).
 * The SRAMs are black boxes at DRC and LVS, with typical-only timing views, so figures through them are estimates. Glitch power is left out of the power figures.
 * The kit's DRC deck runs on 89 of the die's 442 windows a draw. Four draws on run K's layout passed (Sign-off runs, Further draws on run K's layout), and the windows that none drew are not checked.
 * The APB inputs are not flopped at the pin (design review, F2).
