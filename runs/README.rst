@@ -240,5 +240,14 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      - 0
      - 52.6% / 55.7%
      - Sign-off runs, Release run
+   * - bench checks on commit 445e9b1 (run K's layout): bench, coverage, gatesim, mutants, record, then faults alone
+     - sign-off, every check that reads the bench passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - Sign-off runs, Bench checks on the final bench
 
 The hand-off views built from whole run G's database, and their check against flat timing, are recorded in Hand-off views, and those of whole run K there too.

@@ -370,6 +370,31 @@ The release run was made on run K's build and checkout, with the checkout brough
 
 Its figures equal run K's (the record check compared 17 of them with ``runs/signoff.csv``), and its draw of mutants caught 30 of 30 and 20 of 20. The release bars do not read the project's own rows of the pending list, so cells_util and cells_ceiling stay open as the project's own items and are not signed off by this run. A first attempt with ``--record`` added was refused by sign-off before any check ran ("CI and releases compare figures with the record; write it in a run of your own"), so the record stays that of run K.
 
+Bench checks on the final bench
+-------------------------------
+
+After the release run, ``test=directed`` gained two checks (Fellfield-FRC verification, Tests for the refuted survivors). The checks of sign-off that read the bench were run again on run K's build with the checkout at commit 445e9b1 (``signoff run signoff/frc.toml --only lock,design,bench,coverage,mutants,gatesim,faults,record -j 4``, 40 minutes):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 1906 s
+   PASS  coverage     3 of 3 items passed, 1937 s
+   PASS  gatesim      24 of 24 items passed, 2192 s
+   PASS  mutants      2 of 2 items passed, 2328 s
+   PASS  record       3 of 3 items passed, 0 s
+   ERROR faults       0 of 5 items passed, 74 s
+         error gather_gate_reset: the project could not be copied: [Errno 28] No space left on device
+
+Coverage stayed at 100% of lines and branches, and the default draw of mutants caught 30 of 30 and 20 of 20. The faults check could not copy the project because the machine's disk was full of earlier runs' build folders. It is a failure of that run, and the check was run again on its own once space had been freed.
+
+``signoff run signoff/frc.toml --only faults -j 4`` on the same build and commit then passed in 16 minutes:
+
+.. code-block:: text
+
+   PASS  faults       6 of 6 items passed, 966 s
+
+So every check that reads the bench passes on the final bench. The rest of the release run does not read the bench, and the layout is unchanged.
+
 Further draws on run K's layout
 -------------------------------
 

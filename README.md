@@ -10,7 +10,7 @@ The picture is run K's routed layout drawn with the signal layers off (encoder g
 
 ## Targets and results
 
-Every figure is of whole run K (make signoff on commit 886ddc5, whose layout was built from commit e5816e2), from sign-off's report unless the run column names an own check. Later commits add one check to the bench's round-robin run and change documents; CI on commit bf4aa72 (lock, design, bench, coverage and mutants, and the flow to placement) passed with HOME unset.
+Every figure is of whole run K (make signoff on commit 886ddc5, whose layout was built from commit e5816e2), from sign-off's report unless the run column names an own check. Later commits change no input of the layout. They add checks to the bench's `test=directed` run, and proofs and patches for the surviving mutants (`make mutant-proofs`). The release run was made on run K's layout at commit a8996ea. The bench-dependent checks of sign-off were run again on commit 445e9b1 (Sign-off runs, Bench checks on the final bench). CI on commit 38ade06 passed with HOME unset. It covered lock, design, bench, coverage and mutants (30 of 30, 20 of 20), and the flow to placement.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
