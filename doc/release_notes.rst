@@ -1,7 +1,7 @@
 Fellfield-FRC release 1.0
 =========================
 
-Release 1.0 is the block as handed to chip integration: the RTL frozen at commit e98c58e with one later change (the head of the evict unit's merged-block slots, read without an unknown), its testbench and unit benches, the constraints of both modes, the layout flow to GDS with its routed stage, the hand-off views in ``views/`` and the documents in ``doc/``. Its figures are those of whole run K, ``make signoff SIGNOFF_ARGS=--record`` on commit 886ddc5, whose layout was built from commit e5816e2; no later commit changes an input of the layout. The release run, ``signoff run --release`` on commit a8996ea with run K's layout, ends SIGNOFF PASS with 31 checks passed (Sign-off runs, Release run).
+Release 1.0 is the block as handed to chip integration: the RTL frozen at commit e98c58e with one later change (the head of the evict unit's merged-block slots, read without an unknown), its testbench and unit benches, the constraints of both modes, the layout flow to GDS with its routed stage, the hand-off views in ``views/`` and the documents in ``doc/``. Its figures are those of whole run K, ``make signoff SIGNOFF_ARGS=--record`` on commit 886ddc5, whose layout was built from commit e5816e2; no later commit changes an input of the layout. The release run, ``signoff run --release`` on commit a8996ea with run K's layout, ends SIGNOFF PASS with 31 checks passed (Sign-off runs, Release run). Two checks added to the bench after it, for mutants that proofs showed to change ports, were followed by a new run of every check that reads the bench, which passed (Sign-off runs, Bench checks on the final bench).
 
 Contents
 --------
