@@ -62,8 +62,8 @@ max = 2.0
 figure = "bench_complete_to_l2_cycles"
 max = 20
 
-# Outline fixed at RTL freeze: 256.608 x 162.0 um die, from 53% utilization at the first floorplan.
+# Outline: 53% utilization at the first floorplan, fixed at RTL freeze. Release 1.0 froze a die of
+# 256.608 x 162.0 um (41,570.5 um2); no later release of this block may be larger.
 [[goal]]
 figure = "die_area_um2"
-min = 41570
 max = 41571
