@@ -110,9 +110,54 @@ Both blocks stand in the testbench's cases, with the outputs of the reference mo
 Throughput and latency
 ----------------------
 
-The encoder scores the nine candidate widths with ``LANES`` cost lanes, ``ceil(9 / LANES)`` passes for each block. At the chosen ``LANES`` = 5 it accepts a block every second cycle, twice the rate at which full-quad writes complete blocks. The figure ``encoder_cycles_per_block`` is measured by the testbench over at least 64 back-to-back blocks and must not exceed 2.0.
+The encoder scores the nine candidate widths with ``LANES`` cost lanes, ``ceil(9 / LANES)`` passes for each block. A lane scores one candidate width ``k`` in a pass by the bits that it uses, ``S(k)``, and by whether ``4 S(k) <= 140``. At the chosen ``LANES`` = 5 it accepts a block every second cycle, twice the rate at which full-quad writes complete blocks. The figure ``encoder_cycles_per_block`` is measured by the testbench over at least 64 back-to-back blocks and must not exceed 2.0.
 
 The write that completes a block reaches ``l2wr_valid`` within 20 core cycles of its acceptance at the port, when the encoder is idle and a write credit is in hand. The testbench reports the largest such count as ``complete_to_l2_cycles``.
+
+Encoder pipeline
+~~~~~~~~~~~~~~~~
+
+Every result is computed once, in the stage that first needs it. The cap depends on the sixteen needs alone, so the lanes score bits and nothing else, and the error is computed only at the cap, by one error unit of 64 texel errors, once the cap is known. The residual block is held in two registers, one for the block in its passes and one for the block whose cap is known. With ``P = ceil(9 / LANES)`` passes and cycle 0 the cycle in which the encoder takes the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - computed
+     - registered at the end of the stage
+   * - 0
+     - take
+     - acceptance, while the previous block's passes end and the packer has room
+     - the block, its address and row
+   * - 1
+     - base
+     - ``base[c]``, the minimum of each channel
+     - the bases
+   * - 2
+     - residual
+     - every residual ``r = v - base[c]`` and every ``need[s]``
+     - the residual block and the needs
+   * - 3 to 2 + P
+     - passes
+     - ``S(k)`` and the fit of the ``LANES`` widths of the pass, the widest fit so far
+     - the widest fit and its ``S``; at the last pass the cap, ``L / 4`` and a second copy of the residual block, the needs and the bases
+   * - 3 + P
+     - error
+     - the error at the cap of each subblock, zero where it is not capped
+     - the sixteen errors, in carry-save form
+   * - 4 + P
+     - rank
+     - the pairwise order of the errors, with ties to the lower index, and the codes of every texel at widths ``min(need[s], cap)`` and one bit wider
+     - the order, the capped flags, the codes and the widths
+   * - 5 + P
+     - extra
+     - ``extra[s]`` for the ``L / 4`` capped subblocks ranked highest
+     - ``extra``; the block is then valid to the packer
+
+At ``LANES`` = 5 the block leaves the encoder in cycle 8, as in release 1.0, whose lanes each computed the error of all sixteen subblocks at their own candidate width and dropped all but the cap's. At one pass (``LANES`` = 9) a block enters every cycle, so the error and rank stages keep their own copies of the residual block, the cap and the needs, and the codes are held once more for the packer.
+
+The write that completes a block reaches ``l2wr_valid`` 18 cycles after its acceptance at the port, unchanged by this pipeline.
 
 Resets
 ------
