@@ -112,3 +112,55 @@ These were found after the review, while building the design, and are not fixed.
      - minor
      - Not changed. There is no path from an APB input to an output, and the inputs have over 2 ns of slack at 5 ns.
      - sign-off timing of the APB port
+
+Encoder pipeline of release 1.1
+-------------------------------
+
+The encoder pipeline planned for release 1.1 (Fellfield-FRC specification, Encoder pipeline) was read against the encoded block, its encoding and decoding, the worked cases, the packer's hand-off and stalls on the L2 write channel (Fellfield-FRC interface, L2 write channel), and against release 1.0's encoder and packer. The three passes were ordinary operation, then the limits (lossless blocks, need 8 everywhere, ties, saturation and the clamp, full rate and write-channel stalls), then the budgets of rate, latency and timing. Every case was followed register by register, with block A taken in cycle 0 and block B in cycle ``P``, at ``P`` = 1, 2 and 3 (``LANES`` = 9, 5 and 3). The plan holds for the leftover order and its ties, for the saturated and clamped codes, and for write-channel stalls, because the packer counts a block from its take and no stage after the take waits. With E5 and E6 applied it also keeps one block every two cycles and the 18-cycle completing write at ``LANES`` = 5. The fixes below are not yet part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - E1
+     - A's address and row are registered only by the take stage, and B's take reloads that register. The packer reads them in cycle ``6 + P``, so A is written to B's address whenever B is taken within ``5 + P`` cycles, as at the port's rate of one full block every four cycles. The bases fail in the same way at full rate. The last pass copies them in cycle ``2 + P`` from the base stage's register, which B's base stage reloaded at the end of cycle ``1 + P``, so at every ``P`` A is sent with B's bases and its errors at the cap are clamped against B's.
+     - serious
+     - The residual stage registers the bases, the address and the row beside the residual block and the needs, and the last pass copies them from there, as release 1.0 does. The residual row's last column should read "the residual block, the needs, the bases, the address and the row".
+     - ``test=workload`` and ``test=random``, whose scoreboard checks the address and code of every block. The encoder's unit bench, ``test=throughput`` at ``LANES`` = 9, 5 and 3
+   * - E2
+     - B's last pass reloads the cap, ``L / 4`` and the second copies at the end of cycle ``2 + 2P``, and no stage after the error stage carries them on. At ``P`` = 2 A's extra stage reads B's ``L / 4`` in cycle 7, and the packer takes A in cycle 8 with B's cap, needs and bases. At ``P`` = 3 the packer takes A with B's header in cycle 9. At ``P`` = 1 the copies in the error and rank stages leave out ``L / 4`` and the bases, and the rank stage's copies and widths are reloaded at the end of cycle 6, before the packer reads them in cycle 7.
+     - serious
+     - The rank stage registers ``L / 4``, the cap, the needs, the bases, the address and the row with its own results, as release 1.0 does, and the extra stage and the packer read those. The rank row's last column should read "the order, the capped flags, the codes, the widths, ``L / 4``, the cap, the needs, the bases, the address and the row". At one pass the error stage also keeps ``L / 4`` and the bases, and the extra stage holds the widths, the cap, the needs, the bases, the address and the row once more beside the codes.
+     - ``test=workload``. The encoder's unit bench, ``test=throughput`` at ``LANES`` = 9, 5 and 3
+   * - E3
+     - At ``P`` = 1 B is taken in cycle 1 and reloads the input register at its end, while A's residual stage reads the block in cycle 2. A's residuals are then B's texels less A's bases, because the base stage registers only the bases.
+     - serious
+     - At one pass the base stage registers the block with the bases, as release 1.0 does. The base row's last column should read "the bases, and at one pass the block".
+     - the encoder's unit bench, ``test=throughput`` at ``LANES`` = 9
+   * - E4
+     - At ``LANES`` = 5 the second pass has four widths, 5 to 8, but the passes row scores "the ``LANES`` widths of the pass", which gives the fifth lane ``k`` = 9. No need exceeds 8, so ``S(9) = S(8)``, and every lossless block fits at 9 and is written with cap 9 instead of 8.
+     - serious
+     - The passes row should read "``S(k)`` and the fit of each width of the pass, ``LANES p`` to ``min(8, LANES p + LANES - 1)`` in pass ``p``". A lane with no width in the pass never fits.
+     - ``test=encoder``, whose blocks with one subblock alone are lossless, and the nearly flat addresses of ``test=random``
+   * - E5
+     - The take row accepts a block "while the previous block's passes end". Read as written, B is taken in A's last pass, cycle ``2 + P``, so a block is taken every ``2 + P`` cycles (4.0 at ``LANES`` = 5 against the 2.0 allowed), and never every cycle at one pass. Release 1.0 takes B ``P`` cycles after A, so that B's passes begin in the cycle after A's end.
+     - minor
+     - The take row should read "acceptance, at least ``P`` cycles after the previous block's, while the packer has room".
+     - ``test=workload`` (``encoder_cycles_per_block`` at most 2.0). The encoder's unit bench, ``test=throughput`` at ``LANES`` = 9, 5 and 3, at ``P`` cycles a block
+   * - E6
+     - Each pass sums ``S(k)`` and judges it in the same cycle. From the needs register that is about 30 gate levels. The fan-out and the compare with a width that depends on the pass take about 4, and the sum of sixteen 4-bit values about 17 (six full-adder levels and an 8-bit carry-propagate add). The fit ``S(k) <= 35``, the widest fit among the lanes and the carried one, and the select of the cap and ``L / 4`` take about 3 each. Release 1.0 registers the sum alone, about 20 levels, and that was its worst placed path at SS, 60 ps short before setup repair (Placed timing and setup repair after placement). At the 45 ps or so a level that this implies, the pass stage needs about 1.35 ns of a 909 ps cycle. It is the stage whose depth worries most.
+     - serious
+     - No pass both sums and judges. The first pass sums the widths 0 to ``LANES - 1`` whole and each wider width as four group sums, as release 1.0 does, and the next pass adds the groups and judges all nine widths from registers, in about 18 levels. At ``LANES`` = 5 the next pass is the last, so the cap is still registered at the end of cycle 4, and cycle 8 and the 18-cycle completing write stand. At ``LANES`` = 3 the cap is ready a pass early and waits for the last. At ``LANES`` = 9 the judgement takes cycle 4 and every later stage moves one cycle with its copies, and the completing write takes 18 cycles against release 1.0's 17. The passes row should then read "in the first pass ``S(k)`` of every width, the wider ones as group sums, and in the second the fit of every width and the widest fit", which also replaces the wording given for E4.
+     - placed timing at SS (``make timing``) with positive slack on every path of the passes. ``test=latency`` at 18 cycles. The encoder's unit bench, ``test=latency`` at ``LANES`` = 9, 5 and 3, with its expected latency one cycle longer at ``LANES`` = 9
+   * - E7
+     - The error stage starts from the cap register, where each release 1.0 lane started from its own registered low-bit masks. The cap's four bits fan out to all 64 texel errors (about 3 buffer levels), each subblock's mask is its span shifted down by the cap (4 mux levels), and release 1.0's texel error (about 9) and four-to-two compression (about 5) follow. That is about 21 levels against about 14 in a release 1.0 lane, close to the sum path that needed setup repair.
+     - minor
+     - The last pass registers the cap one-hot, in one copy for each subblock (144 flops), so that each mask is a nine-way AND-OR beside its subblock and the stage comes to about 16 levels.
+     - placed timing at SS (``make timing``) on the paths into the error register. ``test=encoder`` for the errors at every cap
+
+E1 to E4 were each imitated by one-line changes to a copy of release 1.0's encoder: the bases copied from the base stage, the address taken from the input register, the extra stage reading ``L / 4`` and the packer reading the cap from the pass registers, no block copy at one pass, and a fifth lane that scores width 9. The runs in their cover column failed on each change in the simulator, at the lane counts where the change applies, and pass on release 1.0. E5 to E7 rest on reading and on counted gate levels, and the plan was not synthesized. No make target or CI job runs the encoder's unit bench, so the covers that name it need one before they can hold the new RTL.
