@@ -164,3 +164,6 @@ The encoder pipeline planned for release 1.1 (Fellfield-FRC specification, Encod
      - placed timing at SS (``make timing``) on the paths into the error register. ``test=encoder`` for the errors at every cap
 
 E1 to E4 were each imitated by one-line changes to a copy of release 1.0's encoder: the bases copied from the base stage, the address taken from the input register, the extra stage reading ``L / 4`` and the packer reading the cap from the pass registers, no block copy at one pass, and a fifth lane that scores width 9. The runs in their cover column failed on each change in the simulator, at the lane counts where the change applies, and pass on release 1.0. E5 to E7 rest on reading and on counted gate levels, and the plan was not synthesized. No make target or CI job runs the encoder's unit bench, so the covers that name it need one before they can hold the new RTL.
+
+The specification now carries the wording of E1 to E5. E6 and E7 were resolved in another way than the review proposed, which keeps the latency at every lane count: each pass sums and compares only, and registers one fit bit for each of its widths. The error stage finds the cap from these bits, and takes each subblock's mask of low bits from the fit bits and the need, so the cap is decoded beside the texel errors and not in front of them (Fellfield-FRC specification, Encoder pipeline). The covers of E6 and E7 are the placed timing in the record of the area recovery (runs, Area recovery of release 1.1) and the encoder's unit bench, which ``make unit-encoder`` runs at ``LANES`` = 3, 5 and 9.
+

@@ -117,7 +117,7 @@ The write that completes a block reaches ``l2wr_valid`` within 20 core cycles of
 Encoder pipeline
 ~~~~~~~~~~~~~~~~
 
-Every result is computed once, in the stage that first needs it. The cap depends on the sixteen needs alone, so the lanes score bits and nothing else, and the error is computed only at the cap, by one error unit of 64 texel errors, once the cap is known. The residual block is held in two registers, one for the block in its passes and one for the block whose cap is known. With ``P = ceil(9 / LANES)`` passes and cycle 0 the cycle in which the encoder takes the block:
+Every result is computed once, in the stage that first needs it. The cap depends on the sixteen needs alone, so the lanes score bits and nothing else, and the error is computed only at the cap, by one error unit of 64 texel errors, once the cap is known. The residual block is held in two registers, one for the block in its passes and one for the block whose passes have ended. With ``P = ceil(9 / LANES)`` passes and cycle 0 the cycle in which the encoder takes the block:
 
 .. list-table::
    :header-rows: 1
@@ -128,34 +128,36 @@ Every result is computed once, in the stage that first needs it. The cap depends
      - registered at the end of the stage
    * - 0
      - take
-     - acceptance, while the previous block's passes end and the packer has room
+     - acceptance, at least ``P`` cycles after the previous block's, while the packer has room
      - the block, its address and row
    * - 1
      - base
      - ``base[c]``, the minimum of each channel
-     - the bases
+     - the bases, the address and the row, and at one pass the block
    * - 2
      - residual
      - every residual ``r = v - base[c]`` and every ``need[s]``
-     - the residual block and the needs
+     - the residual block, the needs, the bases, the address and the row
    * - 3 to 2 + P
      - passes
-     - ``S(k)`` and the fit of the ``LANES`` widths of the pass, the widest fit so far
-     - the widest fit and its ``S``; at the last pass the cap, ``L / 4`` and a second copy of the residual block, the needs and the bases
+     - ``S(k)`` and its fit for each width of the pass, ``LANES p`` to ``min(8, LANES p + LANES - 1)`` in pass ``p``
+     - the fit of each width of the pass, one bit a width; at the last pass a second copy of the residual block, the needs, the bases, the address and the row
    * - 3 + P
      - error
-     - the error at the cap of each subblock, zero where it is not capped
-     - the sixteen errors, in carry-save form
+     - the cap, the widest width that fits, and the error at the cap of each subblock, zero where it is not capped
+     - the cap and the sixteen errors, in carry-save form
    * - 4 + P
      - rank
-     - the pairwise order of the errors, with ties to the lower index, and the codes of every texel at widths ``min(need[s], cap)`` and one bit wider
-     - the order, the capped flags, the codes and the widths
+     - the pairwise order of the errors, with ties to the lower index, the codes of every texel at widths ``min(need[s], cap)`` and one bit wider, and ``L / 4`` from ``S(cap)``
+     - the order, the capped flags, the codes, the widths, ``L / 4``, the cap, the needs, the bases, the address and the row
    * - 5 + P
      - extra
      - ``extra[s]`` for the ``L / 4`` capped subblocks ranked highest
-     - ``extra``; the block is then valid to the packer
+     - ``extra``, and at one pass the codes, the widths, the cap, the needs, the bases, the address and the row once more; the block is then valid to the packer
 
-At ``LANES`` = 5 the block leaves the encoder in cycle 8, as in release 1.0, whose lanes each computed the error of all sixteen subblocks at their own candidate width and dropped all but the cap's. At one pass (``LANES`` = 9) a block enters every cycle, so the error and rank stages keep their own copies of the residual block, the cap and the needs, and the codes are held once more for the packer.
+The sums rise with the width, so the fits of the nine widths form a prefix and the cap is the widest width set. A pass only sums and compares, and the widest fit is found from the registered fits in the error stage. There each subblock's mask of low bits below the cap is taken from the fit bits directly, since bit ``b`` lies below the cap exactly when width ``need[s] - b`` does not fit, so no decoded cap stands in front of the texel errors.
+
+At ``LANES`` = 5 the block leaves the encoder in cycle 8, as in release 1.0, whose lanes each computed the error of all sixteen subblocks at their own candidate width and dropped all but the cap's. At one pass (``LANES`` = 9) a block enters every cycle, so the error and rank stages keep their own copies of the residual block, the needs, the bases, the address and the row.
 
 The write that completes a block reaches ``l2wr_valid`` 18 cycles after its acceptance at the port, unchanged by this pipeline.
 
