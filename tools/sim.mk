@@ -42,3 +42,20 @@ sim-ram-fails:
 	mkdir -p $(SIM_DIR)
 	! $(SIM_EXE) sim --threads 1 --top frc_ram_tb --seed 1 $(RAM_UNIT) +collide=tests/cases/ram_same_row.hex > $(SIM_DIR)/ram_bad.log 2>&1
 	grep -q 'read and written in one cycle' $(SIM_DIR)/ram_bad.log
+
+# the encoder and packer against the model at every allowed lane count, one log a run
+ENCODER_UNIT = $(shell cat tests/unit/frc_encoder.f)
+ENCODER_UNIT_LANES ?= 3 5 9
+ENCODER_UNIT_TESTS ?= throughput latency random reset starve
+.PHONY: unit-encoder
+unit-encoder:
+	mkdir -p $(SIM_DIR)/encoder
+	@status=0; for lanes in $(ENCODER_UNIT_LANES); do for test in $(ENCODER_UNIT_TESTS); do \
+		$(SIM_EXE) sim --threads 1 --top frc_encoder_tb --seed 1 -G LANES=$$lanes $(ENCODER_UNIT) +test=$$test \
+			> $(SIM_DIR)/encoder/$${lanes}_$$test.log 2>&1 & \
+	done; done; wait; \
+	for lanes in $(ENCODER_UNIT_LANES); do for test in $(ENCODER_UNIT_TESTS); do \
+		log=$(SIM_DIR)/encoder/$${lanes}_$$test.log; \
+		tail -1 $$log | grep -qx 'BENCH PASS' || status=1; \
+		echo "lanes $$lanes $$test: $$(grep -E '^BENCH|^lanes' $$log | cut -d, -f4,6 | tr '\n' ' ')"; \
+	done; done; exit $$status
