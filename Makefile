@@ -115,11 +115,15 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.sha
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 	$(call save_view,$@)
 
+# The merge writes the build time into the GDS's library and structure headers. They are dated at
+# SOURCE_DATE_EPOCH, or 1970-01-01 when it is unset, so that the stream repeats. A GDS whose dates
+# could not be set is removed, since make would otherwise take it as done.
 gds: $(RESULTS)/6_final.gds
-$(eval $(call stamp_rule,final,$(RESULTS)/5_route.odb flow/final_pre.tcl))
+$(eval $(call stamp_rule,final,$(RESULTS)/5_route.odb flow/final_pre.tcl flow/gds_dates.py))
 $(RESULTS)/6_final.gds $(RESULTS)/6_final.def &: $(STAMPS)/final.sha
 	rm -f $(RESULTS)/6_*
 	$(ORFS_LATE) finish
+	python3 flow/gds_dates.py set $(RESULTS)/6_final.gds || { rm -f $(RESULTS)/6_final.gds; false; }
 
 # routed timing at SS and FF on the flow's extraction, in the functional mode
 FF_LIB_FILES = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_FF_nldm_2[12]*.lib*)) \
