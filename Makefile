@@ -125,6 +125,22 @@ $(RESULTS)/6_final.gds $(RESULTS)/6_final.def &: $(STAMPS)/final.sha
 	$(ORFS_LATE) finish
 	python3 flow/gds_dates.py set $(RESULTS)/6_final.gds || { rm -f $(RESULTS)/6_final.gds; false; }
 
+# two GDS compared record by record with their dates masked, for views built before the dates were fixed
+.PHONY: compare-gds gds-fails
+compare-gds:
+	@test -n "$(GDS_A)" -a -n "$(GDS_B)" || { echo "compare-gds needs GDS_A=... GDS_B=..."; false; }
+	python3 flow/gds_dates.py compare $(GDS_A) $(GDS_B)
+
+# Dating must fail on a truncated stream and on a file that is no stream, and the compare must find a
+# shape moved by 1 nm between two streams of different dates. The compare exits 1 on a difference and
+# 2 on a bad stream, so only 1 counts here.
+gds-fails:
+	mkdir -p build/checks/gds
+	cp tests/cases/gds_truncated.gds tests/cases/floorplan_bad.def build/checks/gds/
+	! python3 flow/gds_dates.py set build/checks/gds/gds_truncated.gds
+	! python3 flow/gds_dates.py set build/checks/gds/floorplan_bad.def
+	python3 flow/gds_dates.py compare tests/cases/gds_case.gds tests/cases/gds_case_moved.gds; test $$? -eq 1
+
 # routed timing at SS and FF on the flow's extraction, in the functional mode
 FF_LIB_FILES = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_FF_nldm_2[12]*.lib*)) \
                  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
@@ -278,7 +294,7 @@ lock:
 	signoff run signoff/frc.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # the testbench and the flow run side by side
-CI_FLOW_STEPS = place check-flow check-flow-fails equiv early check-floorplan check-floorplan-fails sim-model sim-ram sim-ram-fails checks-fail check-xprop
+CI_FLOW_STEPS = place check-flow check-flow-fails equiv early check-floorplan check-floorplan-fails sim-model sim-ram sim-ram-fails checks-fail gds-fails check-xprop
 ci:
 	$(MAKE) --no-print-directory -j 2 lock ci-flow
 	@echo "ci: $(words lock $(CI_FLOW_STEPS)) passed, 0 failed"
