@@ -67,4 +67,12 @@ The installed tools listed in the tools document (``tools/``) and the ``signoff`
    make signoff SIGNOFF_JOBS=4      # SIGNOFF_ARGS=--record also rewrites runs/signoff.csv
    signoff run signoff/frc.toml --release -j 4 --out build/signoff/release    # the release bars, without --record
 
-``make handoff`` alone also runs the flow when the build folder is empty. The LEF, Liberty, SDC and Vt-mix files that it writes equal the committed ones in ``views/`` byte for byte; the GDS, netlist and SPEF have the SHA-256 sums that the hand-off record gives.
+``make handoff`` alone also runs the flow when the build folder is empty. The LEF, Liberty, SDC and Vt-mix files that it writes equal the committed ones in ``views/`` byte for byte, and the netlist and SPEF have the SHA-256 sums that the hand-off record gives.
+
+The GDS does not have the record's SHA-256. The GDS of release 1.0 was merged with the time of its build in the library and structure headers (``BGNLIB`` and ``BGNSTR``), and a rebuild writes its own time there. ``make handoff`` on an existing build copies the routed GDS unchanged, which is why the views of the release run kept the sum. A rebuilt GDS is compared with that of release 1.0 with the dates masked:
+
+.. code-block:: sh
+
+   make compare-gds GDS_A=<GDS of release 1.0> GDS_B=build/views/frc.gds
+
+The target compares the two record streams, prints ``equal`` or ``differ`` with the first differing record, and fails on a difference. After release 1.0 the flow dates every header at ``SOURCE_DATE_EPOCH``, or at 1970-01-01 00:00:00 UTC when it is unset, so a GDS built since then repeats byte for byte, with a SHA-256 of its own (runs: Repeatable GDS).

@@ -42,6 +42,8 @@ The Vt-mix count is 2,948 SLVT (2.4%), 5,811 LVT (4.7%) and 114,244 RVT (92.9%) 
 
 Before the release run (Sign-off runs, Release run), ``make handoff`` built the views again from the same database on commit a8996ea. The LEF, the Liberty files, the SDCs and the Vt-mix count equal the committed ones byte for byte, the GDS, netlist and SPEF have the SHA-256 sums above, and the release run's ``rebuilt`` check passed 7 of 7.
 
+The GDS of run K carries the time of its merge in its library and structure headers. ``make handoff`` copies the routed GDS, so the views of the release run kept its sum, but a rebuild from a clean checkout merges it again, and its GDS had another SHA-256 (beginning ``d9be60af``) while the netlist and SPEF kept theirs. Such a GDS is compared with run K's by ``make compare-gds GDS_A=... GDS_B=...``, which masks the dates and must print ``equal``. A GDS built after release 1.0 has every header dated at ``SOURCE_DATE_EPOCH``, or 1970-01-01 00:00:00 UTC, and repeats byte for byte, but its SHA-256 is not the one above (Repeatable GDS).
+
 Whole run G
 -----------
 
