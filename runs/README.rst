@@ -251,3 +251,5 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      - Sign-off runs, Bench checks on the final bench
 
 The hand-off views built from whole run G's database, and their check against flat timing, are recorded in Hand-off views, and those of whole run K there too.
+
+The dating of the GDS's headers, and the two builds of ORFS's gcd design that show the GDS to repeat, are recorded in Repeatable GDS.
