@@ -15,6 +15,7 @@
     "rtl/frc_decoder_pkg.sv",
     "rtl/frc_decoder.sv",
     "rtl/frc_cost_lane.sv",
+    "rtl/frc_cap_error.sv",
     "rtl/frc_encoder.sv",
     "rtl/frc_packer.sv",
     "rtl/frc_apb.sv",

@@ -175,9 +175,9 @@ module frc_encoder #(
 
   // residuals and needs
   logic [511:0] residual_next;
-  logic [127:0] span_next;
   logic [63:0] need_next;
   logic lanes_clk;
+  logic [511:0] pass_residual;
   logic [63:0] need;
   logic [31:0] lanes_base;
   logic [25:0] lanes_addr;
@@ -196,8 +196,6 @@ module frc_encoder #(
         spread = spread | residual_value;
       end
       need_next[4*s +: 4] = bit_length(spread);
-      for (int b = 0; b < 8; b++)
-        span_next[8*s + b] = |(spread >> b);
     end
   end
 
@@ -210,6 +208,7 @@ module frc_encoder #(
   );
 
   always_ff @(posedge lanes_clk) begin
+    pass_residual <= residual_next;
     need <= need_next;
     lanes_base <= base;
     lanes_addr <= base_addr;
@@ -239,183 +238,75 @@ module frc_encoder #(
     end
   end
 
-  // cost lanes, each with its own copy of the load strobe
-  logic [LANES-1:0] lane_load;
-  logic [511:0] lane_residual [LANES];
-  logic [143:0] lane_sum [LANES];
-  logic [127:0] lane_carry [LANES];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      lane_load <= '0;
-    else
-      lane_load <= {LANES{take_valid}};
-  end
-
-  for (genvar j = 0; j < LANES; j++) begin : g_lane
-    frc_cost_lane #(
-      .LANE(j),
-      .LANES(LANES)
-    ) u_lane (
-      .clk,
-      .rst_n,
-      .scan_en,
-      .load(lane_load[j]),
-      .advance,
-      .scoring,
-      .residual_in(residual_next),
-      .ceiling_in(~base),
-      .span_in(span_next),
-      .residual(lane_residual[j]),
-      .error_sum(lane_sum[j]),
-      .error_carry(lane_carry[j])
-    );
-  end
-
-  // bits used at each candidate width, the sum of min(need, width) over the subblocks; the
-  // widths of the first pass are summed as it scores, the others over two cycles
-  function automatic logic [5:0] group_used(logic [15:0] needs, logic [3:0] width);
-    logic [5:0] sum;
-    sum = '0;
-    for (int i = 0; i < 4; i++)
-      sum = sum + 6'((needs[4*i +: 4] < width) ? needs[4*i +: 4] : width);
-    return sum;
-  endfunction
-
-  logic first_scoring;
-  logic used_clk;
-  logic [7:0] used [9];
-
-  assign first_scoring = scoring && (pass == '0);
-  assign used[0] = '0;
-
-  frc_clock_gate u_used_gate (
-    .clk,
-    .enable(first_scoring),
-    .rst_n,
-    .scan_en,
-    .gated_clk(used_clk)
-  );
-
-  for (genvar k = 1; k < LANES && k < 9; k++) begin : g_used_first
-    logic [7:0] used_q;
-
-    always_ff @(posedge used_clk)
-      used_q <= 8'(group_used(need[15:0], 4'(k))) + 8'(group_used(need[31:16], 4'(k))) + 8'(group_used(need[47:32], 4'(k))) + 8'(group_used(need[63:48], 4'(k)));
-
-    assign used[k] = used_q;
-  end
-
-  if (LANES < 9) begin : g_used_late
-    logic late_valid;
-    logic late_clk;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        late_valid <= 1'b0;
-      else
-        late_valid <= first_scoring;
-    end
-
-    frc_clock_gate u_late_gate (
-      .clk,
-      .enable(late_valid),
-      .rst_n,
-      .scan_en,
-      .gated_clk(late_clk)
-    );
-
-    for (genvar k = LANES; k < 9; k++) begin : g_width
-      logic [5:0] group [4];
-      logic [7:0] used_q;
-
-      always_ff @(posedge used_clk)
-        for (int q = 0; q < 4; q++)
-          group[q] <= group_used(need[16*q +: 16], 4'(k));
-
-      always_ff @(posedge late_clk)
-        used_q <= 8'(group[0]) + 8'(group[1]) + 8'(group[2]) + 8'(group[3]);
-
-      assign used[k] = used_q;
-    end
-  end
-
-  // widest candidate that fits, carried across passes; only a select here, because the lanes
-  // are far apart
-  logic choose_valid;
-  logic [PASS_BITS-1:0] choose_pass;
-  logic [7:0] candidate_used [LANES];
+  // cost lanes, one candidate width each in a pass, scored by the bits that it uses
+  logic [7:0] lane_used [LANES];
   logic [LANES:0] fits;
-  logic [143:0] pick_sum;
-  logic [127:0] pick_carry;
   logic [3:0] pick_cap;
   logic [5:0] pick_spare;
-  logic best_clk;
-  logic [143:0] best_sum;
-  logic [127:0] best_carry;
-  logic [3:0] best_cap;
-  logic [5:0] best_spare;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      choose_valid <= 1'b0;
-      choose_pass <= '0;
-    end else begin
-      choose_valid <= scoring;
-      choose_pass <= pass;
-    end
+  for (genvar j = 0; j < LANES; j++) begin : g_lane
+    frc_cost_lane u_lane (
+      .need,
+      .width(pass_first(pass) + 4'(j)),
+      .used(lane_used[j])
+    );
   end
 
+  // the widest candidate of the pass that fits; the sums rise with the width, so the fits are a prefix
   always_comb begin
     fits[LANES] = 1'b0;
-    for (int j = 0; j < LANES; j++) begin
-      candidate_used[j] = '0;
-      for (int p = 0; p < PASSES; p++)
-        if (choose_pass == PASS_BITS'(p) && p * LANES + j <= 8)
-          candidate_used[j] = used[(p * LANES + j <= 8) ? p * LANES + j : 0];
-      fits[j] = (pass_first(choose_pass) + 4'(j) <= 4'd8) && (candidate_used[j] <= 8'd35);
-    end
-    pick_sum = '0;
-    pick_carry = '0;
+    for (int j = 0; j < LANES; j++)
+      fits[j] = (pass_first(pass) + 4'(j) <= 4'd8) && (lane_used[j] <= 8'd35);
     pick_cap = '0;
     pick_spare = '0;
     for (int j = 0; j < LANES; j++) begin
       if (fits[j] && !fits[j+1]) begin
-        pick_sum = pick_sum | lane_sum[j];
-        pick_carry = pick_carry | lane_carry[j];
-        pick_cap = pick_cap | (pass_first(choose_pass) + 4'(j));
-        pick_spare = pick_spare | (6'd35 - candidate_used[j][5:0]);
+        pick_cap = pick_cap | (pass_first(pass) + 4'(j));
+        pick_spare = pick_spare | (6'd35 - lane_used[j][5:0]);
       end
     end
   end
 
-  frc_clock_gate u_best_gate (
-    .clk,
-    .enable(choose_valid && fits[0]),
-    .rst_n,
-    .scan_en,
-    .gated_clk(best_clk)
-  );
+  // widest fit of the earlier passes
+  logic [3:0] cap_next;
+  logic [5:0] spare_next;
 
-  always_ff @(posedge best_clk) begin
-    best_sum <= pick_sum;
-    best_carry <= pick_carry;
-    best_cap <= pick_cap;
-    best_spare <= pick_spare;
-  end
+  generate
+    if (PASSES > 1) begin : g_best
+      logic best_clk;
+      logic [3:0] best_cap;
+      logic [5:0] best_spare;
 
-  // residuals held until the cap is known
+      frc_clock_gate u_best_gate (
+        .clk,
+        .enable(advance && fits[0]),
+        .rst_n,
+        .scan_en,
+        .gated_clk(best_clk)
+      );
+
+      always_ff @(posedge best_clk) begin
+        best_cap <= pick_cap;
+        best_spare <= pick_spare;
+      end
+
+      assign cap_next = fits[0] ? pick_cap : best_cap;
+      assign spare_next = fits[0] ? pick_spare : best_spare;
+    end else begin : g_single
+      assign cap_next = pick_cap;
+      assign spare_next = pick_spare;
+    end
+  endgenerate
+
+  // the block whose cap is known, held while its errors are ranked
   logic hold_clk;
   logic [511:0] hold_residual;
   logic [63:0] hold_need;
   logic [31:0] hold_base;
   logic [25:0] hold_addr;
   logic [5:0] hold_row;
-  logic [511:0] residual;
-  logic [63:0] final_need;
-  logic [31:0] final_base;
-  logic [25:0] final_addr;
-  logic [5:0] final_row;
+  logic [3:0] hold_cap;
+  logic [5:0] hold_spare;
 
   frc_clock_gate u_hold_gate (
     .clk,
@@ -426,29 +317,68 @@ module frc_encoder #(
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_residual <= lane_residual[0];
+    hold_residual <= pass_residual;
     hold_need <= need;
     hold_base <= lanes_base;
     hold_addr <= lanes_addr;
     hold_row <= lanes_row;
+    hold_cap <= cap_next;
+    hold_spare <= spare_next;
   end
 
-  // with a single pass the next block reaches the hold register a cycle before the cap is known
+  // errors at the cap
+  logic error_valid;
+  logic error_clk;
+  logic [143:0] error_sum_next;
+  logic [127:0] error_carry_next;
+  logic [143:0] error_sum;
+  logic [127:0] error_carry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      error_valid <= 1'b0;
+    else
+      error_valid <= last_pass;
+  end
+
+  frc_cap_error u_cap_error (
+    .residual(hold_residual),
+    .need(hold_need),
+    .ceiling(~hold_base),
+    .cap(hold_cap),
+    .error_sum(error_sum_next),
+    .error_carry(error_carry_next)
+  );
+
+  frc_clock_gate u_error_gate (
+    .clk,
+    .enable(error_valid),
+    .rst_n,
+    .scan_en,
+    .gated_clk(error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    error_sum <= error_sum_next;
+    error_carry <= error_carry_next;
+  end
+
+  // with a single pass the next block reaches the hold register while this one is ranked
+  logic [511:0] residual;
+  logic [63:0] final_need;
+  logic [31:0] final_base;
+  logic [25:0] final_addr;
+  logic [5:0] final_row;
+  logic [3:0] final_cap;
+  logic [5:0] final_spare;
+
   generate
     if (PASSES == 1) begin : g_second_hold
       logic second_clk;
-      logic second_load;
-
-      always_ff @(posedge clk) begin
-        if (!rst_n)
-          second_load <= 1'b0;
-        else
-          second_load <= last_pass;
-      end
 
       frc_clock_gate u_second_gate (
         .clk,
-        .enable(second_load),
+        .enable(error_valid),
         .rst_n,
         .scan_en,
         .gated_clk(second_clk)
@@ -460,6 +390,8 @@ module frc_encoder #(
         final_base <= hold_base;
         final_addr <= hold_addr;
         final_row <= hold_row;
+        final_cap <= hold_cap;
+        final_spare <= hold_spare;
       end
     end else begin : g_one_hold
       assign residual = hold_residual;
@@ -467,6 +399,8 @@ module frc_encoder #(
       assign final_base = hold_base;
       assign final_addr = hold_addr;
       assign final_row = hold_row;
+      assign final_cap = hold_cap;
+      assign final_spare = hold_spare;
     end
   endgenerate
 
@@ -481,7 +415,7 @@ module frc_encoder #(
   logic [63:0] width;
   logic [511:0] codes;
   logic [511:0] codes_wide;
-  logic [159:0] best_error;
+  logic [159:0] cap_error;
   logic [119:0] order_next;
   logic rank_clk;
   logic [119:0] order;
@@ -500,15 +434,15 @@ module frc_encoder #(
     if (!rst_n)
       rank_valid <= 1'b0;
     else
-      rank_valid <= choose_valid && (choose_pass == LAST_PASS);
+      rank_valid <= error_valid;
   end
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       logic [3:0] shift;
-      capped[s] = final_need[4*s +: 4] > best_cap;
-      shift = capped[s] ? final_need[4*s +: 4] - best_cap : 4'd0;
-      width[4*s +: 4] = capped[s] ? best_cap : final_need[4*s +: 4];
+      capped[s] = final_need[4*s +: 4] > final_cap;
+      shift = capped[s] ? final_need[4*s +: 4] - final_cap : 4'd0;
+      width[4*s +: 4] = capped[s] ? final_cap : final_need[4*s +: 4];
       for (int i = 0; i < 4; i++)
         {codes_wide[32*s + 8*i +: 8], codes[32*s + 8*i +: 8]} = quantize_pair(residual[32*s + 8*i +: 8], shift, width[4*s +: 4]);
     end
@@ -516,10 +450,10 @@ module frc_encoder #(
 
   always_comb begin
     for (int s = 0; s < 16; s++)
-      best_error[10*s +: 10] = 10'(best_sum[9*s +: 9]) + {1'b0, best_carry[8*s +: 8], 1'b0};
+      cap_error[10*s +: 10] = 10'(error_sum[9*s +: 9]) + {1'b0, error_carry[8*s +: 8], 1'b0};
     for (int s = 1; s < 16; s++)
       for (int t = 0; t < s; t++)
-        order_next[pair_index(t, s)] = best_error[10*t +: 10] >= best_error[10*s +: 10];
+        order_next[pair_index(t, s)] = cap_error[10*t +: 10] >= cap_error[10*s +: 10];
   end
 
   frc_clock_gate u_rank_gate (
@@ -533,12 +467,12 @@ module frc_encoder #(
   always_ff @(posedge rank_clk) begin
     order <= order_next;
     staged_capped <= capped;
-    staged_spare <= best_spare;
+    staged_spare <= final_spare;
     staged_addr <= final_addr;
     staged_row <= final_row;
     staged_base <= final_base;
     staged_need <= final_need;
-    staged_cap <= best_cap;
+    staged_cap <= final_cap;
     staged_width <= width;
     staged_codes <= codes;
     staged_codes_wide <= codes_wide;
