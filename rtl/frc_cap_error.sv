@@ -2,7 +2,7 @@ module frc_cap_error (
   input  logic [511:0] residual,
   input  logic [63:0]  need,
   input  logic [31:0]  ceiling,
-  input  logic [3:0]   cap,
+  input  logic [8:0]   fit_widths,
   output logic [143:0] error_sum,
   output logic [127:0] error_carry
 );
@@ -47,14 +47,18 @@ module frc_cap_error (
     return {carry, sum};
   endfunction
 
-  // the bits below the cap, zero where the subblock is not capped
+  // the bits below the cap, zero where the subblock is not capped. Bit b lies below the cap when
+  // need - b > cap, that is when width need - b does not fit.
   always_comb begin
     for (int s = 0; s < 16; s++) begin
+      logic [3:0] need_bits;
       logic [7:0] span;
       logic [7:0] below;
       logic [7:0] part [4];
-      span = 8'((9'd1 << need[4*s +: 4]) - 9'd1);
-      below = span >> cap;
+      need_bits = need[4*s +: 4];
+      span = 8'((9'd1 << need_bits) - 9'd1);
+      for (int b = 0; b < 8; b++)
+        below[b] = (need_bits > 4'(b)) && !fit_widths[need_bits - 4'(b)];
       for (int i = 0; i < 4; i++)
         part[i] = texel_error(residual[32*s + 8*i +: 8], ceiling[8*(s/4) +: 8], below, span);
       {error_carry[8*s +: 8], error_sum[9*s +: 9]} = compress(part[0], part[1], part[2], part[3]);

@@ -240,9 +240,7 @@ module frc_encoder #(
 
   // cost lanes, one candidate width each in a pass, scored by the bits that it uses
   logic [7:0] lane_used [LANES];
-  logic [LANES:0] fits;
-  logic [3:0] pick_cap;
-  logic [5:0] pick_spare;
+  logic [LANES-1:0] fits;
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane
     frc_cost_lane u_lane (
@@ -250,63 +248,38 @@ module frc_encoder #(
       .width(pass_first(pass) + 4'(j)),
       .used(lane_used[j])
     );
+
+    assign fits[j] = lane_used[j] <= 8'd35;
   end
 
-  // the widest candidate of the pass that fits; the sums rise with the width, so the fits are a prefix
-  always_comb begin
-    fits[LANES] = 1'b0;
-    for (int j = 0; j < LANES; j++)
-      fits[j] = (pass_first(pass) + 4'(j) <= 4'd8) && (lane_used[j] <= 8'd35);
-    pick_cap = '0;
-    pick_spare = '0;
-    for (int j = 0; j < LANES; j++) begin
-      if (fits[j] && !fits[j+1]) begin
-        pick_cap = pick_cap | (pass_first(pass) + 4'(j));
-        pick_spare = pick_spare | (6'd35 - lane_used[j][5:0]);
-      end
+  // fit of every candidate width, bit k for width k, written pass by pass. The sums rise with the
+  // width, so the fits form a prefix and the cap is the widest width set.
+  logic [8:0] fit_widths;
+
+  for (genvar p = 0; p < PASSES; p++) begin : g_fit
+    logic fit_clk;
+
+    frc_clock_gate u_fit_gate (
+      .clk,
+      .enable(scoring && pass == PASS_BITS'(p)),
+      .rst_n,
+      .scan_en,
+      .gated_clk(fit_clk)
+    );
+
+    for (genvar j = 0; j < LANES && p * LANES + j <= 8; j++) begin : g_width
+      always_ff @(posedge fit_clk)
+        fit_widths[p * LANES + j] <= fits[j];
     end
   end
 
-  // widest fit of the earlier passes
-  logic [3:0] cap_next;
-  logic [5:0] spare_next;
-
-  generate
-    if (PASSES > 1) begin : g_best
-      logic best_clk;
-      logic [3:0] best_cap;
-      logic [5:0] best_spare;
-
-      frc_clock_gate u_best_gate (
-        .clk,
-        .enable(advance && fits[0]),
-        .rst_n,
-        .scan_en,
-        .gated_clk(best_clk)
-      );
-
-      always_ff @(posedge best_clk) begin
-        best_cap <= pick_cap;
-        best_spare <= pick_spare;
-      end
-
-      assign cap_next = fits[0] ? pick_cap : best_cap;
-      assign spare_next = fits[0] ? pick_spare : best_spare;
-    end else begin : g_single
-      assign cap_next = pick_cap;
-      assign spare_next = pick_spare;
-    end
-  endgenerate
-
-  // the block whose cap is known, held while its errors are ranked
+  // the block whose passes have ended, held while its errors are ranked
   logic hold_clk;
   logic [511:0] hold_residual;
   logic [63:0] hold_need;
   logic [31:0] hold_base;
   logic [25:0] hold_addr;
   logic [5:0] hold_row;
-  logic [3:0] hold_cap;
-  logic [5:0] hold_spare;
 
   frc_clock_gate u_hold_gate (
     .clk,
@@ -322,15 +295,15 @@ module frc_encoder #(
     hold_base <= lanes_base;
     hold_addr <= lanes_addr;
     hold_row <= lanes_row;
-    hold_cap <= cap_next;
-    hold_spare <= spare_next;
   end
 
   // errors at the cap
   logic error_valid;
   logic error_clk;
+  logic [3:0] cap_next;
   logic [143:0] error_sum_next;
   logic [127:0] error_carry_next;
+  logic [3:0] error_cap;
   logic [143:0] error_sum;
   logic [127:0] error_carry;
 
@@ -341,11 +314,18 @@ module frc_encoder #(
       error_valid <= last_pass;
   end
 
+  always_comb begin
+    cap_next = '0;
+    for (int k = 1; k <= 8; k++)
+      if (fit_widths[k])
+        cap_next = 4'(k);
+  end
+
   frc_cap_error u_cap_error (
     .residual(hold_residual),
     .need(hold_need),
     .ceiling(~hold_base),
-    .cap(hold_cap),
+    .fit_widths,
     .error_sum(error_sum_next),
     .error_carry(error_carry_next)
   );
@@ -359,6 +339,7 @@ module frc_encoder #(
   );
 
   always_ff @(posedge error_clk) begin
+    error_cap <= cap_next;
     error_sum <= error_sum_next;
     error_carry <= error_carry_next;
   end
@@ -370,7 +351,9 @@ module frc_encoder #(
   logic [25:0] final_addr;
   logic [5:0] final_row;
   logic [3:0] final_cap;
-  logic [5:0] final_spare;
+  logic [7:0] cap_used;
+
+  assign final_cap = error_cap;
 
   generate
     if (PASSES == 1) begin : g_second_hold
@@ -390,8 +373,6 @@ module frc_encoder #(
         final_base <= hold_base;
         final_addr <= hold_addr;
         final_row <= hold_row;
-        final_cap <= hold_cap;
-        final_spare <= hold_spare;
       end
     end else begin : g_one_hold
       assign residual = hold_residual;
@@ -399,8 +380,6 @@ module frc_encoder #(
       assign final_base = hold_base;
       assign final_addr = hold_addr;
       assign final_row = hold_row;
-      assign final_cap = hold_cap;
-      assign final_spare = hold_spare;
     end
   endgenerate
 
@@ -456,6 +435,13 @@ module frc_encoder #(
         order_next[pair_index(t, s)] = cap_error[10*t +: 10] >= cap_error[10*s +: 10];
   end
 
+  // bits used at the cap, which leave the leftover
+  frc_cost_lane u_cap_used (
+    .need(final_need),
+    .width(final_cap),
+    .used(cap_used)
+  );
+
   frc_clock_gate u_rank_gate (
     .clk,
     .enable(rank_valid),
@@ -467,7 +453,7 @@ module frc_encoder #(
   always_ff @(posedge rank_clk) begin
     order <= order_next;
     staged_capped <= capped;
-    staged_spare <= final_spare;
+    staged_spare <= 6'd35 - cap_used[5:0];
     staged_addr <= final_addr;
     staged_row <= final_row;
     staged_base <= final_base;
