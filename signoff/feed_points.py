@@ -4,24 +4,56 @@ The parent grid connects to the block's M9 straps through pads of 16 by 16 um, V
 staggered, each rail's pads 43.2 um apart in x and 50 um apart in y. A pad touches every M9 strap of
 its rail that lies under it, so each pad becomes points on those straps, 6 um apart along them.
 
-The strap positions follow the power grid (Fellfield-FRC floorplan, Power grid): M9 straps 1.6 um wide,
+The core's outline is read from flow/config.mk. Pad rows repeat every 50 um, and a last row whose points
+would pass the core's top moves down by 5 or 10 um where that brings them inside. The strap positions follow the power grid (Fellfield-FRC floorplan, Power grid): M9 straps 1.6 um wide,
 a VDD and VSS pair every 5.4 um, the first VSS strap centred 1.0 um inside the core and each VDD strap
 2.7 um east of a VSS strap.
 
 Run: python3 signoff/feed_points.py > signoff/frc.feeds.toml
 """
 
-CORE_LEFT, CORE_BOTTOM = 2.16, 2.16
-CORE_RIGHT, CORE_TOP = 2.16 + 252.288, 2.16 + 157.68
+import re
+from pathlib import Path
+
+
+def outline():
+    config = (Path(__file__).resolve().parent.parent / "flow" / "config.mk").read_text()
+    values = {}
+    for name in ("FRC_CORE_WIDTH", "FRC_CORE_HEIGHT", "FRC_MARGIN"):
+        match = re.search(rf"^{name}\s*\??=\s*([0-9.]+)\s*$", config, re.M)
+        if not match:
+            raise SystemExit(f"feed_points: {name} not found in flow/config.mk")
+        values[name] = float(match.group(1))
+    return values["FRC_MARGIN"], values["FRC_CORE_WIDTH"], values["FRC_CORE_HEIGHT"]
+
+
+MARGIN, CORE_WIDTH, CORE_HEIGHT = outline()
+CORE_LEFT, CORE_BOTTOM = MARGIN, MARGIN
+CORE_RIGHT, CORE_TOP = MARGIN + CORE_WIDTH, MARGIN + CORE_HEIGHT
 PITCH, OFFSET, WIDTH, GAP = 5.4, 1.0, 1.6, 1.1
 PAD = 16.0
 STEP = 6.0
+ROW_PITCH = 50.0
 
-# pad centres: (x of the first pad, y of each pad row) for each rail, pads 43.2 um apart in x, each
-# centred on a strap of its rail so that it covers three
+
+def pad_rows(first):
+    rows = []
+    y = first
+    while y + STEP <= CORE_TOP - 1:
+        rows.append(y)
+        y += ROW_PITCH
+    for shift in (5.0, 10.0):
+        if y - shift + STEP <= CORE_TOP - 1:
+            rows.append(y - shift)
+            break
+    return rows
+
+
+# pad centres: (x of the first pad, y of each pad row) for each rail, pads 43.2 um apart in x and
+# 50 um in y, each centred on a strap of its rail so that it covers three
 PADS = {
-    "VDD": (32.86, [30.0, 80.0, 130.0]),
-    "VSS": (8.56, [55.0, 105.0, 150.0]),
+    "VDD": (32.86, pad_rows(30.0)),
+    "VSS": (8.56, pad_rows(55.0)),
 }
 
 
