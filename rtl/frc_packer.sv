@@ -98,55 +98,52 @@ module frc_packer (
       pair_valid <= enc_valid;
   end
 
-  // quads, then halves of the payload, cut to 140 bits because no block uses more
+  // quads, halves and the payload, cut to 140 bits because no block uses more
   logic [127:0] quad [4];
-  logic [139:0] half_next [2];
+  logic [139:0] half [2];
+  logic [139:0] payload_next;
 
   always_comb begin
     for (int q = 0; q < 4; q++)
       quad[q] = 128'(pair[128*q +: 64]) | (128'(pair[128*q + 64 +: 64]) << {pair_shift[q], 2'b00});
     for (int o = 0; o < 2; o++)
-      half_next[o] = 140'(quad[2*o]) | 140'(256'(quad[2*o+1]) << {quad_shift[o], 2'b00});
+      half[o] = 140'(quad[2*o]) | 140'(256'(quad[2*o+1]) << {quad_shift[o], 2'b00});
+    payload_next = half[0] | 140'(280'(half[1]) << {pair_half_width, 2'b00});
   end
 
-  logic half_clk;
-  logic half_valid;
-  logic [139:0] half [2];
-  logic [6:0] half_width;
-  logic [115:0] half_header;
-  logic [25:0] half_addr;
-  logic [5:0] half_row;
+  logic block_clk;
+  logic block_valid;
+  logic [139:0] payload;
+  logic [115:0] block_header;
+  logic [25:0] block_addr;
+  logic [5:0] block_row;
 
-  frc_clock_gate u_half_gate (
+  frc_clock_gate u_block_gate (
     .clk,
     .enable(pair_valid),
     .rst_n,
     .scan_en,
-    .gated_clk(half_clk)
+    .gated_clk(block_clk)
   );
 
-  always_ff @(posedge half_clk) begin
-    half[0] <= half_next[0];
-    half[1] <= half_next[1];
-    half_width <= pair_half_width;
-    half_header <= pair_header;
-    half_addr <= pair_addr;
-    half_row <= pair_row;
+  always_ff @(posedge block_clk) begin
+    payload <= payload_next;
+    block_header <= pair_header;
+    block_addr <= pair_addr;
+    block_row <= pair_row;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      half_valid <= 1'b0;
+      block_valid <= 1'b0;
     else
-      half_valid <= pair_valid;
+      block_valid <= pair_valid;
   end
 
   // encoded block
-  logic [139:0] payload;
   logic [255:0] packed_block;
 
-  assign payload = half[0] | 140'(280'(half[1]) << {half_width, 2'b00});
-  assign packed_block = {payload, half_header};
+  assign packed_block = {payload, block_header};
 
   // credits, with the port captured first and a pulse counted only if the link was up as it came
   logic credit_in;
@@ -189,10 +186,10 @@ module frc_packer (
   logic pop;
 
   assign empty = (count == '0);
-  assign send = can_send && (half_valid || !empty);
+  assign send = can_send && (block_valid || !empty);
   assign bypass = send && empty;
   assign pop = send && !empty;
-  assign push = half_valid && !bypass;
+  assign push = block_valid && !bypass;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic entry_clk;
@@ -210,8 +207,8 @@ module frc_packer (
 
     always_ff @(posedge entry_clk) begin
       data_q <= packed_block;
-      addr_q <= half_addr;
-      row_q <= half_row;
+      addr_q <= block_addr;
+      row_q <= block_row;
     end
 
     assign entry_data[e] = data_q;
@@ -246,8 +243,8 @@ module frc_packer (
   logic [5:0] out_row;
 
   assign out_data = empty ? packed_block : entry_data[head];
-  assign out_addr = empty ? half_addr : entry_addr[head];
-  assign out_row = empty ? half_row : entry_row[head];
+  assign out_addr = empty ? block_addr : entry_addr[head];
+  assign out_row = empty ? block_row : entry_row[head];
 
   frc_clock_gate u_out_gate (
     .clk,
