@@ -37,20 +37,21 @@ module frc_packer (
   logic [5:0] quad_width [4];
   logic [6:0] half_width_next;
 
+  // No subblock is wider than 8 bits, its extra bit included, so the second, third and fourth code
+  // of a chunk are shifted within 16, 24 and 32 bits.
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      logic [4:0] step [4];
+      logic [7:0] code [4];
+      logic [15:0] second;
+      logic [23:0] third;
+      logic [31:0] fourth;
       width[s] = enc_width[4*s +: 4] + 4'(enc_extra[s]);
-      step[0] = 5'd0;
-      step[1] = {1'b0, width[s]};
-      step[2] = {width[s], 1'b0};
-      step[3] = {1'b0, width[s]} + {width[s], 1'b0};
-      chunk[s] = '0;
-      for (int i = 0; i < 4; i++) begin
-        logic [7:0] code;
-        code = enc_extra[s] ? enc_codes_wide[32*s + 8*i +: 8] : enc_codes[32*s + 8*i +: 8];
-        chunk[s] = chunk[s] | (32'(code) << step[i]);
-      end
+      for (int i = 0; i < 4; i++)
+        code[i] = enc_extra[s] ? enc_codes_wide[32*s + 8*i +: 8] : enc_codes[32*s + 8*i +: 8];
+      second = 16'(code[1]) << width[s];
+      third = 24'(code[2]) << {width[s], 1'b0};
+      fourth = 32'(code[3]) << (5'(width[s]) + {width[s], 1'b0});
+      chunk[s] = 32'(code[0]) | 32'(second) | 32'(third) | fourth;
     end
     for (int g = 0; g < 8; g++) begin
       pair_next[64*g +: 64] = 64'(chunk[2*g]) | (64'(chunk[2*g+1]) << {width[2*g], 2'b00});
@@ -59,6 +60,12 @@ module frc_packer (
     for (int q = 0; q < 4; q++)
       quad_width[q] = 6'(pair_width[2*q]) + 6'(pair_width[2*q+1]);
     half_width_next = 7'(quad_width[0]) + 7'(quad_width[1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && enc_valid)
+      for (int s = 0; s < 16; s++)
+        assert (5'(enc_width[4*s +: 4]) + 5'(enc_extra[s]) <= 5'd8);
   end
 
   logic pair_clk;
