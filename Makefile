@@ -267,6 +267,47 @@ mutant-proofs-fails:
 	python3 checks/mutants/run_all.py checks/mutants/caught.txt $(MUTANT_DIR) $(MUTANT_JOBS) > $(MUTANT_DIR)/caught.txt; \
 	  status=$$?; cat $(MUTANT_DIR)/caught.txt; test $$status -ne 0 && ! grep -v ': REFUTED (' $(MUTANT_DIR)/caught.txt
 
+# The packer against release 1.0's (RELEASE_COMMIT, copied out of git) in a miter in which the encoder gives
+# no subblock more than 8 bits, and the encoder's own proof of that bound; both must be PROVED. The fails
+# target must refute the packer with one payload bit inverted, and the bound cut to 7 bits.
+RELEASE_COMMIT ?= c8f42b1
+RELEASE_DIR ?= build/release
+RELEASE_R10 = $(RELEASE_DIR)/r10/frc_clock_gate.sv $(RELEASE_DIR)/r10/frc_packer.sv
+ENCODER_FILES = rtl/frc_clock_gate.sv rtl/frc_cost_lane.sv rtl/frc_encoder.sv
+PROVE = python3 checks/mutants/prove.py
+.PHONY: release-copy packer-release-proofs packer-release-proofs-fails
+release-copy:
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)/r10
+	git show $(RELEASE_COMMIT):rtl/frc_packer.sv > $(RELEASE_DIR)/r10/frc_packer.sv
+	git show $(RELEASE_COMMIT):rtl/frc_clock_gate.sv > $(RELEASE_DIR)/r10/frc_clock_gate.sv
+	git diff --no-color --no-ext-diff $(RELEASE_COMMIT) -- rtl/frc_clock_gate.sv rtl/frc_packer.sv > $(RELEASE_DIR)/packer.patch
+
+packer-release-proofs: release-copy
+	$(PROVE) packer_release --patch $(RELEASE_DIR)/packer.patch --miter checks/mutants/packer_range_miter.sv \
+	  --out $(RELEASE_DIR)/packer --engine pdr --seconds 1500 $(RELEASE_R10) & \
+	$(PROVE) encoder_range --patch - --miter checks/mutants/encoder_range.sv \
+	  --out $(RELEASE_DIR)/encoder --engine pdr --seconds 1500 $(ENCODER_FILES) & \
+	wait
+	grep -q ': PROVED (' $(RELEASE_DIR)/packer/verdict.txt
+	grep -q ': PROVED (' $(RELEASE_DIR)/encoder/verdict.txt
+
+packer-release-proofs-fails: release-copy
+	sed 's/payload <= payload_next;/payload <= payload_next ^ 140'\''(1);/' rtl/frc_packer.sv > $(RELEASE_DIR)/inverted.sv
+	! cmp -s rtl/frc_packer.sv $(RELEASE_DIR)/inverted.sv
+	diff -u --label a/rtl/frc_packer.sv --label b/rtl/frc_packer.sv $(RELEASE_DIR)/r10/frc_packer.sv $(RELEASE_DIR)/inverted.sv \
+	  > $(RELEASE_DIR)/inverted.patch; test $$? -eq 1
+	sed 's/<= 5.d8)/<= 5'\''d7)/; s/module encoder_range /module encoder_range_seven /' checks/mutants/encoder_range.sv \
+	  > $(RELEASE_DIR)/encoder_range_seven.sv
+	! cmp -s checks/mutants/encoder_range.sv $(RELEASE_DIR)/encoder_range_seven.sv
+	$(PROVE) packer_inverted --patch $(RELEASE_DIR)/inverted.patch --miter checks/mutants/packer_range_miter.sv \
+	  --out $(RELEASE_DIR)/inverted --engine pdr --seconds 1500 $(RELEASE_R10) & \
+	$(PROVE) encoder_range_seven --patch - --miter $(RELEASE_DIR)/encoder_range_seven.sv \
+	  --out $(RELEASE_DIR)/seven --engine pdr --seconds 1500 $(ENCODER_FILES) & \
+	wait
+	grep -q ': REFUTED (' $(RELEASE_DIR)/inverted/verdict.txt
+	grep -q ': REFUTED (' $(RELEASE_DIR)/seven/verdict.txt
+
 early:
 	signoff run signoff/frc.toml -j 8 --early $(RESULTS)/3_place.def --out build/signoff/early
 
