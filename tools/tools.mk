@@ -43,3 +43,17 @@ MUTANT_EQUIV_DIR ?= build/mutant_eq
 .PHONY: mutant-equiv
 mutant-equiv:
 	PLATFORM_DIR=$(PLATFORM_DIR) TOOL_THREADS=1 tools/mutant_equivalence.sh $(MUTANT_EQUIV_PATCH) $(MUTANT_EQUIV_DIR)
+
+# the packer of PACKER_COMMIT against release 1.0's by the equivalence checker, with no bound on its inputs
+PACKER_COMMIT ?= HEAD
+PACKER_EQUIV_DIR ?= build/packer_eq
+.PHONY: packer-equiv
+packer-equiv:
+	rm -rf $(PACKER_EQUIV_DIR)
+	mkdir -p $(PACKER_EQUIV_DIR)/golden $(PACKER_EQUIV_DIR)/candidate
+	for file in frc_clock_gate.sv frc_packer.sv; do \
+	  git show $(RELEASE_COMMIT):rtl/$$file > $(PACKER_EQUIV_DIR)/golden/$$file && \
+	  git show $(PACKER_COMMIT):rtl/$$file > $(PACKER_EQUIV_DIR)/candidate/$$file || exit 1; \
+	done
+	PLATFORM_DIR=$(PLATFORM_DIR) tools/packer_equivalence.sh $(PACKER_EQUIV_DIR)/golden $(PACKER_EQUIV_DIR)/candidate \
+	  $(PACKER_EQUIV_DIR)/proof
