@@ -37,20 +37,21 @@ module frc_packer (
   logic [5:0] quad_width [4];
   logic [6:0] half_width_next;
 
+  // No subblock is wider than 8 bits, its extra bit included, so the second, third and fourth code
+  // of a chunk are shifted within 16, 24 and 32 bits.
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      logic [4:0] step [4];
+      logic [7:0] code [4];
+      logic [15:0] second;
+      logic [23:0] third;
+      logic [31:0] fourth;
       width[s] = enc_width[4*s +: 4] + 4'(enc_extra[s]);
-      step[0] = 5'd0;
-      step[1] = {1'b0, width[s]};
-      step[2] = {width[s], 1'b0};
-      step[3] = {1'b0, width[s]} + {width[s], 1'b0};
-      chunk[s] = '0;
-      for (int i = 0; i < 4; i++) begin
-        logic [7:0] code;
-        code = enc_extra[s] ? enc_codes_wide[32*s + 8*i +: 8] : enc_codes[32*s + 8*i +: 8];
-        chunk[s] = chunk[s] | (32'(code) << step[i]);
-      end
+      for (int i = 0; i < 4; i++)
+        code[i] = enc_extra[s] ? enc_codes_wide[32*s + 8*i +: 8] : enc_codes[32*s + 8*i +: 8];
+      second = 16'(code[1]) << width[s];
+      third = 24'(code[2]) << {width[s], 1'b0};
+      fourth = 32'(code[3]) << (5'(width[s]) + {width[s], 1'b0});
+      chunk[s] = 32'(code[0]) | 32'(second) | 32'(third) | fourth;
     end
     for (int g = 0; g < 8; g++) begin
       pair_next[64*g +: 64] = 64'(chunk[2*g]) | (64'(chunk[2*g+1]) << {width[2*g], 2'b00});
@@ -59,6 +60,12 @@ module frc_packer (
     for (int q = 0; q < 4; q++)
       quad_width[q] = 6'(pair_width[2*q]) + 6'(pair_width[2*q+1]);
     half_width_next = 7'(quad_width[0]) + 7'(quad_width[1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && enc_valid)
+      for (int s = 0; s < 16; s++)
+        assert (5'(enc_width[4*s +: 4]) + 5'(enc_extra[s]) <= 5'd8);
   end
 
   logic pair_clk;
@@ -98,55 +105,52 @@ module frc_packer (
       pair_valid <= enc_valid;
   end
 
-  // quads, then halves of the payload, cut to 140 bits because no block uses more
+  // quads, halves and the payload, cut to 140 bits because no block uses more
   logic [127:0] quad [4];
-  logic [139:0] half_next [2];
+  logic [139:0] half [2];
+  logic [139:0] payload_next;
 
   always_comb begin
     for (int q = 0; q < 4; q++)
       quad[q] = 128'(pair[128*q +: 64]) | (128'(pair[128*q + 64 +: 64]) << {pair_shift[q], 2'b00});
     for (int o = 0; o < 2; o++)
-      half_next[o] = 140'(quad[2*o]) | 140'(256'(quad[2*o+1]) << {quad_shift[o], 2'b00});
+      half[o] = 140'(quad[2*o]) | 140'(256'(quad[2*o+1]) << {quad_shift[o], 2'b00});
+    payload_next = half[0] | 140'(280'(half[1]) << {pair_half_width, 2'b00});
   end
 
-  logic half_clk;
-  logic half_valid;
-  logic [139:0] half [2];
-  logic [6:0] half_width;
-  logic [115:0] half_header;
-  logic [25:0] half_addr;
-  logic [5:0] half_row;
+  logic block_clk;
+  logic block_valid;
+  logic [139:0] payload;
+  logic [115:0] block_header;
+  logic [25:0] block_addr;
+  logic [5:0] block_row;
 
-  frc_clock_gate u_half_gate (
+  frc_clock_gate u_block_gate (
     .clk,
     .enable(pair_valid),
     .rst_n,
     .scan_en,
-    .gated_clk(half_clk)
+    .gated_clk(block_clk)
   );
 
-  always_ff @(posedge half_clk) begin
-    half[0] <= half_next[0];
-    half[1] <= half_next[1];
-    half_width <= pair_half_width;
-    half_header <= pair_header;
-    half_addr <= pair_addr;
-    half_row <= pair_row;
+  always_ff @(posedge block_clk) begin
+    payload <= payload_next;
+    block_header <= pair_header;
+    block_addr <= pair_addr;
+    block_row <= pair_row;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      half_valid <= 1'b0;
+      block_valid <= 1'b0;
     else
-      half_valid <= pair_valid;
+      block_valid <= pair_valid;
   end
 
   // encoded block
-  logic [139:0] payload;
   logic [255:0] packed_block;
 
-  assign payload = half[0] | 140'(280'(half[1]) << {half_width, 2'b00});
-  assign packed_block = {payload, half_header};
+  assign packed_block = {payload, block_header};
 
   // credits, with the port captured first and a pulse counted only if the link was up as it came
   logic credit_in;
@@ -189,10 +193,10 @@ module frc_packer (
   logic pop;
 
   assign empty = (count == '0);
-  assign send = can_send && (half_valid || !empty);
+  assign send = can_send && (block_valid || !empty);
   assign bypass = send && empty;
   assign pop = send && !empty;
-  assign push = half_valid && !bypass;
+  assign push = block_valid && !bypass;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic entry_clk;
@@ -210,8 +214,8 @@ module frc_packer (
 
     always_ff @(posedge entry_clk) begin
       data_q <= packed_block;
-      addr_q <= half_addr;
-      row_q <= half_row;
+      addr_q <= block_addr;
+      row_q <= block_row;
     end
 
     assign entry_data[e] = data_q;
@@ -246,8 +250,8 @@ module frc_packer (
   logic [5:0] out_row;
 
   assign out_data = empty ? packed_block : entry_data[head];
-  assign out_addr = empty ? half_addr : entry_addr[head];
-  assign out_row = empty ? half_row : entry_row[head];
+  assign out_addr = empty ? block_addr : entry_addr[head];
+  assign out_row = empty ? block_row : entry_row[head];
 
   frc_clock_gate u_out_gate (
     .clk,
