@@ -20,13 +20,14 @@ module frc_decoder
     return 8'((9'd1 << count) - 9'd1);
   endfunction
 
-  // widths and shifts from the header
+  // widths, shifts and offsets from the header
   logic [3:0] cap;
   logic [3:0] width_next [16];
-  logic [3:0] shift_next [16];
-  logic [4:0] pair_width_next [8];
+  logic [2:0] shift_next [16];
+  logic [6:0] offset_next [16];
 
-  // a cap above 8 acts as 8 without a clamp, since no clamped need exceeds it
+  // A cap above 8 acts as 8 without a clamp, since no clamped need exceeds it. A shift of 8
+  // comes only with width 0, which leaves no code bit, so its low three bits are enough.
   always_comb begin
     cap = in_data[99:96];
     for (int s = 0; s < 16; s++) begin
@@ -35,10 +36,11 @@ module frc_decoder
       need = (in_data[32 + 4*s +: 4] > 4'd8) ? 4'd8 : in_data[32 + 4*s +: 4];
       capped = need > cap;
       width_next[s] = (capped ? cap : need) + 4'(capped && in_data[100 + s]);
-      shift_next[s] = need - width_next[s];
+      shift_next[s] = 3'(need - width_next[s]);
     end
-    for (int g = 0; g < 8; g++)
-      pair_width_next[g] = 5'(width_next[2*g]) + 5'(width_next[2*g+1]);
+    offset_next[0] = '0;
+    for (int s = 1; s < 16; s++)
+      offset_next[s] = offset_next[s-1] + 7'(width_next[s-1]);
   end
 
   logic line_clk;
@@ -46,8 +48,7 @@ module frc_decoder
   logic [139:0] line_payload;
   logic [31:0] line_base;
   logic [3:0] line_width [16];
-  logic [3:0] line_shift [16];
-  logic [4:0] line_pair_width [8];
+  logic [2:0] line_shift [16];
   logic [511:0] line_texels;
   logic [15:0] line_mask;
   logic [25:0] line_addr;
@@ -66,89 +67,80 @@ module frc_decoder
     line_base <= in_data[31:0];
     line_width <= width_next;
     line_shift <= shift_next;
-    line_pair_width <= pair_width_next;
     line_texels <= in_texels;
     line_mask <= in_mask;
     line_addr <= in_addr;
     line_row <= in_row;
   end
 
-  // subblock chunks at their offsets, with zeros past the line
-  logic [6:0] offset [16];
-  logic [511:0] chunk_next;
-  logic [4:0] amount_next [64];
-  logic [127:0] band_next;
+  // codes at their shifts, with zeros past the line, in texel order
+  // A written texel takes its own value in place of its code, since the merge reads only one of them.
+  logic [511:0] code_next;
 
-  always_comb begin
-    offset[0] = '0;
-    for (int g = 0; g < 8; g++) begin
-      logic [6:0] sum;
-      sum = '0;
-      for (int h = 0; h < g; h++)
-        sum = sum + 7'(line_pair_width[h]);
-      offset[2*g] = sum;
-      offset[2*g+1] = sum + 7'(line_width[2*g]);
+  for (genvar s = 0; s < 16; s++) begin : g_subblock
+    logic [31:0] chunk;
+    logic [3:0] width;
+
+    // subblock s starts at most 32s bits into the payload
+    if (s == 0) begin : g_first
+      assign chunk = line_payload[31:0];
+    end else begin : g_later
+      localparam int OFFSET_BITS = $clog2(8*s + 1);
+      logic [OFFSET_BITS-1:0] offset;
+
+      always_ff @(posedge line_clk)
+        offset <= OFFSET_BITS'(offset_next[s]);
+
+      assign chunk = 32'(line_payload >> {offset, 2'b00});
     end
-    for (int s = 0; s < 16; s++) begin
-      logic [4:0] step;
-      chunk_next[32*s +: 32] = 32'(line_payload >> {offset[s], 2'b00});
-      band_next[8*s +: 8] = low_bits(line_shift[s] + line_width[s]) & ~low_bits(line_shift[s]);
-      // code i starts at bit i*w of the chunk and lands at bit h. The chunk is rotated, so the
-      // amount i*w - h may wrap below zero, and no code bit inside the band wraps because w <= 8.
-      step = 5'd0 - 5'(line_shift[s]);
-      for (int i = 0; i < 4; i++) begin
-        amount_next[4*s + i] = step;
-        step = step + 5'(line_width[s]);
-      end
+
+    // no width exceeds 8, so the selects below have nine cases
+    assign width = line_width[s][3] ? 4'd8 : {1'b0, line_width[s][2:0]};
+
+    for (genvar i = 0; i < 4; i++) begin : g_texel
+      localparam int T = 4*(s % 4) + i;
+      localparam int C = s / 4;
+      logic [7:0] lifted;
+
+      assign lifted = 8'(((chunk >> (i*width)) & 32'(low_bits(width))) << line_shift[s]);
+      assign code_next[32*T + 8*C +: 8] = line_mask[T] ? line_texels[32*T + 8*C +: 8] : lifted;
     end
   end
 
-  logic chunk_clk;
-  logic chunk_valid;
-  logic [511:0] chunk;
-  logic [4:0] amount [64];
-  logic [127:0] band;
-  logic [31:0] chunk_base;
-  logic [511:0] chunk_texels;
-  logic [15:0] chunk_mask;
-  logic [25:0] chunk_addr;
-  logic [5:0] chunk_row;
+  logic code_clk;
+  logic code_valid;
+  logic [511:0] code;
+  logic [31:0] code_base;
+  logic [15:0] code_mask;
+  logic [25:0] code_addr;
+  logic [5:0] code_row;
 
-  frc_clock_gate u_chunk_gate (
+  frc_clock_gate u_code_gate (
     .clk,
     .enable(line_valid),
     .rst_n,
     .scan_en,
-    .gated_clk(chunk_clk)
+    .gated_clk(code_clk)
   );
 
-  always_ff @(posedge chunk_clk) begin
-    chunk <= chunk_next;
-    amount <= amount_next;
-    band <= band_next;
-    chunk_base <= line_base;
-    chunk_texels <= line_texels;
-    chunk_mask <= line_mask;
-    chunk_addr <= line_addr;
-    chunk_row <= line_row;
+  always_ff @(posedge code_clk) begin
+    code <= code_next;
+    code_base <= line_base;
+    code_mask <= line_mask;
+    code_addr <= line_addr;
+    code_row <= line_row;
   end
 
   // texel values, clamped, merged under the mask
   logic [511:0] texels_next;
 
   always_comb begin
-    for (int s = 0; s < 16; s++) begin
-      for (int i = 0; i < 4; i++) begin
-        logic [7:0] lifted;
+    for (int t = 0; t < 16; t++) begin
+      for (int c = 0; c < 4; c++) begin
         logic [8:0] value;
-        int t;
-        int c;
-        t = 4*(s % 4) + i;
-        c = s / 4;
-        lifted = 8'({chunk[32*s +: 32], chunk[32*s +: 32]} >> amount[4*s + i]) & band[8*s +: 8];
-        value = 9'(chunk_base[8*c +: 8]) + 9'(lifted);
-        if (chunk_mask[t])
-          texels_next[32*t + 8*c +: 8] = chunk_texels[32*t + 8*c +: 8];
+        value = 9'(code_base[8*c +: 8]) + 9'(code[32*t + 8*c +: 8]);
+        if (code_mask[t])
+          texels_next[32*t + 8*c +: 8] = code[32*t + 8*c +: 8];
         else
           texels_next[32*t + 8*c +: 8] = value[8] ? 8'hff : value[7:0];
       end
@@ -159,7 +151,7 @@ module frc_decoder
 
   frc_clock_gate u_out_gate (
     .clk,
-    .enable(chunk_valid),
+    .enable(code_valid),
     .rst_n,
     .scan_en,
     .gated_clk(out_clk)
@@ -167,8 +159,8 @@ module frc_decoder
 
   always_ff @(posedge out_clk) begin
     out_texels <= texels_next;
-    out_addr <= chunk_addr;
-    out_row <= chunk_row;
+    out_addr <= code_addr;
+    out_row <= code_row;
   end
 
   // one valid per stage, the last is out_valid
@@ -182,7 +174,7 @@ module frc_decoder
   end
 
   assign line_valid = stage_valid[0];
-  assign chunk_valid = stage_valid[1];
+  assign code_valid = stage_valid[1];
   assign out_valid = stage_valid[2];
 
 endmodule
