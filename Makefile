@@ -293,7 +293,7 @@ mutant-proofs-fails:
 RELEASE_COMMIT ?= c8f42b1
 RELEASE_DIR ?= build/release
 RELEASE_R10 = $(RELEASE_DIR)/r10/frc_clock_gate.sv $(RELEASE_DIR)/r10/frc_packer.sv
-ENCODER_FILES = rtl/frc_clock_gate.sv rtl/frc_cost_lane.sv rtl/frc_encoder.sv
+ENCODER_FILES = rtl/frc_clock_gate.sv rtl/frc_cost_lane.sv rtl/frc_cap_error.sv rtl/frc_encoder.sv
 PROVE = python3 checks/mutants/prove.py
 .PHONY: release-copy packer-release-proofs packer-release-proofs-fails
 release-copy:
