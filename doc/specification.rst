@@ -204,7 +204,7 @@ A block address belongs to one instance at a time. Read-merge reads the old line
 Outline and RTL freeze
 ----------------------
 
-The RTL is frozen at commit e98c58e, with ``LANES`` = 5. The outline is fixed with it:
+Release 1.1 freezes the RTL again, with ``LANES`` = 5, after the area recovery of the encoder, the decoder and the packer (runs, Area recovery of release 1.1). The outline is fixed with it and derived as release 1.0's was:
 
 .. list-table::
    :header-rows: 1
@@ -212,10 +212,10 @@ The RTL is frozen at commit e98c58e, with ``LANES`` = 5. The outline is fixed wi
    * - item
      - value
    * - core
-     - 252.288 by 157.68 um (39,780.8 um2), aspect 1.6 to 1
+     - 220.698 by 138.24 um (30,509.3 um2), aspect 1.6 to 1
    * - die
-     - 256.608 by 162.0 um (41,570.5 um2), a 2.16 um margin on every side
+     - 225.018 by 142.56 um (32,078.6 um2), a 2.16 um margin on every side
    * - utilization at the first floorplan
-     - 53%, from 21,081 um2 of cells, scan growth and macros
+     - 53%, from 16,169.0 um2 of cells, scan growth and macros
 
-The derivation is in the floorplan description (Fellfield-FRC floorplan, Outline). The plan estimated about 50,000 cells. At ``LANES`` = 5 the block synthesizes to about 110,000 cells with 22,600 flops, and ``LANES`` = 3, the nearest to the estimate at 97,760 cells, would take three cycles a block against the limit of two. The planned size is therefore corrected to the synthesized one. From this commit on, an RTL change needs a reason from a report, a review or a failing test.
+The derivation is in the floorplan description (Fellfield-FRC floorplan, Outline). The die is 23% smaller than release 1.0's (256.608 by 162.0 um, 41,570.5 um2, frozen at commit e98c58e), which is the largest that a later release may have. The plan estimated about 50,000 cells. At ``LANES`` = 5 the block synthesizes to 80,147 cells with 16,571 flops, against 110,040 at release 1.0. ``LANES`` = 3 takes three cycles a block against the limit of two, and 9 adds copies for a block every cycle, so 5 stays. The planned size is therefore still corrected to the synthesized one. From the freeze on, an RTL change needs a reason from a report, a review or a failing test.

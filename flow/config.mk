@@ -18,8 +18,8 @@ export SDC_FILE = $(FRC_ROOT)/constraints/frc_func.sdc
 export FRC_SCAN_FREE = 1
 
 # floorplan
-FRC_CORE_WIDTH ?= 252.288
-FRC_CORE_HEIGHT ?= 157.68
+FRC_CORE_WIDTH ?= 220.698
+FRC_CORE_HEIGHT ?= 138.24
 FRC_MARGIN = 2.16
 FRC_CORE_RIGHT := $(shell awk 'BEGIN { print $(FRC_MARGIN) + $(FRC_CORE_WIDTH) }')
 FRC_CORE_TOP := $(shell awk 'BEGIN { print $(FRC_MARGIN) + $(FRC_CORE_HEIGHT) }')
