@@ -267,6 +267,17 @@ mutant-proofs-fails:
 	python3 checks/mutants/run_all.py checks/mutants/caught.txt $(MUTANT_DIR) $(MUTANT_JOBS) > $(MUTANT_DIR)/caught.txt; \
 	  status=$$?; cat $(MUTANT_DIR)/caught.txt; test $$status -ne 0 && ! grep -v ': REFUTED (' $(MUTANT_DIR)/caught.txt
 
+# the decoder against release 1.0's at its ports, in a miter with lemmas that relate their stages (Decoder
+# area at release 1.1); the failing case inverts one bit of the clamp and must be refuted at the ports
+DECODER_PROOF_DIR ?= build/decoder_proof
+.PHONY: decoder-proof decoder-proof-fails
+decoder-proof:
+	python3 checks/decoder/prove.py --out $(DECODER_PROOF_DIR)/equal
+
+decoder-proof-fails:
+	! python3 checks/decoder/prove.py --out $(DECODER_PROOF_DIR)/flipped --patch tests/cases/decoder_clamp_bit.patch
+	grep -q ': REFUTED (ports_texels' $(DECODER_PROOF_DIR)/flipped/verdict.txt
+
 early:
 	signoff run signoff/frc.toml -j 8 --early $(RESULTS)/3_place.def --out build/signoff/early
 
