@@ -1,7 +1,7 @@
 Fellfield-FRC floorplan
 =======================
 
-``frc`` is a flat ASAP7 block with a core of 252.288 by 157.68 um inside a 2.16 um margin, so the die is 256.608 by 162.0 um. The eight block-store register files form an array left of centre, and the return buffer stands against the north edge east of the array. Standard cells fill the rest. Signals route on M1 to M7, and M8 and M9 carry only power. The placed design is shown below, drawn by ``make picture`` from the placed DEF, with the units in colour: encoder green, packer yellow, decoder cyan, read-merge and return buffer magenta, eviction red, gather and intake dark green, APB slave and registers purple, block store blue.
+``frc`` is a flat ASAP7 block with a core of 220.698 by 138.24 um inside a 2.16 um margin, so the die is 225.018 by 142.56 um. The eight block-store register files form an array left of centre, and the return buffer stands against the north edge east of the array. Standard cells fill the rest. Signals route on M1 to M7, and M8 and M9 carry only power. The placed design is shown below, drawn by ``make picture`` from the placed DEF, with the units in colour: encoder green, packer yellow, decoder cyan, read-merge and return buffer magenta, eviction red, gather and intake dark green, APB slave and registers purple, block store blue.
 
 .. image:: frc_placed.png
    :width: 600
@@ -18,24 +18,24 @@ The core is sized from the synthesized netlist so that cells and macros fill 53%
      - count
      - area (um2)
    * - standard cells after synthesis (``LANES`` = 5)
-     - 111,608
-     - 15,997.1
+     - 80,138
+     - 11,532.2
    * - scan swap, 0.0729 um2 for each flop
-     - 22,707
-     - 1,655.3
+     - 16,571
+     - 1,208.0
    * - macros, 8 x 8.36 x 28.0 and 33.25 x 46.8
      - 9
      - 3,428.7
    * - total
      -
-     - 21,081.1
+     - 16,169.0
    * - core at 53%
      -
-     - 39,775.7
+     - 30,507.5
 
-The height is the square root of 39,775.7 / 1.6, rounded up to whole rows of 0.27 um (584 rows, 157.68 um), and the width then follows in whole sites of 0.054 um (4,672 sites, 252.288 um). The core is 39,780.8 um2, and the first floorplan is at 53.0%. Taps and repair bring the placed design to about 55% before the clock tree.
+The height is the square root of 30,507.5 / 1.6, rounded up to whole rows of 0.27 um (512 rows, 138.24 um), and the width then follows in whole sites of 0.054 um (4,087 sites, 220.698 um). The core is 30,509.3 um2, and the first floorplan is at 53.1% by the floorplan check. Taps and repair bring the placed design to about 55% before the clock tree.
 
-The plan estimated 8,500 um2 of cells and a core of about 190 by 119 um. The RTL as written needs about twice the cells, mostly in the encoder's five cost lanes, so the outline is larger than planned. Placed in the planned outline, a netlist of about the same size filled 90% of the core at the first floorplan (runs, Outline from the plan against the synthesized area).
+This is the outline of release 1.1's RTL freeze. Release 1.0 was derived the same way from 111,608 cells and 22,707 flops, to a core of 252.288 by 157.68 um and a die of 256.608 by 162.0 um (41,570.5 um2), mostly because each of the encoder's five cost lanes computed errors at every candidate width. The area recovery of release 1.1 (runs, Area recovery of release 1.1) shrank the die by 23%, to 32,078.6 um2. The plan estimated 8,500 um2 of cells and a core of about 190 by 119 um. Placed in the planned outline, a netlist of release 1.0's size filled 90% of the core at the first floorplan (runs, Outline from the plan against the synthesized area).
 
 Macros
 ------
@@ -52,11 +52,11 @@ The block-store array has four columns of register files. Each pair is mirrored 
    * - array height, 2 x 28.0 + 14
      - 70.0
    * - array origin (lower left)
-     - 57.672, 45.936
+     - 50.706, 36.192
    * - return buffer origin (lower left), MY
-     - 141.146, 112.896
+     - 134.180, 93.456
 
-The array starts 22% of the core width from the west edge, leaving about 55 um for the gather tags beside the load-store pins, and is centred vertically. The return buffer is 20 um east of the array, and its top edge lies 0.144 um below the core's top edge, because its bottom edge is snapped to the row grid. It is mirrored, so its pins face east towards the decoder and merge, which lie between it and the encoder in the east half.
+The array starts 22% of the core width from the west edge, leaving about 48 um for the gather tags beside the load-store pins, and is centred vertically. The return buffer is 20 um east of the array, and its top edge lies 0.144 um below the core's top edge, because its bottom edge is snapped to the row grid. It is mirrored, so its pins face east towards the decoder and merge, which lie between it and the encoder in the east half.
 
 Macros are placed by ``flow/macros.tcl``, which finds them by master name and places them in the order of their instance names. Every channel beside a macro is either closed (macros abut, or a macro touches the core edge) or 14 um or wider. Rows are cut 0.5 um left and right and 0.54 um above and below each macro, so the rows in a 15 um pin channel are 14 um long and keep their taps.
 
