@@ -167,3 +167,5 @@ E1 to E4 were each imitated by one-line changes to a copy of release 1.0's encod
 
 The specification now carries the wording of E1 to E5. E6 and E7 were resolved in another way than the review proposed, which keeps the latency at every lane count: each pass sums and compares only, and registers one fit bit for each of its widths. The error stage finds the cap from these bits, and takes each subblock's mask of low bits from the fit bits and the need, so the cap is decoded beside the texel errors and not in front of them (Fellfield-FRC specification, Encoder pipeline). The covers of E6 and E7 are the placed timing in the record of the area recovery (runs, Area recovery of release 1.1) and the encoder's unit bench, which ``make unit-encoder`` runs at ``LANES`` = 3, 5 and 9.
 
+On the RTL freeze of release 1.1 the covers ran as follows. The twelve runs of the bench pass, with ``encoder_cycles_per_block`` 2.0 and ``complete_to_l2_cycles`` 18. ``make unit-encoder`` passes all five tests at ``LANES`` = 3, 5 and 9, at 3.0, 2.0 and 1.0 cycles a block and the latencies of release 1.0. Placed at SS after the placement repair (``make timing``, with a probe of the worst path into each register), the fit bits of the passes end at +11.5 ps, the block's worst endpoint there, the error sums at +19.3 ps, the leftover at +29.4 ps and the order at +28.5 ps.
+
