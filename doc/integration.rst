@@ -3,7 +3,9 @@ Integration notes
 
 ``frc`` is one hard macro for each shader core, twelve in the GPU. It is handed over as GDS, an abstract LEF, Liberty at SS, TT and FF, the routed netlist, SPEF at each corner, the SDC of each mode and the count of cells per Vt flavour, all built by ``make handoff`` from the routed database. The ports, registers and protocol rules are in the interface description (Fellfield-FRC interface).
 
-The figures in these notes are of whole run K (``make signoff SIGNOFF_ARGS=--record`` on commit 886ddc5, with the layout built from commit e5816e2), whose sign-off ends SIGNOFF PASS, and each names that run. Run K has the RTL with the evict unit's merged-slot head read by two selects, the tree builder's own clock tree from the port, scan chains ordered by clock leaf once the tree stands, and a routed stage that recovers leakage and repairs hold on extracted wires (Fellfield-FRC floorplan, Clock structure, Routed stage and Scan). The project's own cell-count check fails in that run, so ``make signoff`` ends with an error after the sign-off verdict, and the item stands with the other open ones at the end, under Known limitations.
+These notes describe release 1.1. Their figures are of whole run L (``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 8e11238, whose layout is that of the RTL freeze at commit 364c8bf), and each names the run or the check that gave it. Run L's RTL is that of release 1.1, in which the encoder, the decoder and the packer were rewritten to recover area (runs, Area recovery of release 1.1), and its die is 225.018 by 142.56 um. The flow is release 1.0's, with the tree builder's own clock tree from the port, scan chains ordered by clock leaf once the tree stands, and a routed stage that recovers leakage and repairs hold on extracted wires (Fellfield-FRC floorplan, Clock structure, Routed stage and Scan). Release 1.0's figures, of whole run K, are in these notes as of commit d4ff3cd.
+
+Whole run L's sign-off verdict is [[VERDICT]]. The project's own cell-count check fails on run L's layout, so ``make signoff`` ends with an error after the sign-off verdict, and the item stands with the other open ones at the end, under Known limitations.
 
 Obligations of the L2 slice
 ---------------------------
@@ -26,7 +28,7 @@ Clocks and timing
 
 ``clk`` (909 ps) and ``pclk`` (5 ns) are asynchronous to each other. Every data port is registered in the domain of its clock. The APB port, ``scan_in[15]`` and ``scan_out[15]`` belong to ``pclk``, and the other data ports to ``clk``, so no port path crosses between the clocks. The resets are described below.
 
-Inside the block ``clk`` is the tree builder's own tree from the port, through the 48 clock gates of the RTL, with no trunk. Each SRAM clock pin has a buffer of its own, driven from one level above the leaf of its nearest registers, so the SRAMs are clocked a little ahead of the registers that write them. ``pclk`` has a small tree of its own.
+Inside the block ``clk`` is the tree builder's own tree from the port, through the 33 clock gates of the RTL, with no trunk. Each SRAM clock pin has a buffer of its own, driven from one level above the leaf of its nearest registers, so the SRAMs are clocked a little ahead of the registers that write them. ``pclk`` has a small tree of its own.
 
 The block's port budgets count from the mean arrival of each clock at the block's registers, not from its clock pin. Minimum delays are 0 at every port.
 
@@ -54,50 +56,50 @@ The parent balances its clock to that mean. Its clock must reach the block's ``c
 .. list-table::
    :header-rows: 1
 
-   * - figure of whole run K (ps)
+   * - figure of whole run L (ps)
      - SS
      - TT
      - FF
      - read by
    * - mean arrival of ``clk`` at the registers
-     - 272
-     - 207
-     - 171
+     - 239
+     - 181
+     - 149
      - sign-off
-   * - ``clk`` port register farthest from that mean, of 773
-     - 16.8
-     - 11.8
-     - 10.7
+   * - ``clk`` port register farthest from that mean, of 772
+     - 16.6
+     - 14.2
+     - 14.1
      - sign-off
    * - mean arrival of ``pclk`` at the registers
-     - 71
-     - 52
-     - 42
+     - 69
+     - 51
+     - 40
      - sign-off
-   * - ``pclk`` port register farthest from that mean, of 51
-     - 0.7
-     - 0.4
-     - 0.4
+   * - ``pclk`` port register farthest from that mean, of 52
+     - 0.5
+     - 0.5
+     - 0.5
      - sign-off
-   * - latest ``clk`` sink (registers 261 to 293, SRAMs 259 to 280)
-     - 293
+   * - latest ``clk`` sink (registers 229 to 255, SRAMs 226 to 231)
+     - 255
      - not measured
      - not measured
      - own clock-tree check
    * - ``clk`` skew at the registers
-     - 32
+     - 25
      - not measured
      - not measured
      - own clock-tree check
    * - worst hold slack at the registers and SRAMs, both modes
-     - +31.7
-     - +20.2
+     - +31.6
+     - +20.5
      - +13.1
      - sign-off
 
-The own clock-tree check reads the extracted routed database at SS only. It holds both of the specification's limits above, and it counts 744 port registers, within 17 ps of a mean of 272 ps. Sign-off's own limit on the port registers is 5% of the period (45.5 ps), and it does not check the insertion cap.
+The own clock-tree check reads the extracted routed database at SS only, and its figures above are of run L's layout. It holds both of the specification's limits, and it counts 744 port registers of ``clk``, within 15 ps of a mean of 240 ps. Sign-off's own limit on the port registers is 5% of the period (45.5 ps), and it does not check the insertion cap.
 
-The worst hold path at every corner, in both modes, is a scan shift path that ends on the scan input of a flop. At FF it runs from ``u_encoder.staged_width[12]`` to ``u_encoder.staged_width[13]``, and at SS from the core reset synchronizer's output to ``u_gather.flush_rows[1]``. The routed stage repaired hold to 11 ps, so a parent that times the block flat with a larger derate than the block's 5% can read such a path negative.
+The worst hold path at every corner, in both modes, is a scan shift path that ends on the scan input of a flop. In whole run L it runs from ``u_readmerge.decode_data[35]`` to ``u_readmerge.decode_data[63]`` at TT and FF, and from ``u_readmerge.decode_data[62]`` to ``u_readmerge.decode_data[100]`` at SS. The routed stage repaired hold to 11 ps, so a parent that times the block flat with a larger derate than the block's 5% can read such a path negative.
 
 Resets
 ------
@@ -131,9 +133,9 @@ The behaviour is the specification's (Fellfield-FRC specification, Resets) and t
 Power
 -----
 
-The block has one supply, ``VDD`` at 0.70 V at TT (0.63 V at SS, 0.77 V at FF), and ``VSS``. Its supply pins are the M9 straps in the LEF, 47 of each rail, 1.6 um wide and as tall as the core. A ``VSS`` and ``VDD`` pair repeats every 5.4 um, the first ``VSS`` strap centred at x = 3.16 um and each ``VDD`` strap 2.7 um east of a ``VSS`` strap (Fellfield-FRC floorplan, Power grid). The block's own M8 straps lie under them and are not in the LEF, so the parent must keep its M8 off the block and join the block's supply on M9 only.
+The block has one supply, ``VDD`` at 0.70 V at TT (0.63 V at SS, 0.77 V at FF), and ``VSS``. Its supply pins are the M9 straps in the LEF, 42 of each rail, 1.6 um wide and as tall as the core. A ``VSS`` and ``VDD`` pair repeats every 5.4 um, the first ``VSS`` strap centred at x = 3.16 um and each ``VDD`` strap 2.7 um east of a ``VSS`` strap (Fellfield-FRC floorplan, Power grid). The block's own M8 straps lie under them and are not in the LEF, so the parent must keep its M8 off the block and join the block's supply on M9 only.
 
-Sign-off computes the block's drop with each rail held ideal at 162 points on its M9 straps, which stand for the parent grid's connections. They lie under pads of 16 by 16 um, 18 for each rail, with the ``VDD`` and ``VSS`` pads staggered. Each pad covers three straps of its rail, and each of those straps takes three points 6 um apart. Positions are in um from the block's lower left corner, and ``signoff/frc.feeds.toml`` lists every point.
+Sign-off computes the block's drop with each rail held ideal at points on its M9 straps, which stand for the parent grid's connections. They lie under pads of 16 by 16 um, 15 for ``VDD`` and 10 for ``VSS``, with the ``VDD`` and ``VSS`` pads staggered. Only two rows of ``VSS`` pads fit below the core's top edge, so ``VSS`` is fed at fewer points than ``VDD``. Each pad covers three straps of its rail, and each of those straps takes three points 6 um apart. Positions are in um from the block's lower left corner, and ``signoff/frc.feeds.toml`` lists every point.
 
 .. list-table::
    :header-rows: 1
@@ -143,17 +145,17 @@ Sign-off computes the block's drop with each rail held ideal at 162 points on it
      - pad centres, y
      - points
    * - ``VDD``
-     - 32.86, then every 43.2 to 248.86 (six)
+     - 32.86, then every 43.2 to 205.66 (five)
      - 30, 80, 130
-     - 162
+     - 135
    * - ``VSS``
-     - 8.56, then every 43.2 to 224.56 (six)
-     - 55, 105, 150
-     - 162
+     - 8.56, then every 43.2 to 181.36 (five)
+     - 55, 105
+     - 90
 
 The block's drop below holds for a parent that joins the block's M9 straps at these pads or more densely. A parent that joins them elsewhere, or at fewer places, changes the block's own drop, which must then be computed again.
 
-Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``clk`` at 909 ps), from sign-off's power check of whole run K:
+Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``clk`` at 909 ps), from sign-off's power check of whole run L:
 
 .. list-table::
    :header-rows: 1
@@ -161,17 +163,17 @@ Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``
    * - part
      - power (mW)
    * - the nine SRAMs, from their Liberty power and 3 mW each (an estimate)
-     - 78.6
+     - 78.7
    * - sequential cells
-     - 15.2
+     - 11.5
    * - clock network
-     - 6.4
+     - 4.7
    * - combinational cells
-     - 7.6
+     - 4.8
    * - total, of which 1.2 mW is leakage
-     - 107.9
+     - 99.8
 
-The run's energy is 658 nJ. The activity comes from a simulation without cell delays, so glitch power is left out.
+The run's energy is 608 nJ. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 In a hierarchy the drops of the levels add. The specification allows 2% of each rail, 14 mV at 0.7 V, from the parent's supply to the block's cells, so the parent's grid may drop only 14 mV less the block's own worst drop before the block's feed points:
 
@@ -180,21 +182,21 @@ In a hierarchy the drops of the levels add. The specification allows 2% of each 
 
    * - rail
      - limit
-     - block's worst static drop, whole run K
+     - block's worst static drop, whole run L
      - where
      - left for the parent's grid
    * - ``VDD``
      - 14.0 mV
-     - 12.6 mV (1.80%)
-     - block-store register file ``u_block_store.g_macro[6]`` at (93.572, 101.856)
-     - 1.4 mV (0.20%)
+     - 12.8 mV (1.82%)
+     - block-store register file ``u_block_store.g_macro[2]`` at (86.606, 50.112)
+     - 1.2 mV (0.18%)
    * - ``VSS``
      - 14.0 mV
-     - 8.7 mV (1.24%)
-     - block-store register file ``u_block_store.g_macro[1]`` at (85.212, 59.856)
-     - 5.3 mV (0.76%)
+     - 11.6 mV (1.65%)
+     - block-store register file ``u_block_store.g_macro[1]`` at (78.246, 50.112)
+     - 2.4 mV (0.35%)
 
-The block's drop is static, at the workload's power at TT with 3 mW in each SRAM, and rests on the SRAMs' typical views, so it is an estimate. The block takes 90% of the ``VDD`` limit itself. A parent grid that can't hold 1.4 mV at the ``VDD`` pads needs a denser grid in the block or more feed points, and a new run to show the block's drop with them.
+The block's drop is static, at the workload's power at TT with 3 mW in each SRAM, and rests on the SRAMs' typical views, so it is an estimate. The block takes 91% of the ``VDD`` limit and 83% of the ``VSS`` limit itself. A parent grid that can't hold 1.2 mV at the ``VDD`` pads or 2.4 mV at the ``VSS`` pads needs a denser grid in the block or more feed points, and a new run to show the block's drop with them.
 
 Scan
 ----
@@ -204,28 +206,28 @@ The block has full scan in 16 chains, stitched by placement (Fellfield-FRC speci
 .. list-table::
    :header-rows: 1
 
-   * - chains, whole run K
+   * - chains, whole run L
      - clock
      - flops each
      - bit at ``scan_out``
-   * - 0, 5, 10
+   * - 0, 6, 9, 12
      - ``clk``
-     - 1,505
-     - inverted
-   * - 3, 4, 6 to 9, 11 to 14
-     - ``clk``
-     - 1,506
+     - 1,100
      - as shifted in
-   * - 1, 2
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
      - ``clk``
-     - 1,507
+     - 1,101
      - inverted
+   * - 3
+     - ``clk``
+     - 1,102
+     - as shifted in
    * - 15
      - ``pclk``
      - 59
      - inverted
 
-The chains hold all 22,648 flops. The scan flop has only an inverting output, so every link of a chain inverts. A bit taken in at an edge reaches ``scan_out`` after L - 1 further edges in a chain of L flops, inverted when L is odd. The buffers at the scan pins do not invert. The lengths are those of the flow's chain report. The project's scan shift simulation of run K's routed netlist shifted every chain at 10 ns and checked 2,504 bits at the scan outputs without an error.
+The chains hold all 16,571 flops. The scan flop has only an inverting output, so every link of a chain inverts. A bit taken in at an edge reaches ``scan_out`` after N - 1 further edges in a chain of N flops, inverted when N is odd. The buffers at the scan pins do not invert. The lengths are those of the flow's chain report. The project's scan shift simulation shifts every chain of the routed netlist at 10 ns. In whole run L it checked [[BITS]] bits at the scan outputs with [[ERRORS]] errors.
 
 In shift mode both clocks run at 10 ns, ``scan_en`` is held at 1 and both resets at 1. The shift-mode constraints are:
 
@@ -251,36 +253,36 @@ In shift mode both clocks run at 10 ns, ``scan_en`` is held at 1 and both resets
    * - paths between ``clk`` and ``pclk``
      - 10 ns at most, no hold check
 
-The tester may change each scan input only from 0 to 4 ns after a clock edge, and it may sample each scan output in the last 4 ns before the next edge. Both windows count from the mean arrival at the block's registers, as the functional budgets do. Sign-off's shift-mode slacks against these budgets in whole run K are:
+The tester may change each scan input only from 0 to 4 ns after a clock edge, and it may sample each scan output in the last 4 ns before the next edge. Both windows count from the mean arrival at the block's registers, as the functional budgets do. Sign-off's shift-mode slacks against these budgets in whole run L are:
 
 .. list-table::
    :header-rows: 1
 
-   * - shift mode, whole run K
+   * - shift mode, whole run L
      - SS
      - TT
      - FF
      - worst path
    * - setup (ns)
-     - +5.57
-     - +5.70
-     - +5.78
-     - ``apb_penable`` to the APB slave's request register
+     - +5.55
+     - +5.69
+     - +5.77
+     - ``apb_psel`` to the APB slave's request address register
    * - setup at the outputs (ns)
-     - +5.58
+     - +5.56
      - +5.71
      - +5.79
-     - to ``scan_out[2]``
+     - to ``scan_out[1]``
    * - hold (ps)
-     - +31.7
-     - +20.2
+     - +31.6
+     - +20.5
      - +13.1
      - the functional mode's worst paths, which are shift paths (Clocks and timing)
    * - hold at the outputs (ps)
-     - +121.0
-     - +78.8
-     - +55.0
-     - to ``apb_prdata[8]``
+     - +121.9
+     - +79.5
+     - +55.3
+     - to ``apb_prdata[13]``
 
 There is no capture mode of its own. A capture with ``scan_en`` low is timed by the functional mode at 909 ps. Sign-off holds ``scan_en`` constant in both modes, so a change of ``scan_en`` is timed at neither. The layout flow leaves ``scan_en`` free during placement and repair, with the 364 ps budget of the functional mode, so the layout's repair sees its paths to the scan flops and clock gates, but sign-off does not.
 
@@ -293,46 +295,46 @@ The count of standard cells per threshold flavour in the routed database is hand
    :header-rows: 1
 
    * - flavour
-     - cells, whole run K
+     - cells, whole run L
      - share
      - limit of the specification
    * - SLVT
-     - 2,948
+     - 2,128
      - 2.4%
      - at most 35%
    * - LVT
-     - 5,811
-     - 4.7%
+     - 6,759
+     - 7.6%
      -
    * - RVT
-     - 114,244
-     - 92.9%
+     - 80,250
+     - 90.0%
      - at least 30%
    * - total
-     - 123,003
+     - 89,137
      - 100%
      -
 
 Views
 -----
 
-The LEF, the Liberty files, the SDCs and the Vt-mix count are kept in ``views/`` with a note on how they are renewed. The committed views are of whole run K. The GDS, the netlist and the SPEF are not committed. The hand-off record in runs covers whole run G only (runs: Hand-off views of whole run G), so the size and SHA-256 of run K's files, as ``make handoff`` wrote them, are given here. The three SPEF files are identical, because the extraction rules hold one RC model.
+The LEF, the Liberty files, the SDCs and the Vt-mix count are kept in ``views/`` with a note on how they are renewed. The committed views are of release 1.1's layout, which is whole run L's. The GDS, the netlist and the SPEF are not committed. The hand-off record in runs has no entry for release 1.1, so the size and SHA-256 of run L's files, as ``make handoff`` wrote them, are given here. The three SPEF files are identical, because the extraction rules hold one RC model.
 
 .. list-table::
    :header-rows: 1
 
-   * - file, whole run K
+   * - file, whole run L
      - bytes
      - SHA-256
    * - ``frc.gds``
-     - 176,536,162
-     - ``08491465d2786ee53756850cfecc0343724bd41c730aba3bbaff0ef6eca8cfdc``
+     - 129,658,400
+     - ``6db3fd0c6c065147cd66d48026e32024ece21f60a914493847404b19a4b117c7``
    * - ``frc.v``
-     - 16,621,027
-     - ``2300891b6c11abc449dd61a343a1777eb193a77a0802dcd3670e9dcb04d5bf90``
+     - 12,011,352
+     - ``4c3101f0689a5913d7081711a4c8535489335a2b868835c672587fb261526f19``
    * - ``frc_ss.spef``, ``frc_tt.spef``, ``frc_ff.spef``
-     - 227,317,108 each
-     - ``b9c9aa1fbbcb8937a95fa14c7507a2eb89e3d804aeca4eac5a8ee513a4a0f1bd``
+     - 163,997,702 each
+     - ``e3c4355079dddc8bb346a35fedb704bbb4500ff7bde0e7f01e2de6fc6d670544``
 
 The LEF has the block's pins as placed, an obstruction over the whole block on each of M1 to M7, and the supply pins ``VDD`` and ``VSS`` on the M9 straps. The supply pins are described under Power.
 
@@ -345,7 +347,7 @@ Checking the views
 
 ``make check-views`` places the block from its LEF in a parent whose ports carry the block's port names and lie on the parent's edge beside the block's pins, with the clocks entering at the parent's ports. At each corner it times that parent with the block's Liberty, and times the block flat from the hand-off netlist and SPEF, both under the parent's constraints (``checks/views/parent.sdc``: the core and APB clocks, the block's uncertainty and derate, and zero port delays). The wires between parent and block are left ideal, so both timings see the block alone. It compares the worst setup and hold slack from every input, the latest and earliest arrival at every output, and the clock insertion of both clocks without derate.
 
-Slacks must agree within 2 ps, because the model and the flat timing share every term of a slack but the block's own check. Arrivals and insertion must agree within 1% of the flat figure or 2 ps, whichever is larger, which leaves room for the model's interpolation between the load points of its tables and matches the 1% that sign-off allows between committed and rebuilt Liberty figures. A view that can't be read, a pin that is in one view and not the other, or a figure beyond its tolerance fails the check. ``make check-views-fails`` runs it on the SS Liberty with the setup arc of ``ls_valid`` moved 10 ps later, which must fail. On whole run K's views the check passed, with 4,974 figures compared and the worst 0.53 ps apart.
+Slacks must agree within 2 ps, because the model and the flat timing share every term of a slack but the block's own check. Arrivals and insertion must agree within 1% of the flat figure or 2 ps, whichever is larger, which leaves room for the model's interpolation between the load points of its tables and matches the 1% that sign-off allows between committed and rebuilt Liberty figures. A view that can't be read, a pin that is in one view and not the other, or a figure beyond its tolerance fails the check. ``make check-views-fails`` runs it on the SS Liberty with the setup arc of ``ls_valid`` moved 10 ps later, which must fail. In whole run L the check compared [[N]] figures, the worst [[X]] ps apart, and ended [[CHECK_VIEWS_RESULT]].
 
 .. generated tables, begin
 
@@ -815,10 +817,9 @@ Clock insertion from the clock pin to the registers and SRAMs (ps):
 Known limitations
 -----------------
 
-Open items on the pending list, here with whole run K's figures:
+The pending list holds one open item (``cells_util``), given here with whole run L's figures:
 
-* Cells against the plan. The layout has 123,003 placed cells, 2.46 times the planned 50,000, because the RTL needs about twice the planned cells (Fellfield-FRC floorplan, Outline). The project's own cell-count check fails. The outline was therefore sized from the synthesized netlist, and the die is larger than the plan's (Fellfield-FRC specification, Outline and RTL freeze).
-* Cell ceiling. The 110,031 synthesized and 123,003 placed cells exceed the specification's ceiling of 100,000. Sign-off reads the locked 100,000 as the planned size and allows 1.5 times it, so its size check passes (109,785 cells counted, buffers and ties aside) while the ceiling is missed.
+* Cells against the plan. The layout has 89,137 placed cells, 1.78 times the planned 50,000, after the area recovery of release 1.1 (runs, Area recovery of release 1.1, which also says what limits the count). The project's own cell-count check fails. The outline was sized from the synthesized netlist of the RTL freeze, 80,147 cells with the nine SRAMs (``make synth``), and the die is larger than the plan's (Fellfield-FRC specification, Outline and RTL freeze). The specification's ceiling of 100,000 cells is met. Sign-off still reads the locked ``cells = 100000`` as the planned size and allows 1.5 times it, so its size check (79,966 cells counted in whole run L, buffers and ties aside) does not test the plan of 50,000.
 
 Clocks and timing:
 
@@ -834,7 +835,7 @@ Views:
 * The views check leaves the parent's wires ideal and unrouted. It shows that the LEF places and that its pins match the Liberty, not that a parent routes to them.
 * The models' pin capacitances, transition and capacitance limits, minimum period and pulse widths are not compared with flat timing.
 * The scan shift mode has no model, and its flat timing is left to the parent.
-* Sign-off's mean arrival of ``pclk`` at SS in whole run K (70.6 ps) lies 7.4 ps above the models' late ``pclk`` insertion at SS (63.2 ps). Sign-off times the clock ports with the constraints' driving cell (a BUFx2), and the models leave it out so that the parent's own driver counts instead. ``make clock-latency`` on run K's database and SS parasitics puts the late-derated mean arrival at the ``pclk`` registers at 75.9 ps with the driving cell and 55.6 ps without it, and at the ``clk`` registers at 290.8 and 281.5 ps, so the driving cell adds 20.3 ps to ``pclk`` and 9.3 ps to ``clk``. That is more than the gap. The rest follows from the different measures (sign-off's is a mean over the registers, the models' insertion is the latest over both edges), and was not split further. The parent's driver sees the pins' own capacitance (3.48 fF at ``pclk`` and 1.40 fF at ``clk`` in the SS model).
+* Sign-off's mean arrival of ``pclk`` at SS in whole run L (69.1 ps) lies 9.9 ps above the models' late ``pclk`` insertion at SS (59.2 ps). Sign-off times the clock ports with the constraints' driving cell (a BUFx2), and the models leave it out so that the parent's own driver counts instead. ``make clock-latency`` on run L's database and SS parasitics puts the late-derated mean arrival at the 59 ``pclk`` registers at 74.4 ps with the driving cell and 51.6 ps without it, and at the 16,545 ``clk`` registers at 256.6 and 249.3 ps, so the driving cell adds 22.8 ps to ``pclk`` and 7.3 ps to ``clk``. That is more than the gap. The rest follows from the different measures (sign-off's is a mean over the registers, the models' insertion is the latest over both edges), and was not split further. The parent's driver sees the pins' own capacitance (3.89 fF at ``pclk`` and 1.03 fF at ``clk`` in the SS model).
 * The SPEF names the port nets by the block's ports, so a flat timing inside a parent annotated 831 of them only in part (tried on whole run G's views). The block has not been timed flat inside a parent.
 * The views check runs in ``make signoff``, not in CI.
 
@@ -842,19 +843,13 @@ Power and layout:
 
 * The drop is static only, with the supplies ideal at the feed points. No dynamic drop was computed.
 * The SRAMs' power is their Liberty power and 3 mW each, and the activity has no glitches, so the power and the drop are estimates (Power).
-* The DRC deck runs on 89 of the die's 442 windows in each draw. Run K's own draw and three further draws on its layout (seeds 2 to 4) passed, and the part of the die that none of the four drew is not checked by the deck. The 124,715 markers of run K's draw in the 13 rule classes that stock blocks break too are not judged.
+* The DRC deck runs on a sample of the die's windows in each draw, and the part of the die that no draw covers is not checked by the deck. Whole run L's draw covered [[WINDOWS]] of the die's [[TOTAL_WINDOWS]] windows and [[DRC_RESULT]]. Its [[MARKERS]] markers in the [[CLASSES]] rule classes that stock blocks break too are not judged.
 * The SRAMs are black boxes at DRC and LVS.
 
 Verification (Fellfield-FRC verification, Limits of the bench):
 
-* Whole run K's mutant draw caught 30 of 30 mutants over all modules and 20 of 20 in control logic. The four final draws on commit c7439c8 (seeds 2, 3 and 4 and the default) passed the bars, and these mutants survive them as misses of the testbench, none waived (Fellfield-FRC verification, Mutant draws on this testbench):
-
-  * seed 2: the reset term of the enable of lane 4's score gate stuck at 0, and that gate's reset input stuck at 0
-  * seed 3: one bit of the gather unit's row match of the allocated rows, the write clock of register file 1 inverted, the reset term of the encoder's used gate stuck at 0, and the evict unit's merge preference at the read port held at 1
-  * seed 4: bit 6 of the evict unit's ``queue_count - 1`` stuck at 0, lane 0's score gate held open, one bit of lane 1's low-bit mask of subblock 13 inverted at the load, the block store's read register loaded in every cycle, the packer's half-payload gate held open, and the evict unit's preference for merged blocks held at 0
-
-  The last of these is caught by the symmetric round-robin check of ``test=directed``, which came after the four draws and after whole run K's bench, and the draws were not repeated on it. For each of the others the verification document gives the reason, from the RTL, why no run fails, and none was proved.
-* The cost lanes' error sums are seen only through the extra flags, and ``test=encoder`` probes one residual at a time, so a fault in one texel cell of a cost lane is found only for the residuals probed.
+* Whole run L's mutant draw caught [[CAUGHT]] of 30 mutants over all modules and [[CAUGHT_CONTROL]] of 20 in control logic. The default draw on the frozen RTL caught 28 of 30 and 19 of 20, and its three survivors are misses of the testbench: the packer's ``idle`` held at 1, and the reset terms of the encoder's second-pass fit gate and of its error gate stuck at 1 (Fellfield-FRC verification, Release 1.1). The encoder's unit bench catches the first. For the other two the verification document gives the reason why the testbench cannot see them, and that reason was not proved.
+* The errors at the cap are seen only through the extra flags, and ``test=encoder`` probes one residual at a time, so a fault in one texel cell of the error unit is found only for the residuals probed.
 * Eviction order and the LRU choice are checked only through the data and the order of copies of one address. The round-robin between full and merged blocks is checked only in the directed run, against a run of three blocks of one kind.
 * The testbench's bound of four ``clk`` edges on a read's answer rests on the synchronizer depth of the RTL, which the specification does not state. The first cycle in which an APB transfer executes after a core reset is bounded, not checked (Resets).
 * A counter write in the cycle of a counted event is not exercised.
