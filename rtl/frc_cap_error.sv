@@ -47,6 +47,11 @@ module frc_cap_error (
     return {carry, sum};
   endfunction
 
+  // fits of all sixteen 4-bit widths, so that no read passes the end; no width above 8 fits
+  logic [15:0] fit_table;
+
+  assign fit_table = {7'd0, fit_widths};
+
   // the bits below the cap, zero where the subblock is not capped. Bit b lies below the cap when
   // need - b > cap, that is when width need - b does not fit.
   always_comb begin
@@ -58,7 +63,7 @@ module frc_cap_error (
       need_bits = need[4*s +: 4];
       span = 8'((9'd1 << need_bits) - 9'd1);
       for (int b = 0; b < 8; b++)
-        below[b] = (need_bits > 4'(b)) && !fit_widths[need_bits - 4'(b)];
+        below[b] = (need_bits > 4'(b)) && !fit_table[need_bits - 4'(b)];
       for (int i = 0; i < 4; i++)
         part[i] = texel_error(residual[32*s + 8*i +: 8], ceiling[8*(s/4) +: 8], below, span);
       {error_carry[8*s +: 8], error_sum[9*s +: 9]} = compress(part[0], part[1], part[2], part[3]);
