@@ -141,7 +141,7 @@ Sign-off feeds each rail at points on its M9 straps that stand for the parent gr
 Clock structure
 ---------------
 
-``clk`` enters at the middle of the south edge and reaches about 22,600 flops, the 48 clock gates of the RTL and the 17 clock pins of the nine SRAMs. The tree builder builds its own tree from the port, balancing the gated branches against the rest. ``pclk`` reaches only the APB slave at the south edge and gets a tree of its own, six buffers.
+``clk`` enters at the middle of the south edge and reaches 16,512 flops, the 33 clock gates of the RTL and the 17 clock pins of the nine SRAMs (release 1.1; release 1.0 had about 22,600 flops and 48 gates). The tree builder builds its own tree from the port, balancing the gated branches against the rest. ``pclk`` reaches only the APB slave at the south edge and gets a tree of its own, six buffers.
 
 The plan carried ``clk`` on a placed trunk to about sixteen taps. Three attempts at that trunk missed the closure bar for the clock, which asks for skew at the registers and clock power no worse than the tree builder's own tree, at most 350 ps of insertion at SS and port registers within 30 ps of the mean arrival. The structure is chosen by this rule: the one that meets that bar; where both meet it or both miss it, the one with less clock power. The tree builder's own tree meets it, so the flow builds it, and the trunk is kept behind ``FRC_CLOCK_TRUNK=1`` (runs: Clock structure and hold at their causes). This is a miss of the plan. The trunk clocked registers of one tap through a long common path, which spared about 2,000 hold buffers (2,827 against 4,855 in runs J and I), but each of its 303 gate copies and sixteen taps had a tree of its own, which doubled clock power, and its taps could be evened out only in steps of a delay cell, which left 48 to 52 ps of skew against 32.
 
@@ -218,7 +218,7 @@ Once the clock tree stands, each chain is ordered again by clock leaf (``flow/sc
      - flops each
    * - 0 to 14
      - ``clk``
-     - about 1,506
+     - 1,100 to 1,102
    * - 15
      - ``pclk``
      - 59

@@ -1,10 +1,98 @@
-Fellfield-FRC release 1.0
-=========================
+Fellfield-FRC release notes
+===========================
+
+Release 1.1
+-----------
+
+Release 1.1 recovers the block's area at its cause and shrinks the outline to what 53% starting utilization then gives. Its RTL is frozen at commit 364c8bf, with one later change for the equivalence report (commit 5e189a0). Its figures are those of whole run L, ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 8e11238 on the layout of the RTL freeze, which passed every check of the layout and failed the faults check on two fault inputs still written for release 1.0 (Sign-off runs, Release 1.1: whole run L). Both inputs were brought to release 1.1. Whole run M, the same command on commit 57eb1d2 with the later change, was running when these notes were written. The testbench, the reference model and the bench's four case files are locked at release 1.0's and did not change.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 had 110,040 synthesized cells against about 50,000 planned, and the design review's F1 named the cause in the encoder. Each of its five cost lanes computed the error of all sixteen subblocks at its own candidate width, and only the cap's lane was used, although the cap depends on the sixteen needs alone. The lanes' error units were 54% of the encoder, and the lanes held five copies of the residual block (runs: Area recovery of release 1.1).
+
+* Encoder. The lanes score only the bits used at their widths and register one fit bit a width. The error stage takes the cap from those bits, and one error unit computes each subblock's error at the cap. The residual block is held twice instead of six times. The pipeline kept its cycles: a block every two cycles and 18 cycles to ``l2wr_valid``. 48,564 to 23,922 cells (Fellfield-FRC specification, Encoder pipeline).
+* Decoder. Codes are cut out in the second stage, offsets are summed in the first, and each texel holds its code or its written value, never both. 16,449 to 12,371 cells in the block (Decoder area at release 1.1).
+* Packer. The second stage registers the 140-bit payload once, and the code shifts stop where the 8-bit subblock bound puts them. 11,879 to 11,312 cells (Area of the packer at release 1.1).
+* Outline. Derived from the recovered netlist as release 1.0's was: core 220.698 by 138.24 um, die 225.018 by 142.56 um, 23% less die area. The macros, pins, grid, clock structure and routed stage are those of release 1.0, placed by the same scripts in the new outline. The supply feed points follow the outline from the flow's settings.
+* The GDS's header dates are set to ``SOURCE_DATE_EPOCH`` or 1970-01-01 after the merge, so a rebuild repeats byte for byte, and ``make compare-gds`` compares GDS files with the dates masked (runs: Repeatable GDS).
+* The encoder's unit bench runs in CI at 3, 5 and 9 lanes (``make unit-encoder``).
+
+The plan of the new encoder was reviewed before its RTL (Fellfield-FRC design review, Encoder pipeline of release 1.1). Its seven findings are closed in the specification, and the two on the depth of the passes and the error stage were resolved by registering the fit bits, which the first version of the RTL showed to be needed: its passes were 37.7 ps short at placement. The decoder and the packer were proved equal at their ports to release 1.0's (``make decoder-proof``, ``make packer-release-proofs``), the second where no subblock is wider than 8 bits. Release 1.0's encoder is proved to keep that bound, and release 1.1's proof of it was undecided at its 25-minute budget (``make packer-release-proofs`` on commit 5e189a0), so the packer's second change rests on that proof for release 1.0's encoder and on the bench for the new one.
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0, whole run K
+     - release 1.1, whole run L
+   * - synthesized cells
+     - 110,040
+     - 80,147
+   * - placed cells
+     - 123,003
+     - 89,137
+   * - die (um2)
+     - 41,570.5
+     - 32,078.6
+   * - setup at SS, functional mode (ps)
+     - +27.3
+     - +31.3
+   * - hold at FF, both modes (ps)
+     - +13.1
+     - +13.1
+   * - clock skew at the registers at SS (ps)
+     - 31.4
+     - 26.5
+   * - clock power at TT (mW)
+     - 6.43
+     - 4.70
+   * - leakage at TT (mW)
+     - 1.24
+     - 1.22
+   * - power at TT on the workload (mW)
+     - 107.9
+     - 99.8
+   * - static drop, VDD / VSS
+     - 1.80% / 1.24%
+     - 1.82% / 1.65%
+
+Open at release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+* Whole run M, on the layout of commit 5e189a0, and the release run with the release bars (``signoff run --release``) had not ended when these notes were written. Release 1.1 is not signed off until run M ends SIGNOFF PASS.
+* The design has 89,137 placed cells, 1.78 times the planned 50,000, and the project's own cell-count check fails (pending: cells_util), so ``make signoff`` exits 1 after sign-off's verdict. The ceiling of 100,000 cells is now met, and its pending row is removed. The locked ``cells = 100000`` is still read by sign-off as the planned size, which the specification gives as about 50,000.
+* The equivalence of the whole new encoder with release 1.0's at its ports is in runs (Encoder equivalence with release 1.0). The equivalence checker did not decide the decoder or the packer's second change against release 1.0, and the open tools' proofs of record are named above.
+* Two of the three survivors of the default mutant draw, the encoder's fit and error gates held open, are argued to change no port and were not proved. The third, the packer's ``idle`` held at 1, is a miss of the locked bench that the encoder's unit bench catches (Fellfield-FRC verification, Release 1.1).
+* Release 1.0's open items stand unless listed above as closed: the plan's placed clock trunk is not built, the SRAMs are black boxes with typical-only views, glitch power is left out, the DRC deck runs on a sample of windows, the APB inputs are not flopped at the pin, and the weaknesses in the integration notes and the verification document.
+
+Rebuilding every view of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout, with ``build`` empty or a link to an empty folder:
+
+.. code-block:: sh
+
+   make gds        # synthesis, layout flow, routed stage, GDS with fixed header dates
+   make handoff    # views in build/views
+   make signoff SIGNOFF_JOBS=4      # exits 1 while the own cell-count check fails
+   signoff run signoff/frc.toml --release -j 4 --out build/signoff/release
+
+The LEF, Liberty, SDC and Vt-mix files equal the committed ones in ``views/``, and the GDS, netlist and SPEF have the SHA-256 sums of the hand-off record (runs: Hand-off views).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit d4ff3cd. A checkout of it rebuilds its views with the commands of its own notes, below. Sign-off's lock check then fails, because the locked limits and bench have changed since.
+
 
 Release 1.0 is the block as handed to chip integration: the RTL frozen at commit e98c58e with one later change (the head of the evict unit's merged-block slots, read without an unknown), its testbench and unit benches, the constraints of both modes, the layout flow to GDS with its routed stage, the hand-off views in ``views/`` and the documents in ``doc/``. Its figures are those of whole run K, ``make signoff SIGNOFF_ARGS=--record`` on commit 886ddc5, whose layout was built from commit e5816e2; no later commit changes an input of the layout. The release run, ``signoff run --release`` on commit a8996ea with run K's layout, ends SIGNOFF PASS with 31 checks passed (Sign-off runs, Release run). Two checks added to the bench after it, for mutants that proofs showed to change ports, were followed by a new run of every check that reads the bench, which passed (Sign-off runs, Bench checks on the final bench).
 
-Contents
---------
+Contents of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +118,8 @@ Contents
 
 The GDS, the routed netlist and the SPEF of each corner are not committed. ``make handoff`` builds them, and the hand-off record in ``runs/`` gives their size and SHA-256 for run K.
 
-Closed in this release
-----------------------
+Closed in release 1.0
+~~~~~~~~~~~~~~~~~~~~~
 
 * Clock structure: the tree builder's own tree, chosen over three attempts at the plan's placed trunk by the rule in the floorplan document (Clock structure), with the SRAM clock pins one level above their leaf. Run K: 293 ps of insertion at SS, 32 ps of skew at the registers, port registers within 17 ps of the mean, 6.43 mW of clock power at TT.
 * Hold: scan chains ordered by clock leaf after the tree, and hold repaired to its sign-off margin on the routed and extracted design. Run K: hold +13.1 ps at FF in both modes, with 4,224 hold buffers against run G's 5,188.
@@ -43,8 +131,8 @@ Closed in this release
 * Integration notes for the GPU integration lead (Fellfield-FRC integration notes).
 * The release run: ``signoff run --release`` on run K's layout, SIGNOFF PASS with 31 checks passed, faults, rebuilt views and the record included (Sign-off runs, Release run).
 
-Open
-----
+Open at release 1.0
+~~~~~~~~~~~~~~~~~~~
 
 * The design has 123,003 placed cells, 2.46 times the planned 50,000 and over the specification's ceiling of 100,000 (pending: cells_util, cells_ceiling). The locked ``cells = 100000`` is read by sign-off as the planned size, which allows 1.5 times it, so sign-off's size check passes where the specification's ceiling is missed.
 * The plan's placed clock trunk is not built: three attempts missed the closure bar for the clock, and the tree builder's own tree is kept by the rule in the floorplan document (runs: Clock structure and hold at their causes).
@@ -55,8 +143,8 @@ Open
 * The APB inputs are not flopped at the pin (design review, F2).
 * Further weaknesses are listed in the integration notes (Known limitations) and in the verification document (Limits of the bench).
 
-Rebuilding every view from the checkout
----------------------------------------
+Rebuilding every view of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The installed tools listed in the tools document (``tools/``) and the ``signoff`` command are needed. From a clean checkout, with ``build`` empty or a link to an empty folder:
 

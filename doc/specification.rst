@@ -218,4 +218,4 @@ Release 1.1 freezes the RTL again, with ``LANES`` = 5, after the area recovery o
    * - utilization at the first floorplan
      - 53%, from 16,169.0 um2 of cells, scan growth and macros
 
-The derivation is in the floorplan description (Fellfield-FRC floorplan, Outline). The die is 23% smaller than release 1.0's (256.608 by 162.0 um, 41,570.5 um2, frozen at commit e98c58e), which is the largest that a later release may have. The plan estimated about 50,000 cells. At ``LANES`` = 5 the block synthesizes to 80,147 cells with 16,571 flops, against 110,040 at release 1.0. ``LANES`` = 3 takes three cycles a block against the limit of two, and 9 adds copies for a block every cycle, so 5 stays. The planned size is therefore still corrected to the synthesized one. From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
+The derivation is in the floorplan description (Fellfield-FRC floorplan, Outline). The die is 23% smaller than release 1.0's (256.608 by 162.0 um, 41,570.5 um2, frozen at commit e98c58e), which is the largest that a later release may have. The plan estimated about 50,000 cells. At ``LANES`` = 5 the block synthesizes to 80,147 cells with 16,571 flops, against 110,040 at release 1.0. ``LANES`` = 3 takes three cycles a block against the limit of two, and 9 adds copies for a block every cycle, so 5 stays. The planned size is therefore still corrected to the synthesized one. From the freeze on, an RTL change needs a reason from a report, a review or a failing test. The freeze is commit 364c8bf. One change followed from the equivalence report: the error unit reads its fit bits from a table of all sixteen 4-bit widths, so that no read passes the end of the nine and the RTL holds no unknown there (commit 5e189a0, 80,100 cells).

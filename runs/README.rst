@@ -249,7 +249,36 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      -
      -
      - Sign-off runs, Bench checks on the final bench
+   * - release 1.1 encoder, first version (commit f9ef595), trial outline 225.072 x 140.94 um
+     - placement
+     - -37.7
+     - -0.39
+     - +20.4
+     -
+     - not routed
+     - 55%
+     - Area recovery of release 1.1, Timing of the passes
+   * - release 1.1 encoder with fit bits (commit d885614), the same outline
+     - routed, GDS; sign-off slack, electrical and clocks pass
+     - +15.8 placed, +13.5 global route
+     - 0
+     - +19.5 placed, +13.4 routed
+     - 7 edges with free tracks
+     - 0
+     - 55% / 56%
+     - Area recovery of release 1.1
+   * - release 1.1 RTL freeze (commit 364c8bf), 220.698 x 138.24 um
+     - routed, GDS; sign-off of every layout check but drc, lvs and faults passes
+     - +31.3
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 53.1% / 55%
+     - Sign-off runs, Release 1.1
 
 The hand-off views built from whole run G's database, and their check against flat timing, are recorded in Hand-off views, and those of whole run K there too.
 
 The dating of the GDS's headers, and the two builds of ORFS's gcd design that show the GDS to repeat, are recorded in Repeatable GDS.
+
+The cells of releases 1.0 and 1.1 by unit and by encoder part, the lane counts on the new encoder and what limits the count are recorded in Area recovery of release 1.1, with the decoder and the packer in their own records.
