@@ -275,7 +275,25 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      - 0
      - 0
      - 53.1% / 55%
-     - Sign-off runs, Release 1.1
+     - Sign-off runs, Release 1.1: whole run L
+   * - whole run L, commit 8e11238 (layout of 364c8bf), fresh clone
+     - sign-off, SIGNOFF FAIL: faults on two inputs of release 1.0, every other check passes
+     - +31.3
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 53.1% / 56.0%
+     - Sign-off runs, Release 1.1: whole run L
+   * - commit 5e189a0, error unit read without an unknown
+     - routed, GDS; strict equivalence proof passes; whole run M on commit 57eb1d2 running
+     - -74.4 placed, +12.8 routed (flow)
+     - -0.63 placed
+     - +19.5 placed, +13.4 routed (flow)
+     -
+     - 0
+     - 53.1% / 55%
+     - Sign-off runs, Release 1.1: whole run L
 
 The hand-off views built from whole run G's database, and their check against flat timing, are recorded in Hand-off views, and those of whole run K there too.
 
