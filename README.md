@@ -12,7 +12,7 @@ The picture is the routed layout of commit 5e189a0 drawn with the signal layers 
 
 ## Targets and results
 
-Every figure is from sign-off's report of the run named in its column head, unless the row names an own check: whole run K for release 1.0 (make signoff on commit 886ddc5, layout of commit e5816e2) and whole run L for release 1.1 (make signoff on commit 8e11238 from a fresh clone, layout of the RTL freeze, commit 364c8bf). Run L failed only the faults check, on two stale fault inputs (above). The layout of commit 5e189a0 differs from run L's by one register and the error unit's table of fit bits, and its own whole run M follows.
+Every figure is from sign-off's report of the run named in its column head, unless the row names an own check: whole run K for release 1.0 (make signoff on commit 886ddc5, layout of commit e5816e2) and whole run L for release 1.1 (make signoff on commit 8e11238 from a fresh clone, layout of the RTL freeze, commit 364c8bf). Run L failed only the faults check, on two stale fault inputs (above). The layout of commit 5e189a0 differs from run L's by one register and the error unit's table of fit bits, and its own whole run M follows. CI (`.ci/run` on a clean clone of commit 57eb1d2 with HOME unset) passed 15 steps in 20.6 minutes, the strict equivalence proof and the encoder's unit bench among them.
 
 | target (specification) | limit | release 1.0, whole run K | release 1.1, whole run L (layout of the RTL freeze) |
 |---|---|---|---|
