@@ -267,6 +267,34 @@ mutant-proofs-fails:
 	python3 checks/mutants/run_all.py checks/mutants/caught.txt $(MUTANT_DIR) $(MUTANT_JOBS) > $(MUTANT_DIR)/caught.txt; \
 	  status=$$?; cat $(MUTANT_DIR)/caught.txt; test $$status -ne 0 && ! grep -v ': REFUTED (' $(MUTANT_DIR)/caught.txt
 
+# The release 1.1 encoder against release 1.0's (runs/encoder_equivalence.rst). One proof runs for each
+# LANES, side by side on one thread each, and prints PROVED, REFUTED or UNDECIDED. The target passes only
+# when every LANES is PROVED.
+ENCODER_EQUIV_DIR ?= build/encoder_equiv
+ENCODER_EQUIV_LANES ?= 3 5 9
+ENCODER_EQUIV_SECONDS ?= 1800
+.PHONY: encoder-equiv encoder-equiv-fails
+encoder-equiv:
+	rm -rf $(ENCODER_EQUIV_DIR) && mkdir -p $(ENCODER_EQUIV_DIR)
+	for lanes in $(ENCODER_EQUIV_LANES); do \
+	  python3 checks/encoder_equiv/prove.py --lanes $$lanes --out $(ENCODER_EQUIV_DIR)/lanes$$lanes \
+	    --seconds $(ENCODER_EQUIV_SECONDS) > $(ENCODER_EQUIV_DIR)/lanes$$lanes.log 2>&1 & \
+	done; wait
+	@status=0; for lanes in $(ENCODER_EQUIV_LANES); do \
+	  verdict=$(ENCODER_EQUIV_DIR)/lanes$$lanes/verdict.txt; \
+	  if [ -f $$verdict ]; then cat $$verdict; else echo "LANES=$$lanes: UNDECIDED (no verdict, see $(ENCODER_EQUIV_DIR)/lanes$$lanes.log)"; fi; \
+	  grep -q ": PROVED (" $$verdict 2>/dev/null || status=1; \
+	done; exit $$status
+
+# the proof must refute an encoder whose error unit works one bit above the cap
+ENCODER_EQUIV_BAD = tests/cases/encoder_cap_error_above_cap.patch
+encoder-equiv-fails:
+	rm -rf $(ENCODER_EQUIV_DIR)/bad && mkdir -p $(ENCODER_EQUIV_DIR)
+	python3 checks/encoder_equiv/prove.py --lanes 5 --out $(ENCODER_EQUIV_DIR)/bad --patch $(ENCODER_EQUIV_BAD) \
+	  --seconds $(ENCODER_EQUIV_SECONDS) > $(ENCODER_EQUIV_DIR)/bad.log 2>&1 || true
+	@cat $(ENCODER_EQUIV_DIR)/bad/verdict.txt 2>/dev/null || echo "LANES=5: UNDECIDED (no verdict, see $(ENCODER_EQUIV_DIR)/bad.log)"
+	@grep -q ": REFUTED (" $(ENCODER_EQUIV_DIR)/bad/verdict.txt
+
 early:
 	signoff run signoff/frc.toml -j 8 --early $(RESULTS)/3_place.def --out build/signoff/early
 
