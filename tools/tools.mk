@@ -43,3 +43,11 @@ MUTANT_EQUIV_DIR ?= build/mutant_eq
 .PHONY: mutant-equiv
 mutant-equiv:
 	PLATFORM_DIR=$(PLATFORM_DIR) TOOL_THREADS=1 tools/mutant_equivalence.sh $(MUTANT_EQUIV_PATCH) $(MUTANT_EQUIV_DIR)
+
+# release 1.1's encoder against release 1.0's, by the equivalence checker (tools/README.rst, Encoder against
+# release 1.0)
+ENCODER_CHECKER_DIR ?= build/encoder_eq
+ENCODER_CHECKER_LANES ?= 5
+.PHONY: encoder-equiv-checker
+encoder-equiv-checker:
+	PLATFORM_DIR=$(PLATFORM_DIR) TOOL_THREADS=3 tools/encoder_equivalence.sh $(ENCODER_CHECKER_DIR) $(ENCODER_CHECKER_LANES)
