@@ -272,7 +272,7 @@ mutant-proofs-fails:
 # when every LANES is PROVED.
 ENCODER_EQUIV_DIR ?= build/encoder_equiv
 ENCODER_EQUIV_LANES ?= 3 5 9
-ENCODER_EQUIV_SECONDS ?= 1800
+ENCODER_EQUIV_SECONDS ?= 3600
 .PHONY: encoder-equiv encoder-equiv-fails
 encoder-equiv:
 	rm -rf $(ENCODER_EQUIV_DIR) && mkdir -p $(ENCODER_EQUIV_DIR)

@@ -1,6 +1,6 @@
 module encoder_equiv_miter #(
   parameter int LANES = 5,
-  parameter string PART = "ports"
+  parameter string PART = "ports"  // ports, control, window or first
 ) (
   input logic         clk,
   input logic         rst_n,
