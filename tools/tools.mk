@@ -44,7 +44,7 @@ MUTANT_EQUIV_DIR ?= build/mutant_eq
 mutant-equiv:
 	PLATFORM_DIR=$(PLATFORM_DIR) TOOL_THREADS=1 tools/mutant_equivalence.sh $(MUTANT_EQUIV_PATCH) $(MUTANT_EQUIV_DIR)
 
-# release 1.1's encoder against release 1.0's, by the equivalence checker (tools/README.rst, Encoder against
+# release 1.1's encoder against release 1.0's, by the equivalence checker (Tools, Encoder against
 # release 1.0)
 ENCODER_CHECKER_DIR ?= build/encoder_eq
 ENCODER_CHECKER_LANES ?= 5
