@@ -267,15 +267,15 @@ mutant-proofs-fails:
 	python3 checks/mutants/run_all.py checks/mutants/caught.txt $(MUTANT_DIR) $(MUTANT_JOBS) > $(MUTANT_DIR)/caught.txt; \
 	  status=$$?; cat $(MUTANT_DIR)/caught.txt; test $$status -ne 0 && ! grep -v ': REFUTED (' $(MUTANT_DIR)/caught.txt
 
-# The release 1.1 encoder against release 1.0's (runs/encoder_equivalence.rst). One proof runs for each
-# LANES, side by side on one thread each, and prints PROVED, REFUTED or UNDECIDED. The target passes only
-# when every LANES is PROVED.
+# The release 1.1 encoder against release 1.0's (Runs, Encoder of release 1.1 against release 1.0). One
+# proof runs for each LANES, side by side on one thread each, and prints PROVED, REFUTED or UNDECIDED. The
+# target passes only when every LANES is PROVED.
 ENCODER_EQUIV_DIR ?= build/encoder_equiv
 ENCODER_EQUIV_LANES ?= 3 5 9
 ENCODER_EQUIV_SECONDS ?= 3600
 .PHONY: encoder-equiv encoder-equiv-fails
 encoder-equiv:
-	rm -rf $(ENCODER_EQUIV_DIR) && mkdir -p $(ENCODER_EQUIV_DIR)
+	rm -rf $(ENCODER_EQUIV_DIR)/lanes* && mkdir -p $(ENCODER_EQUIV_DIR)
 	for lanes in $(ENCODER_EQUIV_LANES); do \
 	  python3 checks/encoder_equiv/prove.py --lanes $$lanes --out $(ENCODER_EQUIV_DIR)/lanes$$lanes \
 	    --seconds $(ENCODER_EQUIV_SECONDS) > $(ENCODER_EQUIV_DIR)/lanes$$lanes.log 2>&1 & \
