@@ -338,6 +338,33 @@ decoder-proof:
 decoder-proof-fails:
 	! python3 checks/decoder/prove.py --out $(DECODER_PROOF_DIR)/flipped --patch tests/cases/decoder_clamp_bit.patch
 	grep -q ': REFUTED (ports_texels' $(DECODER_PROOF_DIR)/flipped/verdict.txt
+# The release 1.1 encoder against release 1.0's (Runs, Encoder of release 1.1 against release 1.0). One
+# proof runs for each LANES, side by side on one thread each, and prints PROVED, REFUTED or UNDECIDED. The
+# target passes only when every LANES is PROVED.
+ENCODER_EQUIV_DIR ?= build/encoder_equiv
+ENCODER_EQUIV_LANES ?= 3 5 9
+ENCODER_EQUIV_SECONDS ?= 3600
+.PHONY: encoder-equiv encoder-equiv-fails
+encoder-equiv:
+	rm -rf $(ENCODER_EQUIV_DIR)/lanes* && mkdir -p $(ENCODER_EQUIV_DIR)
+	for lanes in $(ENCODER_EQUIV_LANES); do \
+	  python3 checks/encoder_equiv/prove.py --lanes $$lanes --out $(ENCODER_EQUIV_DIR)/lanes$$lanes \
+	    --seconds $(ENCODER_EQUIV_SECONDS) > $(ENCODER_EQUIV_DIR)/lanes$$lanes.log 2>&1 & \
+	done; wait
+	@status=0; for lanes in $(ENCODER_EQUIV_LANES); do \
+	  verdict=$(ENCODER_EQUIV_DIR)/lanes$$lanes/verdict.txt; \
+	  if [ -f $$verdict ]; then cat $$verdict; else echo "LANES=$$lanes: UNDECIDED (no verdict, see $(ENCODER_EQUIV_DIR)/lanes$$lanes.log)"; fi; \
+	  grep -q ": PROVED (" $$verdict 2>/dev/null || status=1; \
+	done; exit $$status
+
+# the proof must refute an encoder whose error unit works one bit above the cap
+ENCODER_EQUIV_BAD = tests/cases/encoder_cap_error_above_cap.patch
+encoder-equiv-fails:
+	rm -rf $(ENCODER_EQUIV_DIR)/bad && mkdir -p $(ENCODER_EQUIV_DIR)
+	python3 checks/encoder_equiv/prove.py --lanes 5 --out $(ENCODER_EQUIV_DIR)/bad --patch $(ENCODER_EQUIV_BAD) \
+	  --seconds $(ENCODER_EQUIV_SECONDS) > $(ENCODER_EQUIV_DIR)/bad.log 2>&1 || true
+	@cat $(ENCODER_EQUIV_DIR)/bad/verdict.txt 2>/dev/null || echo "LANES=5: UNDECIDED (no verdict, see $(ENCODER_EQUIV_DIR)/bad.log)"
+	@grep -q ": REFUTED (" $(ENCODER_EQUIV_DIR)/bad/verdict.txt
 
 early:
 	signoff run signoff/frc.toml -j 8 --early $(RESULTS)/3_place.def --out build/signoff/early

@@ -57,3 +57,10 @@ packer-equiv:
 	done
 	PLATFORM_DIR=$(PLATFORM_DIR) tools/packer_equivalence.sh $(PACKER_EQUIV_DIR)/golden $(PACKER_EQUIV_DIR)/candidate \
 	  $(PACKER_EQUIV_DIR)/proof
+# release 1.1's encoder against release 1.0's, by the equivalence checker (Tools, Encoder against
+# release 1.0)
+ENCODER_CHECKER_DIR ?= build/encoder_eq
+ENCODER_CHECKER_LANES ?= 5
+.PHONY: encoder-equiv-checker
+encoder-equiv-checker:
+	PLATFORM_DIR=$(PLATFORM_DIR) TOOL_THREADS=3 tools/encoder_equivalence.sh $(ENCODER_CHECKER_DIR) $(ENCODER_CHECKER_LANES)

@@ -94,6 +94,7 @@ The test command, which CI runs, is `make ci`.
 | `make decoder-proof` | the decoder proved equal at its ports to release 1.0's, from zeros for every input sequence, by signal correspondence and pdr over lemmas that relate their stages; `make decoder-proof-fails` must refute one inverted bit of the clamp (Decoder area at release 1.1); about 6 minutes on one thread each |
 | `make unit-encoder` | the encoder and packer against the reference model in their unit bench, five tests at each of `LANES` = 3, 5 and 9, about 4 s |
 | `make compare-gds GDS_A=... GDS_B=...` | compares two GDS files with the dates of their headers masked, and fails on any other difference; the flow dates every header at `SOURCE_DATE_EPOCH` or 1970-01-01, so a rebuilt GDS repeats byte for byte (runs: Repeatable GDS); `make gds-fails` shows the dating script failing on a truncated stream and a DEF, and the compare on a moved shape |
+| `make encoder-equiv` | release 1.1's encoder against release 1.0's at `LANES` 3, 5 and 9, one proof each side by side, each printing PROVED, REFUTED or UNDECIDED, and fails unless all are proved (`make encoder-equiv-fails` on an encoder whose error unit works above the cap, which must be refuted); 46 minutes with the three side by side, so it runs outside CI |
 | `make gds` | the flow from the RTL to the routed database and GDS, with the routed stage between detailed routing and the fillers; a stage reruns when the content of its inputs changes |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run and the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`). It exits 1 while the own cell-count check fails (pending: cells_util), after sign-off's verdict and the other own checks. Run L took about 10 minutes of flow and views and about 80 minutes of sign-off with `SIGNOFF_JOBS=4`, since the faults check builds the bench in copies of the project and more jobs ran out of memory at release 1.0 |
 | `make handoff` | the hand-off views in `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF (each corner in a session of its own, from the SDC without its driving cell), netlist, SPEF at each corner as sign-off extracts it, the SDC of each mode, the Vt-mix count, and the size and SHA-256 of the views that are not committed; `make signoff` builds them first |
