@@ -18,6 +18,9 @@ The miter ``checks/encoder_equiv/encoder_equiv_miter.sv`` drives both encoders f
 Results
 -------
 
+The proofs below ran on the first version of release 1.1's encoder (commit f9ef595). The final encoder registers fit bits in its passes (commit d885614) and reads them from a table of sixteen widths (commit 5e189a0), with the same ports. ``make encoder-equiv`` on the final RTL (commit 7ab128b) was running when this record was written, so the final encoder is not yet proved against release 1.0, and the bad input was brought to the final error unit (``.fit_widths`` shifted up one width, so that its errors are taken one bit above the cap).
+
+
 ``make encoder-equiv`` runs one proof for each ``LANES`` value, side by side on one thread each, and fails unless all three print PROVED. On commit 83651c0 it passed in 2,781 s::
 
    LANES=3: PROVED (control by pdr, data by the window, 1447 s)
