@@ -65,7 +65,7 @@ Open at release 1.1
 
 * Whole run M, on the layout of commit 5e189a0, and the release run with the release bars (``signoff run --release``) had not ended when these notes were written. Release 1.1 is not signed off until run M ends SIGNOFF PASS.
 * The design has 89,137 placed cells, 1.78 times the planned 50,000, and the project's own cell-count check fails (pending: cells_util), so ``make signoff`` exits 1 after sign-off's verdict. The ceiling of 100,000 cells is now met, and its pending row is removed. The locked ``cells = 100000`` is still read by sign-off as the planned size, which the specification gives as about 50,000.
-* The equivalence of the whole new encoder with release 1.0's at its ports is in runs (Encoder equivalence with release 1.0). The equivalence checker did not decide the decoder or the packer's second change against release 1.0, and the open tools' proofs of record are named above.
+* The new encoder was proved equal to release 1.0's at its ports at ``LANES`` = 3, 5 and 9 in its first version, by a control part and a data window (runs: Encoder of release 1.1 against release 1.0). The proof of the final encoder, with its fit bits and their table, was running when these notes were written. The equivalence checker decided none of the three units against release 1.0, and the open tools' proofs of record are named above.
 * Two of the three survivors of the default mutant draw, the encoder's fit and error gates held open, are argued to change no port and were not proved. The third, the packer's ``idle`` held at 1, is a miss of the locked bench that the encoder's unit bench catches (Fellfield-FRC verification, Release 1.1).
 * Release 1.0's open items stand unless listed above as closed: the plan's placed clock trunk is not built, the SRAMs are black boxes with typical-only views, glitch power is left out, the DRC deck runs on a sample of windows, the APB inputs are not flopped at the pin, and the weaknesses in the integration notes and the verification document.
 
