@@ -3,7 +3,7 @@ Integration notes
 
 ``frc`` is one hard macro for each shader core, twelve in the GPU. It is handed over as GDS, an abstract LEF, Liberty at SS, TT and FF, the routed netlist, SPEF at each corner, the SDC of each mode and the count of cells per Vt flavour, all built by ``make handoff`` from the routed database. The ports, registers and protocol rules are in the interface description (Fellfield-FRC interface).
 
-These notes describe release 1.1. Their figures are of whole run L (``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 8e11238, whose layout is that of the RTL freeze at commit 364c8bf), and each names the run or the check that gave it. Run L's RTL is that of release 1.1, in which the encoder, the decoder and the packer were rewritten to recover area (runs, Area recovery of release 1.1), and its die is 225.018 by 142.56 um. The flow is release 1.0's, with the tree builder's own clock tree from the port, scan chains ordered by clock leaf once the tree stands, and a routed stage that recovers leakage and repairs hold on extracted wires (Fellfield-FRC floorplan, Clock structure, Routed stage and Scan). Release 1.0's figures, of whole run K, are in these notes as of commit d4ff3cd.
+These notes describe release 1.1. Their figures are of whole run M, ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 57eb1d2, on the layout of commit 5e189a0, and each names the run or the check that gave it. Whole run L, the same command on commit 8e11238 with the layout of the RTL freeze (commit 364c8bf), preceded it. The RTL changed once after the freeze, at commit 5e189a0, where the encoder's error unit reads its fit bits from a table of 16 entries. That change adds one register and brings the synthesized netlist to 80,100 cells with the nine SRAMs, so run M's layout differs slightly from run L's. Figures that are known only for run L's layout name run L. Whole run M had not ended when these notes were written, and the figures given for it are those of sign-off's layout checks, run separately on the same routed database. In release 1.1 the encoder, the decoder and the packer were rewritten to recover area (runs, Area recovery of release 1.1), and the die is 225.018 by 142.56 um. The flow is release 1.0's, with the tree builder's own clock tree from the port, scan chains ordered by clock leaf once the tree stands, and a routed stage that recovers leakage and repairs hold on extracted wires (Fellfield-FRC floorplan, Clock structure, Routed stage and Scan). Release 1.0's figures, of whole run K, are in these notes as of commit d4ff3cd.
 
 Whole run L's sign-off verdict is SIGNOFF FAIL, on the faults check alone: two of the design's six fault inputs were still written for release 1.0 and were brought to release 1.1 afterwards, and every check of the layout passed (runs: Sign-off runs, Release 1.1: whole run L). The project's own cell-count check fails on run L's layout, so ``make signoff`` ends with an error after the sign-off verdict, and the item stands with the other open ones at the end, under Known limitations.
 
@@ -56,50 +56,50 @@ The parent balances its clock to that mean. Its clock must reach the block's ``c
 .. list-table::
    :header-rows: 1
 
-   * - figure of whole run L (ps)
+   * - figure (ps)
      - SS
      - TT
      - FF
      - read by
    * - mean arrival of ``clk`` at the registers
      - 239
-     - 181
-     - 149
-     - sign-off
-   * - ``clk`` port register farthest from that mean, of 772
-     - 16.6
-     - 14.2
-     - 14.1
-     - sign-off
+     - 182
+     - 150
+     - sign-off, whole run M
+   * - ``clk`` port register farthest from that mean, of 773
+     - 13.4
+     - 12.5
+     - 12.4
+     - sign-off, whole run M
    * - mean arrival of ``pclk`` at the registers
-     - 69
-     - 51
-     - 40
-     - sign-off
+     - 60
+     - 45
+     - 37
+     - sign-off, whole run M
    * - ``pclk`` port register farthest from that mean, of 52
      - 0.5
-     - 0.5
-     - 0.5
-     - sign-off
+     - 0.6
+     - 0.7
+     - sign-off, whole run M
    * - latest ``clk`` sink (registers 229 to 255, SRAMs 226 to 231)
      - 255
      - not measured
      - not measured
-     - own clock-tree check
+     - own clock-tree check, run L's layout
    * - ``clk`` skew at the registers
      - 25
      - not measured
      - not measured
-     - own clock-tree check
+     - own clock-tree check, run L's layout
    * - worst hold slack at the registers and SRAMs, both modes
-     - +31.6
-     - +20.5
-     - +13.1
-     - sign-off
+     - +33.0
+     - +20.4
+     - +12.9
+     - sign-off, whole run M
 
 The own clock-tree check reads the extracted routed database at SS only, and its figures above are of run L's layout. It holds both of the specification's limits, and it counts 744 port registers of ``clk``, within 15 ps of a mean of 240 ps. Sign-off's own limit on the port registers is 5% of the period (45.5 ps), and it does not check the insertion cap.
 
-The worst hold path at every corner, in both modes, is a scan shift path that ends on the scan input of a flop. In whole run L it runs from ``u_readmerge.decode_data[35]`` to ``u_readmerge.decode_data[63]`` at TT and FF, and from ``u_readmerge.decode_data[62]`` to ``u_readmerge.decode_data[100]`` at SS. The routed stage repaired hold to 11 ps, so a parent that times the block flat with a larger derate than the block's 5% can read such a path negative.
+The worst hold path at every corner, in both modes, is a scan shift path that ends on the scan input of a flop. In whole run M it runs from ``u_decoder.g_subblock[15].g_later.offset[6]`` to ``u_decoder.g_subblock[15].g_later.offset[5]`` at SS, from ``u_readmerge.decode_data[59]`` to ``u_readmerge.decode_data[58]`` at TT, and from ``u_encoder.need[50]`` to ``u_encoder.need[51]`` at FF. The routed stage repaired hold to 11 ps, so a parent that times the block flat with a larger derate than the block's 5% can read such a path negative.
 
 Resets
 ------
@@ -133,7 +133,7 @@ The behaviour is the specification's (Fellfield-FRC specification, Resets) and t
 Power
 -----
 
-The block has one supply, ``VDD`` at 0.70 V at TT (0.63 V at SS, 0.77 V at FF), and ``VSS``. Its supply pins are the M9 straps in the LEF, 42 of each rail, 1.6 um wide and as tall as the core. A ``VSS`` and ``VDD`` pair repeats every 5.4 um, the first ``VSS`` strap centred at x = 3.16 um and each ``VDD`` strap 2.7 um east of a ``VSS`` strap (Fellfield-FRC floorplan, Power grid). The block's own M8 straps lie under them and are not in the LEF, so the parent must keep its M8 off the block and join the block's supply on M9 only.
+The block has one supply, ``VDD`` at 0.70 V at TT (0.63 V at SS, 0.77 V at FF), and ``VSS``. Its supply pins are the M9 straps in the LEF, 41 of each rail, 1.6 um wide and as tall as the core. A ``VSS`` and ``VDD`` pair repeats every 5.4 um, the first ``VSS`` strap centred at x = 3.16 um and each ``VDD`` strap 2.7 um east of a ``VSS`` strap (Fellfield-FRC floorplan, Power grid). The block's own M8 straps lie under them and are not in the LEF, so the parent must keep its M8 off the block and join the block's supply on M9 only.
 
 Sign-off computes the block's drop with each rail held ideal at points on its M9 straps, which stand for the parent grid's connections. They lie under pads of 16 by 16 um, 15 for ``VDD`` and 10 for ``VSS``, with the ``VDD`` and ``VSS`` pads staggered. Only two rows of ``VSS`` pads fit below the core's top edge, so ``VSS`` is fed at fewer points than ``VDD``. Each pad covers three straps of its rail, and each of those straps takes three points 6 um apart. Positions are in um from the block's lower left corner, and ``signoff/frc.feeds.toml`` lists every point.
 
@@ -155,7 +155,7 @@ Sign-off computes the block's drop with each rail held ideal at points on its M9
 
 The block's drop below holds for a parent that joins the block's M9 straps at these pads or more densely. A parent that joins them elsewhere, or at fewer places, changes the block's own drop, which must then be computed again.
 
-Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``clk`` at 909 ps), from sign-off's power check of whole run L:
+Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``clk`` at 909 ps), from sign-off's power check of whole run M:
 
 .. list-table::
    :header-rows: 1
@@ -167,13 +167,13 @@ Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``
    * - sequential cells
      - 11.5
    * - clock network
-     - 4.7
+     - 5.0
    * - combinational cells
      - 4.8
    * - total, of which 1.2 mW is leakage
-     - 99.8
+     - 100.1
 
-The run's energy is 608 nJ. The activity comes from a simulation without cell delays, so glitch power is left out.
+The run's energy is 610 nJ. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 In a hierarchy the drops of the levels add. The specification allows 2% of each rail, 14 mV at 0.7 V, from the parent's supply to the block's cells, so the parent's grid may drop only 14 mV less the block's own worst drop before the block's feed points:
 
@@ -182,21 +182,21 @@ In a hierarchy the drops of the levels add. The specification allows 2% of each 
 
    * - rail
      - limit
-     - block's worst static drop, whole run L
+     - block's worst static drop, whole run M
      - where
      - left for the parent's grid
    * - ``VDD``
      - 14.0 mV
-     - 12.8 mV (1.82%)
+     - 12.7 mV (1.82%)
      - block-store register file ``u_block_store.g_macro[2]`` at (86.606, 50.112)
-     - 1.2 mV (0.18%)
+     - 1.3 mV (0.18%)
    * - ``VSS``
      - 14.0 mV
      - 11.6 mV (1.65%)
      - block-store register file ``u_block_store.g_macro[1]`` at (78.246, 50.112)
      - 2.4 mV (0.35%)
 
-The block's drop is static, at the workload's power at TT with 3 mW in each SRAM, and rests on the SRAMs' typical views, so it is an estimate. The block takes 91% of the ``VDD`` limit and 83% of the ``VSS`` limit itself. A parent grid that can't hold 1.2 mV at the ``VDD`` pads or 2.4 mV at the ``VSS`` pads needs a denser grid in the block or more feed points, and a new run to show the block's drop with them.
+The block's drop is static, at the workload's power at TT with 3 mW in each SRAM, and rests on the SRAMs' typical views, so it is an estimate. The block takes 91% of the ``VDD`` limit and 83% of the ``VSS`` limit itself. A parent grid that can't hold 1.3 mV at the ``VDD`` pads or 2.4 mV at the ``VSS`` pads needs a denser grid in the block or more feed points, and a new run to show the block's drop with them.
 
 Scan
 ----
@@ -206,19 +206,19 @@ The block has full scan in 16 chains, stitched by placement (Fellfield-FRC speci
 .. list-table::
    :header-rows: 1
 
-   * - chains, whole run L
+   * - chains, whole run M
      - clock
      - flops each
      - bit at ``scan_out``
-   * - 0, 6, 9, 12
+   * - 0, 7, 11
      - ``clk``
      - 1,100
      - as shifted in
-   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+   * - 1, 3, 4, 5, 6, 8, 9, 10, 12, 13, 14
      - ``clk``
      - 1,101
      - inverted
-   * - 3
+   * - 2
      - ``clk``
      - 1,102
      - as shifted in
@@ -227,7 +227,7 @@ The block has full scan in 16 chains, stitched by placement (Fellfield-FRC speci
      - 59
      - inverted
 
-The chains hold all 16,571 flops. The scan flop has only an inverting output, so every link of a chain inverts. A bit taken in at an edge reaches ``scan_out`` after N - 1 further edges in a chain of N flops, inverted when N is odd. The buffers at the scan pins do not invert. The lengths are those of the flow's chain report. The project's scan shift simulation shifts every chain of the routed netlist at 10 ns. In whole run L it checked 2,101 bits at the scan outputs with 0 errors.
+The chains hold all 16,572 flops. The scan flop has only an inverting output, so every link of a chain inverts. A bit taken in at an edge reaches ``scan_out`` after N - 1 further edges in a chain of N flops, inverted when N is odd. The buffers at the scan pins do not invert. The lengths are those of the flow's chain report. The project's scan shift simulation shifts every chain of the routed netlist at 10 ns. In whole run L, on that run's netlist, it checked 2,101 bits at the scan outputs with 0 errors.
 
 In shift mode both clocks run at 10 ns, ``scan_en`` is held at 1 and both resets at 1. The shift-mode constraints are:
 
@@ -253,36 +253,36 @@ In shift mode both clocks run at 10 ns, ``scan_en`` is held at 1 and both resets
    * - paths between ``clk`` and ``pclk``
      - 10 ns at most, no hold check
 
-The tester may change each scan input only from 0 to 4 ns after a clock edge, and it may sample each scan output in the last 4 ns before the next edge. Both windows count from the mean arrival at the block's registers, as the functional budgets do. Sign-off's shift-mode slacks against these budgets in whole run L are:
+The tester may change each scan input only from 0 to 4 ns after a clock edge, and it may sample each scan output in the last 4 ns before the next edge. Both windows count from the mean arrival at the block's registers, as the functional budgets do. Sign-off's shift-mode slacks against these budgets in whole run M are:
 
 .. list-table::
    :header-rows: 1
 
-   * - shift mode, whole run L
+   * - shift mode, whole run M
      - SS
      - TT
      - FF
      - worst path
    * - setup (ns)
-     - +5.55
-     - +5.69
-     - +5.77
-     - ``apb_psel`` to the APB slave's request address register
-   * - setup at the outputs (ns)
-     - +5.56
+     - +5.58
      - +5.71
-     - +5.79
-     - to ``scan_out[1]``
+     - +5.78
+     - ``apb_psel`` to the APB slave's state register
+   * - setup at the outputs (ns)
+     - +5.53
+     - +5.68
+     - +5.77
+     - to ``scan_out[14]``
    * - hold (ps)
-     - +31.6
-     - +20.5
-     - +13.1
+     - +33.0
+     - +20.4
+     - +12.9
      - the functional mode's worst paths, which are shift paths (Clocks and timing)
    * - hold at the outputs (ps)
-     - +121.9
-     - +79.5
-     - +55.3
-     - to ``apb_prdata[13]``
+     - +121.6
+     - +79.3
+     - +55.0
+     - to ``apb_prdata[25]`` at SS, ``apb_prdata[4]`` at TT and FF
 
 There is no capture mode of its own. A capture with ``scan_en`` low is timed by the functional mode at 909 ps. Sign-off holds ``scan_en`` constant in both modes, so a change of ``scan_en`` is timed at neither. The layout flow leaves ``scan_en`` free during placement and repair, with the 364 ps budget of the functional mode, so the layout's repair sees its paths to the scan flops and clock gates, but sign-off does not.
 
@@ -295,46 +295,46 @@ The count of standard cells per threshold flavour in the routed database is hand
    :header-rows: 1
 
    * - flavour
-     - cells, whole run L
+     - cells, whole run M
      - share
      - limit of the specification
    * - SLVT
-     - 2,128
-     - 2.4%
+     - 2,375
+     - 2.7%
      - at most 35%
    * - LVT
-     - 6,759
-     - 7.6%
+     - 6,839
+     - 7.7%
      -
    * - RVT
-     - 80,250
-     - 90.0%
+     - 79,679
+     - 89.6%
      - at least 30%
    * - total
-     - 89,137
+     - 88,893
      - 100%
      -
 
 Views
 -----
 
-The LEF, the Liberty files, the SDCs and the Vt-mix count are kept in ``views/`` with a note on how they are renewed. The committed views are of release 1.1's layout, which is whole run L's. The GDS, the netlist and the SPEF are not committed. The hand-off record in runs has no entry for release 1.1, so the size and SHA-256 of run L's files, as ``make handoff`` wrote them, are given here. The three SPEF files are identical, because the extraction rules hold one RC model.
+The LEF, the Liberty files, the SDCs and the Vt-mix count are kept in ``views/`` with a note on how they are renewed. The committed views are of release 1.1's final layout, that of commit 5e189a0 and whole run M. The GDS, the netlist and the SPEF are not committed. The hand-off record in runs has no entry for release 1.1, so the size and SHA-256 of the files that ``make handoff`` wrote from that layout are given here. The three SPEF files are identical, because the extraction rules hold one RC model.
 
 .. list-table::
    :header-rows: 1
 
-   * - file, whole run L
+   * - file, whole run M
      - bytes
      - SHA-256
    * - ``frc.gds``
-     - 129,658,400
-     - ``6db3fd0c6c065147cd66d48026e32024ece21f60a914493847404b19a4b117c7``
+     - 129,373,238
+     - ``b1904c2a7f87f726ff4cb785aeb2967aa229b9b1d91baba478ea432cf7c27d9d``
    * - ``frc.v``
-     - 12,011,352
-     - ``4c3101f0689a5913d7081711a4c8535489335a2b868835c672587fb261526f19``
+     - 12,003,554
+     - ``5ee40c5be096055bc8b9e7c9c1fb6afbb22c1b8202dd2d7a2f7048aabb4ae61d``
    * - ``frc_ss.spef``, ``frc_tt.spef``, ``frc_ff.spef``
-     - 163,997,702 each
-     - ``e3c4355079dddc8bb346a35fedb704bbb4500ff7bde0e7f01e2de6fc6d670544``
+     - 163,516,121 each
+     - ``ba69334b328c5e50a286ce38286e02ee6536b67aff3a04cfa64c2387a23655eb``
 
 The LEF has the block's pins as placed, an obstruction over the whole block on each of M1 to M7, and the supply pins ``VDD`` and ``VSS`` on the M9 straps. The supply pins are described under Power.
 
@@ -347,11 +347,11 @@ Checking the views
 
 ``make check-views`` places the block from its LEF in a parent whose ports carry the block's port names and lie on the parent's edge beside the block's pins, with the clocks entering at the parent's ports. At each corner it times that parent with the block's Liberty, and times the block flat from the hand-off netlist and SPEF, both under the parent's constraints (``checks/views/parent.sdc``: the core and APB clocks, the block's uncertainty and derate, and zero port delays). The wires between parent and block are left ideal, so both timings see the block alone. It compares the worst setup and hold slack from every input, the latest and earliest arrival at every output, and the clock insertion of both clocks without derate.
 
-Slacks must agree within 2 ps, because the model and the flat timing share every term of a slack but the block's own check. Arrivals and insertion must agree within 1% of the flat figure or 2 ps, whichever is larger, which leaves room for the model's interpolation between the load points of its tables and matches the 1% that sign-off allows between committed and rebuilt Liberty figures. A view that can't be read, a pin that is in one view and not the other, or a figure beyond its tolerance fails the check. ``make check-views-fails`` runs it on the SS Liberty with the setup arc of ``ls_valid`` moved 10 ps later, which must fail. In whole run L the check compared 4,974 figures, the worst 0.53 ps apart, and ended passed.
+Slacks must agree within 2 ps, because the model and the flat timing share every term of a slack but the block's own check. Arrivals and insertion must agree within 1% of the flat figure or 2 ps, whichever is larger, which leaves room for the model's interpolation between the load points of its tables and matches the 1% that sign-off allows between committed and rebuilt Liberty figures. A view that can't be read, a pin that is in one view and not the other, or a figure beyond its tolerance fails the check. ``make check-views-fails`` runs it on the SS Liberty with the setup arc of ``ls_valid`` moved 10 ps later, which must fail. In whole run L, on that run's views, the check compared 4,974 figures, the worst 0.53 ps apart, and ended passed.
 
 .. generated tables, begin
 
-The tables below are generated by ``make integration-tables`` from the views of whole run L (commit 8e11238, layout of the RTL freeze 364c8bf).
+The tables below are generated by ``make integration-tables`` from the views of whole run M (commit 57eb1d2, layout of commit 5e189a0).
 
 Pins
 ----
@@ -366,176 +366,186 @@ The block is 225.018 by 142.560 um. Positions are the pin centres in um from the
      - edge
      - layer
      - position
+   * - ``ls_data[67,34,30:27,25:24,22:8,5:2,0]``
+     - input
+     - west
+     - M4
+     - y 18.252 to 21.612, bits mixed
    * - ``ls_valid``
      - input
      - west
      - M4
-     - y 17.676
-   * - ``ls_data[117,115,105:102,100:97,95:86,84:72,70:67,65:64]``
+     - y 21.708
+   * - ``ls_data[127:124,122:118,116:84,82:68,66:35,33:31,26,23,7:6,1]``
      - input
      - west
      - M4
-     - y 19.308 to 25.260, bits mixed
+     - y 22.092 to 34.284, bits mixed
    * - ``ls_ready``
      - output
      - west
      - M4
-     - y 25.356
-   * - ``ls_data[127:118,116,114:106,101,96,85,71,66,63:62,60:52,48:46,43,41:39,36:34,31,23:22,20:19,17,15:0]``
+     - y 34.380
+   * - ``ls_data[123,117,83]``
      - input
      - west
      - M4
-     - y 25.740 to 37.644, bits mixed
-   * - ``ls_mask[3]``
+     - y 34.668 to 34.956, bits mixed
+   * - ``ls_mask[3:0]``
      - input
      - west
      - M4
-     - y 37.740
-   * - ``ls_data[61,51,18,16]``
+     - y 35.724 to 37.548, bits mixed
+   * - ``ls_quad[1:0]``
      - input
      - west
      - M4
-     - y 37.836 to 38.508, bits mixed
-   * - ``ls_mask[2:0]``
-     - input
-     - west
-     - M4
-     - y 38.604 to 38.796, bits mixed
-   * - ``ls_data[49,45,38:37,33:32,30:24,21]``
-     - input
-     - west
-     - M4
-     - y 38.892 to 44.268, bits mixed
-   * - ``ls_quad[0]``
-     - input
-     - west
-     - M4
-     - y 44.652
-   * - ``ls_data[50,44,42]``
-     - input
-     - west
-     - M4
-     - y 44.844 to 46.668, bits mixed
-   * - ``ls_quad[1]``
-     - input
-     - west
-     - M4
-     - y 46.956
+     - y 45.996 to 46.188
    * - ``ls_addr[25:0]``
      - input
      - west
      - M4
-     - y 78.156 to 91.980, bits mixed
-   * - ``l2rd_req_addr[25:4]``
-     - output
-     - north
-     - M5
-     - x 31.116 to 35.724, bits mixed
+     - y 85.644 to 107.820, bits mixed
    * - ``l2wr_valid``
      - output
      - north
      - M5
-     - x 42.540
-   * - ``l2rd_req_addr[3]``
+     - x 30.156
+   * - ``l2rd_req_addr[24,20,14:13,8,5:4]``
      - output
      - north
      - M5
-     - x 42.636
+     - x 35.820 to 36.492, bits mixed
+   * - ``l2rd_req_tag[1]``
+     - output
+     - north
+     - M5
+     - x 37.068
+   * - ``l2rd_req_addr[25,23:22,17:15,12:11,7:6]``
+     - output
+     - north
+     - M5
+     - x 37.644 to 40.908, bits mixed
+   * - ``l2rd_req_tag[0]``
+     - output
+     - north
+     - M5
+     - x 41.004
+   * - ``l2rd_req_addr[21,10]``
+     - output
+     - north
+     - M5
+     - x 41.484 to 41.580
+   * - ``l2rd_req_tag[4]``
+     - output
+     - north
+     - M5
+     - x 41.868
+   * - ``l2rd_req_addr[19:18,9,2]``
+     - output
+     - north
+     - M5
+     - x 41.964 to 42.828, bits mixed
+   * - ``l2rd_req_tag[2]``
+     - output
+     - north
+     - M5
+     - x 47.052
+   * - ``l2rd_req_addr[1:0]``
+     - output
+     - north
+     - M5
+     - x 47.148 to 47.244
    * - ``l2rd_req_tag[5,3]``
      - output
      - north
      - M5
-     - x 42.732 to 47.340
-   * - ``l2rd_req_addr[2:0]``
+     - x 47.340 to 47.436
+   * - ``l2rd_req_addr[3]``
      - output
      - north
      - M5
-     - x 47.436 to 51.564, bits mixed
-   * - ``l2rd_req_tag[4,2:0]``
-     - output
-     - north
-     - M5
-     - x 51.660 to 52.140, bits mixed
+     - x 47.532
    * - ``l2rd_req_valid``
      - output
      - north
      - M5
-     - x 56.460
+     - x 54.732
    * - ``l2rd_rsp_tag[2]``
      - input
      - north
      - M5
-     - x 57.036
-   * - ``l2rd_req_credit``
-     - input
-     - north
-     - M5
-     - x 57.612
-   * - ``l2rd_rsp_tag[3,1:0]``
-     - input
-     - north
-     - M5
-     - x 57.996 to 58.668
+     - x 54.828
    * - ``l2rd_rsp_valid``
      - input
      - north
      - M5
-     - x 58.764
-   * - ``l2rd_rsp_tag[5:4]``
+     - x 55.884
+   * - ``l2rd_req_credit``
      - input
      - north
      - M5
-     - x 59.244 to 59.340
-   * - ``l2wr_data[99]``
-     - output
+     - x 57.228
+   * - ``l2rd_rsp_tag[5:3]``
+     - input
      - north
      - M5
-     - x 59.916
-   * - ``l2wr_addr[25,19,11:10,6:4]``
-     - output
-     - north
-     - M5
-     - x 60.684 to 62.700, bits mixed
+     - x 57.324 to 57.516, bits mixed
    * - ``l2_link_up``
      - output
      - north
      - M5
-     - x 62.988
-   * - ``l2wr_addr[21:20,18:16,14,9:8,3]``
-     - output
+     - x 58.860
+   * - ``l2rd_rsp_tag[1:0]``
+     - input
      - north
      - M5
-     - x 63.660 to 66.924, bits mixed
+     - x 58.956 to 59.052
    * - ``l2wr_credit``
      - input
      - north
      - M5
-     - x 67.212
-   * - ``l2wr_addr[24:22,15,13,7]``
+     - x 61.356
+   * - ``l2wr_data[99]``
      - output
      - north
      - M5
-     - x 67.596 to 70.188, bits mixed
-   * - ``l2wr_data[13]``
+     - x 61.644
+   * - ``l2wr_addr[25:18,16:9,7:0]``
      - output
      - north
      - M5
-     - x 70.572
-   * - ``l2wr_addr[12,2:0]``
+     - x 65.484 to 75.372, bits mixed
+   * - ``l2wr_data[107]``
      - output
      - north
      - M5
-     - x 70.668 to 73.260, bits mixed
-   * - ``l2wr_data[255:100,98:14,12:0]``
+     - x 75.468
+   * - ``l2wr_addr[8]``
      - output
      - north
      - M5
-     - x 76.812 to 178.476, bits mixed
+     - x 76.236
+   * - ``l2wr_data[12:11,9]``
+     - output
+     - north
+     - M5
+     - x 76.332 to 76.908, bits mixed
+   * - ``l2wr_addr[17]``
+     - output
+     - north
+     - M5
+     - x 77.100
+   * - ``l2wr_data[255:108,106:100,98:13,10,8:0]``
+     - output
+     - north
+     - M5
+     - x 77.292 to 178.860, bits mixed
    * - ``l2rd_rsp_data[255:0]``
      - input
      - north
      - M5
-     - x 178.572 to 203.052, bits mixed
+     - x 178.956 to 203.436, bits mixed
    * - ``apb_pwdata[12:10]``
      - input
      - south
@@ -545,72 +555,67 @@ The block is 225.018 by 142.560 um. Positions are the pin centres in um from the
      - input
      - south
      - M5
-     - x 27.564
-   * - ``apb_penable``
-     - input
-     - south
-     - M5
-     - x 29.676
-   * - ``apb_psel``
-     - input
-     - south
-     - M5
-     - x 29.772
+     - x 19.884
    * - ``apb_pready``
      - output
      - south
      - M5
-     - x 30.252
+     - x 21.900
+   * - ``apb_psel``
+     - input
+     - south
+     - M5
+     - x 22.092
    * - ``apb_pslverr``
      - output
      - south
      - M5
-     - x 30.924
-   * - ``apb_paddr[11:6]``
+     - x 22.188
+   * - ``apb_penable``
      - input
      - south
      - M5
-     - x 32.172 to 33.516
-   * - ``apb_pwdata[0]``
+     - x 22.284
+   * - ``apb_paddr[10:6,1:0]``
      - input
      - south
      - M5
-     - x 34.380
-   * - ``apb_paddr[5:4,1:0]``
-     - input
-     - south
-     - M5
-     - x 34.956 to 35.820, bits mixed
+     - x 23.628 to 25.356, bits mixed
    * - ``apb_pwrite``
      - input
      - south
      - M5
-     - x 36.012
-   * - ``apb_paddr[3:2]``
+     - x 25.452
+   * - ``apb_paddr[11,5:2]``
      - input
      - south
      - M5
-     - x 36.108 to 36.204
-   * - ``rst_n``
+     - x 25.836 to 27.084, bits mixed
+   * - ``apb_pwdata[0]``
      - input
      - south
      - M5
-     - x 37.452
+     - x 27.180
    * - ``pclk``
      - input
      - south
      - M5
-     - x 37.836
+     - x 28.428
    * - ``apb_prdata[31:0]``
      - output
      - south
      - M5
-     - x 38.604 to 49.836, bits mixed
+     - x 29.580 to 39.084, bits mixed
+   * - ``rst_n``
+     - input
+     - south
+     - M5
+     - x 41.676
    * - ``scan_en``
      - input
      - south
      - M5
-     - x 102.540
+     - x 101.964
    * - ``clk``
      - input
      - south
@@ -620,7 +625,7 @@ The block is 225.018 by 142.560 um. Positions are the pin centres in um from the
      - output
      - south
      - M5
-     - x 119.244 to 120.684, bits mixed
+     - x 121.548 to 122.988, bits mixed
    * - ``apb_pwdata[31:13,9:1]``
      - input
      - south
@@ -652,65 +657,65 @@ Setup and hold at the inputs, worst over each group's pins (ps):
      - hold FF
    * - load-store write port
      - ``clk``
-     - 13.6
-     - -19.1
-     - -32.6
-     - 149.8
-     - 125.2
-     - 112.5
+     - 22.8
+     - -13.7
+     - -30.6
+     - 148.4
+     - 124.5
+     - 114.3
    * - L2 read request and return
      - ``clk``
-     - -0.7
-     - -28.4
-     - -38.8
-     - 126.6
-     - 110.8
-     - 104.8
+     - 24.4
+     - -12.9
+     - -29.0
+     - 118.8
+     - 106.8
+     - 101.8
    * - L2 write
      - ``clk``
-     - -12.7
-     - -33.0
-     - -42.0
-     - 105.2
-     - 96.7
-     - 94.9
+     - -10.1
+     - -31.7
+     - -40.9
+     - 102.5
+     - 95.6
+     - 94.5
    * - APB
      - ``pclk``
-     - 364.9
-     - 237.1
-     - 165.3
-     - -11.4
-     - -2.4
-     - 3.5
+     - 339.4
+     - 223.8
+     - 159.7
+     - -12.2
+     - -3.1
+     - 2.8
    * - scan
      - ``clk``
-     - 55.0
-     - 15.6
-     - -8.4
-     - 132.3
-     - 111.6
-     - 102.7
+     - 64.2
+     - 11.6
+     - -16.7
+     - 146.3
+     - 115.5
+     - 101.9
    * - scan
      - ``pclk``
-     - 202.2
-     - 127.3
-     - 85.7
-     - -120.0
-     - -78.5
-     - -50.0
+     - 143.2
+     - 98.8
+     - 73.0
+     - -84.4
+     - -60.3
+     - -41.9
    * - resets
      - ``clk``
-     - -142.8
-     - -117.4
-     - -101.0
+     - -131.5
+     - -112.0
+     - -101.1
      - 
      - 
      - 
    * - resets
      - ``pclk``
-     - 63.9
-     - 35.3
-     - 20.0
+     - 46.6
+     - 27.8
+     - 15.3
      - 
      - 
      - 
@@ -730,60 +735,60 @@ Clock to output, latest and earliest over each group's pins (ps):
      - early FF
    * - load-store write port
      - ``clk``
-     - 456.8
-     - 326.2
-     - 253.5
-     - 428.7
-     - 309.9
-     - 242.9
+     - 512.2
+     - 360.7
+     - 277.6
+     - 469.1
+     - 340.9
+     - 267.2
    * - L2 read request and return
      - ``clk``
-     - 505.9
-     - 355.5
-     - 272.5
-     - 393.1
-     - 287.7
-     - 227.6
+     - 511.0
+     - 358.7
+     - 274.7
+     - 385.1
+     - 282.3
+     - 224.8
    * - L2 write
      - ``clk``
-     - 579.9
-     - 407.0
-     - 309.5
-     - 380.9
-     - 275.7
-     - 215.8
+     - 590.3
+     - 420.2
+     - 325.8
+     - 379.4
+     - 276.3
+     - 218.4
    * - L2 link
      - ``clk``
-     - 515.3
-     - 363.7
-     - 280.0
-     - 473.1
-     - 342.7
-     - 268.4
+     - 461.3
+     - 331.0
+     - 258.9
+     - 433.1
+     - 313.8
+     - 247.2
    * - APB
      - ``pclk``
-     - 221.9
-     - 152.7
-     - 113.9
-     - 187.3
-     - 132.4
-     - 101.0
+     - 214.5
+     - 147.1
+     - 109.4
+     - 183.9
+     - 130.3
+     - 99.5
    * - scan
      - ``clk``
-     - 630.8
-     - 434.4
-     - 325.2
-     - 396.6
-     - 286.5
-     - 225.2
+     - 655.6
+     - 454.1
+     - 339.7
+     - 384.7
+     - 279.9
+     - 221.3
    * - scan
      - ``pclk``
-     - 223.9
-     - 156.9
-     - 118.2
-     - 218.0
-     - 153.1
-     - 115.6
+     - 231.1
+     - 162.1
+     - 122.6
+     - 227.0
+     - 158.9
+     - 120.1
 
 Clock insertion from the clock pin to the registers and SRAMs (ps):
 
@@ -798,28 +803,28 @@ Clock insertion from the clock pin to the registers and SRAMs (ps):
      - late TT
      - late FF
    * - ``clk``
-     - 221.4
-     - 168.6
-     - 138.0
-     - 273.5
-     - 208.2
-     - 173.0
+     - 218.5
+     - 166.1
+     - 137.1
+     - 276.0
+     - 209.3
+     - 173.3
    * - ``pclk``
-     - 50.8
-     - 40.3
-     - 34.2
-     - 59.2
-     - 45.5
-     - 37.8
+     - 48.5
+     - 38.6
+     - 32.8
+     - 56.8
+     - 44.0
+     - 36.9
 
 .. generated tables, end
 
 Known limitations
 -----------------
 
-The pending list holds one open item (``cells_util``), given here with whole run L's figures:
+The pending list holds one open item (``cells_util``), given here with whole run M's figures:
 
-* Cells against the plan. The layout has 89,137 placed cells, 1.78 times the planned 50,000, after the area recovery of release 1.1 (runs, Area recovery of release 1.1, which also says what limits the count). The project's own cell-count check fails. The outline was sized from the synthesized netlist of the RTL freeze, 80,147 cells with the nine SRAMs (``make synth``), and the die is larger than the plan's (Fellfield-FRC specification, Outline and RTL freeze). The specification's ceiling of 100,000 cells is met. Sign-off still reads the locked ``cells = 100000`` as the planned size and allows 1.5 times it, so its size check (79,966 cells counted in whole run L, buffers and ties aside) does not test the plan of 50,000.
+* Cells against the plan. The layout has 88,893 placed cells, 1.78 times the planned 50,000, after the area recovery of release 1.1 (runs, Area recovery of release 1.1, which also says what limits the count). The project's own cell-count check fails. The outline was sized from the synthesized netlist of the RTL freeze, 80,147 cells with the nine SRAMs (``make synth``). The final RTL synthesizes to 80,100 cells with the SRAMs and 80,091 without them. The die is larger than the plan's (Fellfield-FRC specification, Outline and RTL freeze). The specification's ceiling of 100,000 cells is met. Sign-off still reads the locked ``cells = 100000`` as the planned size and allows 1.5 times it, so its size check (79,955 cells counted in whole run M, buffers and ties aside) does not test the plan of 50,000.
 
 Clocks and timing:
 
@@ -835,7 +840,7 @@ Views:
 * The views check leaves the parent's wires ideal and unrouted. It shows that the LEF places and that its pins match the Liberty, not that a parent routes to them.
 * The models' pin capacitances, transition and capacitance limits, minimum period and pulse widths are not compared with flat timing.
 * The scan shift mode has no model, and its flat timing is left to the parent.
-* Sign-off's mean arrival of ``pclk`` at SS in whole run L (69.1 ps) lies 9.9 ps above the models' late ``pclk`` insertion at SS (59.2 ps). Sign-off times the clock ports with the constraints' driving cell (a BUFx2), and the models leave it out so that the parent's own driver counts instead. ``make clock-latency`` on run L's database and SS parasitics puts the late-derated mean arrival at the 59 ``pclk`` registers at 74.4 ps with the driving cell and 51.6 ps without it, and at the 16,545 ``clk`` registers at 256.6 and 249.3 ps, so the driving cell adds 22.8 ps to ``pclk`` and 7.3 ps to ``clk``. That is more than the gap. The rest follows from the different measures (sign-off's is a mean over the registers, the models' insertion is the latest over both edges), and was not split further. The parent's driver sees the pins' own capacitance (3.89 fF at ``pclk`` and 1.03 fF at ``clk`` in the SS model).
+* Sign-off's mean arrival of ``pclk`` at SS in whole run M (60.4 ps) lies 3.6 ps above the models' late ``pclk`` insertion at SS (56.8 ps). Sign-off times the clock ports with the constraints' driving cell (a BUFx2), and the models leave it out so that the parent's own driver counts instead. The effect of the driving cell was measured on run L's layout only, where the gap was 9.9 ps (69.1 against 59.2 ps). There ``make clock-latency`` on run L's database and SS parasitics put the late-derated mean arrival at the 59 ``pclk`` registers at 74.4 ps with the driving cell and 51.6 ps without it, and at the 16,545 ``clk`` registers at 256.6 and 249.3 ps, so the driving cell added 22.8 ps to ``pclk`` and 7.3 ps to ``clk``, more than that gap. The rest follows from the different measures (sign-off's is a mean over the registers, the models' insertion is the latest over both edges), and was not split further. The parent's driver sees the pins' own capacitance (2.69 fF at ``pclk`` and 1.39 fF at ``clk`` in the final SS model).
 * The SPEF names the port nets by the block's ports, so a flat timing inside a parent annotated 831 of them only in part (tried on whole run G's views). The block has not been timed flat inside a parent.
 * The views check runs in ``make signoff``, not in CI.
 
