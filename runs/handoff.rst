@@ -1,6 +1,45 @@
 Hand-off views
 ==============
 
+Release 1.1
+-----------
+
+``make handoff`` built the views of release 1.1's final layout (commit 5e189a0) in the working build, and the committed copies in ``views/`` are those (commit 8a03da6). Whole run M, ``make signoff`` from a fresh clone of commit 57eb1d2, rebuilds them and compares them in sign-off's ``rebuilt`` check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - bytes
+     - SHA-256 (files not committed)
+   * - GDS, headers dated 1970-01-01
+     - ``frc.gds``
+     - 129,373,238
+     - b1904c2a7f87f726ff4cb785aeb2967aa229b9b1d91baba478ea432cf7c27d9d
+   * - routed netlist
+     - ``frc.v``
+     - 12,003,554
+     - 5ee40c5be096055bc8b9e7c9c1fb6afbb22c1b8202dd2d7a2f7048aabb4ae61d
+   * - SPEF, SS, TT and FF (one RC, three equal files)
+     - ``frc_ss.spef``, ``frc_tt.spef``, ``frc_ff.spef``
+     - 163,516,121 each
+     - ba69334b328c5e50a286ce38286e02ee6536b67aff3a04cfa64c2387a23655eb
+   * - abstract LEF
+     - ``views/frc.lef``
+     - 141,557
+     -
+   * - Liberty SS, TT, FF
+     - ``views/frc_ss.lib``, ``frc_tt.lib``, ``frc_ff.lib``
+     - 2,212,658 / 2,235,849 / 2,243,542
+     -
+   * - Vt-mix count
+     - ``views/frc_vt_mix.txt``
+     - 213
+     -
+
+The GDS now repeats. Whole run L rebuilt the freeze layout in a fresh clone of commit 8e11238, and its GDS, netlist and SPEF had the SHA-256 sums of the working build of the same layout (GDS 6db3fd0c..., 129,658,400 bytes; netlist 4c3101f0...; SPEF e3c43550...), with the header dates of both GDS files set by the flow. Its ``rebuilt`` check found the seven committed views of that layout equal.
+
 Whole run K
 -----------
 
