@@ -18,7 +18,7 @@ Release 1.0 had 110,040 synthesized cells against about 50,000 planned, and the 
 * The GDS's header dates are set to ``SOURCE_DATE_EPOCH`` or 1970-01-01 after the merge, so a rebuild repeats byte for byte, and ``make compare-gds`` compares GDS files with the dates masked (runs: Repeatable GDS).
 * The encoder's unit bench runs in CI at 3, 5 and 9 lanes (``make unit-encoder``).
 
-The plan of the new encoder was reviewed before its RTL (Fellfield-FRC design review, Encoder pipeline of release 1.1). Its seven findings are closed in the specification, and the two on the depth of the passes and the error stage were resolved by registering the fit bits, which the first version of the RTL showed to be needed: its passes were 37.7 ps short at placement. The decoder and the packer were proved equal at their ports to release 1.0's (``make decoder-proof``, ``make packer-release-proofs``), the second where no subblock is wider than 8 bits. Release 1.0's encoder is proved to keep that bound, and release 1.1's proof of it was undecided at its 25-minute budget (``make packer-release-proofs`` on commit 5e189a0), so the packer's second change rests on that proof for release 1.0's encoder and on the bench for the new one.
+The plan of the new encoder was reviewed before its RTL (Fellfield-FRC design review, Encoder pipeline of release 1.1). Its seven findings are closed in the specification, and the two on the depth of the passes and the error stage were resolved by registering the fit bits, which the first version of the RTL showed to be needed: its passes were 37.7 ps short at placement. The final encoder was proved equal at its ports to release 1.0's at ``LANES`` = 3, 5 and 9 (``make encoder-equiv``, runs: Encoder of release 1.1 against release 1.0). The decoder and the packer were proved equal at their ports to release 1.0's (``make decoder-proof``, ``make packer-release-proofs``), the second where no subblock is wider than 8 bits. Release 1.0's encoder is proved to keep that bound, and release 1.1's proof of it was undecided at its 25-minute budget (``make packer-release-proofs`` on commit 5e189a0), so the packer's second change rests on that proof for release 1.0's encoder and on the bench for the new one.
 
 Figures of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -65,7 +65,7 @@ Open at release 1.1
 
 * Whole run M, on the layout of commit 5e189a0, and the release run with the release bars (``signoff run --release``) had not ended when these notes were written. Release 1.1 is not signed off until run M ends SIGNOFF PASS.
 * The design has 89,137 placed cells, 1.78 times the planned 50,000, and the project's own cell-count check fails (pending: cells_util), so ``make signoff`` exits 1 after sign-off's verdict. The ceiling of 100,000 cells is now met, and its pending row is removed. The locked ``cells = 100000`` is still read by sign-off as the planned size, which the specification gives as about 50,000.
-* The new encoder was proved equal to release 1.0's at its ports at ``LANES`` = 3, 5 and 9 in its first version, by a control part and a data window (runs: Encoder of release 1.1 against release 1.0). The proof of the final encoder, with its fit bits and their table, was running when these notes were written. The equivalence checker decided none of the three units against release 1.0, and the open tools' proofs of record are named above.
+* The equivalence checker decided none of the three units against release 1.0, so the proofs of record are the open tools' (``make decoder-proof``, ``make packer-release-proofs``, ``make encoder-equiv``). The encoder's rests on a split into a control part and a data window, whose joining argument is written in its record and not machine-checked.
 * Two of the three survivors of the default mutant draw, the encoder's fit and error gates held open, are argued to change no port and were not proved. The third, the packer's ``idle`` held at 1, is a miss of the locked bench that the encoder's unit bench catches (Fellfield-FRC verification, Release 1.1).
 * Release 1.0's open items stand unless listed above as closed: the plan's placed clock trunk is not built, the SRAMs are black boxes with typical-only views, glitch power is left out, the DRC deck runs on a sample of windows, the APB inputs are not flopped at the pin, and the weaknesses in the integration notes and the verification document.
 

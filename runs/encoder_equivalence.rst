@@ -18,7 +18,13 @@ The miter ``checks/encoder_equiv/encoder_equiv_miter.sv`` drives both encoders f
 Results
 -------
 
-The proofs below ran on the first version of release 1.1's encoder (commit f9ef595). The final encoder registers fit bits in its passes (commit d885614) and reads them from a table of sixteen widths (commit 5e189a0), with the same ports. ``make encoder-equiv`` on the final RTL (commit 7ab128b) was running when this record was written, so the final encoder is not yet proved against release 1.0, and the bad input was brought to the final error unit (``.fit_widths`` shifted up one width, so that its errors are taken one bit above the cap).
+The final encoder registers fit bits in its passes (commit d885614) and reads them from a table of sixteen widths (commit 5e189a0), with the same ports. ``make encoder-equiv`` on the final RTL (commit 1374620, the encoder of 5e189a0), three proofs side by side on one thread each beside a whole sign-off run, printed::
+
+   LANES=3: PROVED (control by pdr, data by the window, 1844 s)
+   LANES=5: PROVED (control by pdr, data by the window, 2402 s)
+   LANES=9: PROVED (control by pdr, data by the window, 2518 s)
+
+The bad input was brought to the final error unit (``.fit_widths`` shifted up one width, so that its errors are taken one bit above the cap), and ``make encoder-equiv-fails`` refuted it: ``LANES=5: REFUTED (enc_extra differ in cycle 9, ..., 243 s)``. The tables below are of the first version of the new encoder (commit f9ef595), on which the split was developed.
 
 
 ``make encoder-equiv`` runs one proof for each ``LANES`` value, side by side on one thread each, and fails unless all three print PROVED. On commit 83651c0 it passed in 2,781 s::
