@@ -18,7 +18,7 @@ Release 1.0 had 110,040 synthesized cells against about 50,000 planned, and the 
 * The GDS's header dates are set to ``SOURCE_DATE_EPOCH`` or 1970-01-01 after the merge, so a rebuild repeats byte for byte, and ``make compare-gds`` compares GDS files with the dates masked (runs: Repeatable GDS).
 * The encoder's unit bench runs in CI at 3, 5 and 9 lanes (``make unit-encoder``).
 
-The plan of the new encoder was reviewed before its RTL (Fellfield-FRC design review, Encoder pipeline of release 1.1). Its seven findings are closed in the specification, and the two on the depth of the passes and the error stage were resolved by registering the fit bits, which the first version of the RTL showed to be needed: its passes were 37.7 ps short at placement. The final encoder was proved equal at its ports to release 1.0's at ``LANES`` = 3, 5 and 9 (``make encoder-equiv``, runs: Encoder of release 1.1 against release 1.0). The decoder and the packer were proved equal at their ports to release 1.0's (``make decoder-proof``, ``make packer-release-proofs``), the second where no subblock is wider than 8 bits. Release 1.0's encoder is proved to keep that bound, and release 1.1's proof of it was undecided at its 25-minute budget (``make packer-release-proofs`` on commit 5e189a0), so the packer's second change rests on that proof for release 1.0's encoder and on the bench for the new one.
+The plan of the new encoder was reviewed before its RTL (Fellfield-FRC design review, Encoder pipeline of release 1.1). Its seven findings are closed in the specification, and the two on the depth of the passes and the error stage were resolved by registering the fit bits, which the first version of the RTL showed to be needed: its passes were 37.7 ps short at placement. The final encoder was proved equal at its ports to release 1.0's at ``LANES`` = 3, 5 and 9 (``make encoder-equiv``, runs: Encoder of release 1.1 against release 1.0). The decoder and the packer were proved equal at their ports to release 1.0's (``make decoder-proof``, ``make packer-release-proofs``), the second where no subblock is wider than 8 bits. Release 1.0's encoder is proved to keep that bound. The direct proof for release 1.1's encoder was undecided at its 25-minute budget, so ``make packer-release-proofs`` fails, but the bound follows from the proof that the new encoder's ports, ``enc_width`` among them, equal release 1.0's whenever ``enc_valid`` is high.
 
 Figures of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~

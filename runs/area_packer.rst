@@ -216,4 +216,4 @@ The layout was not rebuilt, so placement, timing after the clock tree and routin
 On release 1.1's encoder
 ------------------------
 
-The proofs above ran on release 1.0's encoder. ``make packer-release-proofs`` on commit 5e189a0, with release 1.1's encoder, proved the packer again (297 s), but the proof that the new encoder gives no subblock more than 8 bits ended without a result at its 25-minute budget (``encoder_range: UNDECIDED``), so the target fails. The packer's second change rests, for release 1.1, on that bound, which the bench's scoreboard and the encoder's unit bench check on every block they write, and which would follow from a proof of the new encoder against release 1.0's.
+The proofs above ran on release 1.0's encoder. ``make packer-release-proofs`` on commit 5e189a0, with release 1.1's encoder, proved the packer again (297 s), but the proof that the new encoder gives no subblock more than 8 bits ended without a result at its 25-minute budget (``encoder_range: UNDECIDED``), so the target fails. The packer's second change rests, for release 1.1, on that bound. It follows from the proof that release 1.1's encoder equals release 1.0's at its ports whenever ``enc_valid`` is high (runs, Encoder of release 1.1 against release 1.0), together with the bound proved for release 1.0's encoder above.
