@@ -3,9 +3,9 @@ Integration notes
 
 ``frc`` is one hard macro for each shader core, twelve in the GPU. It is handed over as GDS, an abstract LEF, Liberty at SS, TT and FF, the routed netlist, SPEF at each corner, the SDC of each mode and the count of cells per Vt flavour, all built by ``make handoff`` from the routed database. The ports, registers and protocol rules are in the interface description (Fellfield-FRC interface).
 
-These notes describe release 1.1. Their figures are of whole run M, ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 57eb1d2, on the layout of commit 5e189a0, and each names the run or the check that gave it. Whole run L, the same command on commit 8e11238 with the layout of the RTL freeze (commit 364c8bf), preceded it. The RTL changed once after the freeze, at commit 5e189a0, where the encoder's error unit reads its fit bits from a table of 16 entries. That change adds one register and brings the synthesized netlist to 80,100 cells with the nine SRAMs, so run M's layout differs slightly from run L's. Figures that are known only for run L's layout name run L. Whole run M had not ended when these notes were written, and the figures given for it are those of sign-off's layout checks, run separately on the same routed database. In release 1.1 the encoder, the decoder and the packer were rewritten to recover area (runs, Area recovery of release 1.1), and the die is 225.018 by 142.56 um. The flow is release 1.0's, with the tree builder's own clock tree from the port, scan chains ordered by clock leaf once the tree stands, and a routed stage that recovers leakage and repairs hold on extracted wires (Fellfield-FRC floorplan, Clock structure, Routed stage and Scan). Release 1.0's figures, of whole run K, are in these notes as of commit d4ff3cd.
+These notes describe release 1.1. Their figures are of whole run M, ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 57eb1d2, on the layout of commit 5e189a0, and each names the run or the check that gave it. Whole run L, the same command on commit 8e11238 with the layout of the RTL freeze (commit 364c8bf), preceded it. The RTL changed once after the freeze, at commit 5e189a0, where the encoder's error unit reads its fit bits from a table of 16 entries. That change adds one register and brings the synthesized netlist to 80,100 cells with the nine SRAMs, so run M's layout differs slightly from run L's. Figures that are known only for run L's layout name run L. The figures given for run M are those of sign-off's layout checks, run separately on the same routed database. In release 1.1 the encoder, the decoder and the packer were rewritten to recover area (runs, Area recovery of release 1.1), and the die is 225.018 by 142.56 um. The flow is release 1.0's, with the tree builder's own clock tree from the port, scan chains ordered by clock leaf once the tree stands, and a routed stage that recovers leakage and repairs hold on extracted wires (Fellfield-FRC floorplan, Clock structure, Routed stage and Scan). Release 1.0's figures, of whole run K, are in these notes as of commit d4ff3cd.
 
-Whole run L's sign-off verdict is SIGNOFF FAIL, on the faults check alone: two of the design's six fault inputs were still written for release 1.0 and were brought to release 1.1 afterwards, and every check of the layout passed (runs: Sign-off runs, Release 1.1: whole run L). The project's own cell-count check fails on run L's layout, so ``make signoff`` ends with an error after the sign-off verdict, and the item stands with the other open ones at the end, under Known limitations.
+Whole run M ends SIGNOFF PASS with 30 checks passed, faults and the committed views included (runs: Sign-off runs, Release 1.1: whole run M). Whole run L on the freeze layout before it failed only the faults check, on two fault inputs still written for release 1.0. The project's own cell-count check fails on run M's layout, so ``make signoff`` ends with an error after the sign-off verdict, and the item stands with the other open ones at the end, under Known limitations.
 
 Obligations of the L2 slice
 ---------------------------
@@ -81,23 +81,23 @@ The parent balances its clock to that mean. Its clock must reach the block's ``c
      - 0.6
      - 0.7
      - sign-off, whole run M
-   * - latest ``clk`` sink (registers 229 to 255, SRAMs 226 to 231)
-     - 255
+   * - latest ``clk`` sink (registers 226 to 256, SRAMs 226 to 248)
+     - 256
      - not measured
      - not measured
-     - own clock-tree check, run L's layout
+     - own clock-tree check, whole run M
    * - ``clk`` skew at the registers
-     - 25
+     - 29
      - not measured
      - not measured
-     - own clock-tree check, run L's layout
+     - own clock-tree check, whole run M
    * - worst hold slack at the registers and SRAMs, both modes
      - +33.0
      - +20.4
      - +12.9
      - sign-off, whole run M
 
-The own clock-tree check reads the extracted routed database at SS only, and its figures above are of run L's layout. It holds both of the specification's limits, and it counts 744 port registers of ``clk``, within 15 ps of a mean of 240 ps. Sign-off's own limit on the port registers is 5% of the period (45.5 ps), and it does not check the insertion cap.
+The own clock-tree check reads the extracted routed database at SS only, and its figures above are of whole run M. It holds both of the specification's limits, and it counts 744 port registers of ``clk``, within 13 ps of a mean of 239 ps. Sign-off's own limit on the port registers is 5% of the period (45.5 ps), and it does not check the insertion cap.
 
 The worst hold path at every corner, in both modes, is a scan shift path that ends on the scan input of a flop. In whole run M it runs from ``u_decoder.g_subblock[15].g_later.offset[6]`` to ``u_decoder.g_subblock[15].g_later.offset[5]`` at SS, from ``u_readmerge.decode_data[59]`` to ``u_readmerge.decode_data[58]`` at TT, and from ``u_encoder.need[50]`` to ``u_encoder.need[51]`` at FF. The routed stage repaired hold to 11 ps, so a parent that times the block flat with a larger derate than the block's 5% can read such a path negative.
 
@@ -227,7 +227,7 @@ The block has full scan in 16 chains, stitched by placement (Fellfield-FRC speci
      - 59
      - inverted
 
-The chains hold all 16,572 flops. The scan flop has only an inverting output, so every link of a chain inverts. A bit taken in at an edge reaches ``scan_out`` after N - 1 further edges in a chain of N flops, inverted when N is odd. The buffers at the scan pins do not invert. The lengths are those of the flow's chain report. The project's scan shift simulation shifts every chain of the routed netlist at 10 ns. In whole run L, on that run's netlist, it checked 2,101 bits at the scan outputs with 0 errors.
+The chains hold all 16,572 flops. The scan flop has only an inverting output, so every link of a chain inverts. A bit taken in at an edge reaches ``scan_out`` after N - 1 further edges in a chain of N flops, inverted when N is odd. The buffers at the scan pins do not invert. The lengths are those of the flow's chain report. The project's scan shift simulation shifts every chain of the routed netlist at 10 ns. In whole run M it checked 2,100 bits at the scan outputs with 0 errors.
 
 In shift mode both clocks run at 10 ns, ``scan_en`` is held at 1 and both resets at 1. The shift-mode constraints are:
 
@@ -347,7 +347,7 @@ Checking the views
 
 ``make check-views`` places the block from its LEF in a parent whose ports carry the block's port names and lie on the parent's edge beside the block's pins, with the clocks entering at the parent's ports. At each corner it times that parent with the block's Liberty, and times the block flat from the hand-off netlist and SPEF, both under the parent's constraints (``checks/views/parent.sdc``: the core and APB clocks, the block's uncertainty and derate, and zero port delays). The wires between parent and block are left ideal, so both timings see the block alone. It compares the worst setup and hold slack from every input, the latest and earliest arrival at every output, and the clock insertion of both clocks without derate.
 
-Slacks must agree within 2 ps, because the model and the flat timing share every term of a slack but the block's own check. Arrivals and insertion must agree within 1% of the flat figure or 2 ps, whichever is larger, which leaves room for the model's interpolation between the load points of its tables and matches the 1% that sign-off allows between committed and rebuilt Liberty figures. A view that can't be read, a pin that is in one view and not the other, or a figure beyond its tolerance fails the check. ``make check-views-fails`` runs it on the SS Liberty with the setup arc of ``ls_valid`` moved 10 ps later, which must fail. In whole run L, on that run's views, the check compared 4,974 figures, the worst 0.53 ps apart, and ended passed.
+Slacks must agree within 2 ps, because the model and the flat timing share every term of a slack but the block's own check. Arrivals and insertion must agree within 1% of the flat figure or 2 ps, whichever is larger, which leaves room for the model's interpolation between the load points of its tables and matches the 1% that sign-off allows between committed and rebuilt Liberty figures. A view that can't be read, a pin that is in one view and not the other, or a figure beyond its tolerance fails the check. ``make check-views-fails`` runs it on the SS Liberty with the setup arc of ``ls_valid`` moved 10 ps later, which must fail. In whole run M the check compared 4,974 figures, the worst 0.49 ps apart, and passed.
 
 .. generated tables, begin
 
@@ -848,12 +848,12 @@ Power and layout:
 
 * The drop is static only, with the supplies ideal at the feed points. No dynamic drop was computed.
 * The SRAMs' power is their Liberty power and 3 mW each, and the activity has no glitches, so the power and the drop are estimates (Power).
-* The DRC deck runs on a sample of the die's windows in each draw, and the part of the die that no draw covers is not checked by the deck. Whole run L's draw covered 69 of the die's 345 windows and passed. Its 96,812 markers in the 12 rule classes that stock blocks break too are not judged.
+* The DRC deck runs on a sample of the die's windows in each draw, and the part of the die that no draw covers is not checked by the deck. Whole run M's draw covered 69 of the die's 345 windows and passed. Its 95,564 markers in the 12 rule classes that stock blocks break too are not judged.
 * The SRAMs are black boxes at DRC and LVS.
 
 Verification (Fellfield-FRC verification, Limits of the bench):
 
-* Whole run L's mutant draw caught 28 of 30 mutants over all modules and 19 of 20 in control logic. The default draw on the frozen RTL caught 28 of 30 and 19 of 20, and its three survivors are misses of the testbench: the packer's ``idle`` held at 1, and the reset terms of the encoder's second-pass fit gate and of its error gate stuck at 1 (Fellfield-FRC verification, Release 1.1). The encoder's unit bench catches the first. For the other two the verification document gives the reason why the testbench cannot see them, and that reason was not proved.
+* Whole run M's mutant draw caught 27 of 30 mutants over all modules and 19 of 20 in control logic, with one survivor more than the default draw, in the error unit's compressor (Fellfield-FRC verification, Release 1.1). The default draw on the frozen RTL caught 28 of 30 and 19 of 20, and its three survivors are misses of the testbench: the packer's ``idle`` held at 1, and the reset terms of the encoder's second-pass fit gate and of its error gate stuck at 1 (Fellfield-FRC verification, Release 1.1). The encoder's unit bench catches the first. For the other two the verification document gives the reason why the testbench cannot see them, and that reason was not proved.
 * The errors at the cap are seen only through the extra flags, and ``test=encoder`` probes one residual at a time, so a fault in one texel cell of the error unit is found only for the residuals probed.
 * Eviction order and the LRU choice are checked only through the data and the order of copies of one address. The round-robin between full and merged blocks is checked only in the directed run, against a run of three blocks of one kind.
 * The testbench's bound of four ``clk`` edges on a read's answer rests on the synchronizer depth of the RTL, which the specification does not state. The first cycle in which an APB transfer executes after a core reset is bounded, not checked (Resets).

@@ -4,7 +4,7 @@ Fellfield-FRC release notes
 Release 1.1
 -----------
 
-Release 1.1 recovers the block's area at its cause and shrinks the outline to what 53% starting utilization then gives. Its RTL is frozen at commit 364c8bf, with one later change for the equivalence report (commit 5e189a0). Its figures are those of whole run L, ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 8e11238 on the layout of the RTL freeze, which passed every check of the layout and failed the faults check on two fault inputs still written for release 1.0 (Sign-off runs, Release 1.1: whole run L). Both inputs were brought to release 1.1. Whole run M, the same command on commit 57eb1d2 with the later change, was running when these notes were written. The testbench, the reference model and the bench's four case files are locked at release 1.0's and did not change.
+Release 1.1 recovers the block's area at its cause and shrinks the outline to what 53% starting utilization then gives. Its RTL is frozen at commit 364c8bf, with one later change for the equivalence report (commit 5e189a0). Its figures are those of whole run M, ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 57eb1d2, which ends SIGNOFF PASS with 30 checks passed, faults and the committed views included (Sign-off runs, Release 1.1: whole run M). Whole run L on the layout of the RTL freeze came before it, passed every check of the layout and failed the faults check on two fault inputs still written for release 1.0. The testbench, the reference model and the bench's four case files are locked at release 1.0's and did not change.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -28,45 +28,48 @@ Figures of release 1.1
 
    * - figure
      - release 1.0, whole run K
-     - release 1.1, whole run L
+     - release 1.1, whole run M
    * - synthesized cells
      - 110,040
-     - 80,147
+     - 80,100
    * - placed cells
      - 123,003
-     - 89,137
+     - 88,893
    * - die (um2)
      - 41,570.5
      - 32,078.6
    * - setup at SS, functional mode (ps)
      - +27.3
-     - +31.3
+     - +23.6
    * - hold at FF, both modes (ps)
      - +13.1
-     - +13.1
+     - +12.9
    * - clock skew at the registers at SS (ps)
      - 31.4
-     - 26.5
+     - 30.3
    * - clock power at TT (mW)
      - 6.43
-     - 4.70
+     - 5.02
    * - leakage at TT (mW)
      - 1.24
-     - 1.22
+     - 1.23
    * - power at TT on the workload (mW)
      - 107.9
-     - 99.8
+     - 100.1
    * - static drop, VDD / VSS
      - 1.80% / 1.24%
      - 1.82% / 1.65%
+   * - mutants, all and control
+     - 30 of 30, 20 of 20
+     - 27 of 30, 19 of 20
 
 Open at release 1.1
 ~~~~~~~~~~~~~~~~~~~
 
-* Whole run M, on the layout of commit 5e189a0, and the release run with the release bars (``signoff run --release``) had not ended when these notes were written. Release 1.1 is not signed off until run M ends SIGNOFF PASS.
-* The design has 89,137 placed cells, 1.78 times the planned 50,000, and the project's own cell-count check fails (pending: cells_util), so ``make signoff`` exits 1 after sign-off's verdict. The ceiling of 100,000 cells is now met, and its pending row is removed. The locked ``cells = 100000`` is still read by sign-off as the planned size, which the specification gives as about 50,000.
+* The release run with the release bars (``signoff run --release``) has not been made on run M's layout.
+* The design has 88,893 placed cells, 1.78 times the planned 50,000, and the project's own cell-count check fails (pending: cells_util), so ``make signoff`` exits 1 after sign-off's verdict. The ceiling of 100,000 cells is now met, and its pending row is removed. The locked ``cells = 100000`` is still read by sign-off as the planned size, which the specification gives as about 50,000.
 * The equivalence checker decided none of the three units against release 1.0, so the proofs of record are the open tools' (``make decoder-proof``, ``make packer-release-proofs``, ``make encoder-equiv``). The encoder's rests on a split into a control part and a data window, whose joining argument is written in its record and not machine-checked.
-* Two of the three survivors of the default mutant draw, the encoder's fit and error gates held open, are argued to change no port and were not proved. The third, the packer's ``idle`` held at 1, is a miss of the locked bench that the encoder's unit bench catches (Fellfield-FRC verification, Release 1.1).
+* Run M's mutant draw left four survivors. Three, the encoder's fit and error gates held open and one carry bit of the error unit's compressor, are argued to change no port and were not proved. The fourth, the packer's ``idle`` held at 1, is a miss of the locked bench that the encoder's unit bench catches (Fellfield-FRC verification, Release 1.1).
 * Release 1.0's open items stand unless listed above as closed: the plan's placed clock trunk is not built, the SRAMs are black boxes with typical-only views, glitch power is left out, the DRC deck runs on a sample of windows, the APB inputs are not flopped at the pin, and the weaknesses in the integration notes and the verification document.
 
 Rebuilding every view of release 1.1

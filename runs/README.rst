@@ -286,7 +286,7 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      - 53.1% / 56.0%
      - Sign-off runs, Release 1.1: whole run L
    * - commit 5e189a0, error unit read without an unknown
-     - routed, GDS; strict equivalence proof passes; whole run M on commit 57eb1d2 running
+     - routed, GDS; strict equivalence proof passes
      - -74.4 placed, +12.8 routed (flow)
      - -0.63 placed
      - +19.5 placed, +13.4 routed (flow)
@@ -294,6 +294,15 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      - 0
      - 53.1% / 55%
      - Sign-off runs, Release 1.1: whole run L
+   * - whole run M, commit 57eb1d2 (layout of 5e189a0), fresh clone
+     - sign-off, SIGNOFF PASS (30 checks, faults and views included)
+     - +23.6
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 53.0% / 55.9%
+     - Sign-off runs, Release 1.1: whole run M
 
 The hand-off views built from whole run G's database, and their check against flat timing, are recorded in Hand-off views, and those of whole run K there too.
 

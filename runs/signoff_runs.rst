@@ -597,7 +597,89 @@ Every check of the layout passed. Two of the design's six faults did not, becaus
 
 The rtl check's note names the decoder's new offset registers, whose correspondence sign-off settled by simulation and not by proof; the decoder's own proof against release 1.0 covers them (``make decoder-proof``).
 
-The own equivalence proof of CI, in which an unknown of the RTL must be matched, stayed undecided on this RTL at its budget, twice, and also with registers without a reset chosen after the reset. Synthesis had warned that the error unit's read of the fit bits can pass the end of the nine, which the RTL then gives as an unknown, although a guard masks it. With an unknown of the RTL allowed any value the same proof passed in under a minute. The error unit now reads the fit bits from a table of sixteen widths (commit 5e189a0), synthesis gives no warning, and the strict proof passes again (RTL against synthesized netlist and synthesized against placed, both equivalent). The change adds one flop and moves the block to 80,100 synthesized cells, so it needs a layout and a whole run of its own. Its views are committed (commit 8a03da6).
+The own equivalence proof of CI, in which an unknown of the RTL must be matched, stayed undecided on this RTL at its budget, twice, and also with registers without a reset chosen after the reset. Synthesis had warned that the error unit's read of the fit bits can pass the end of the nine, which the RTL then gives as an unknown, although a guard masks it. With an unknown of the RTL allowed any value the same proof passed in under a minute. The error unit now reads the fit bits from a table of sixteen widths (commit 5e189a0), synthesis gives no warning, and the strict proof passes again (RTL against synthesized netlist and synthesized against placed, both equivalent). The change adds one flop and moves the block to 80,100 synthesized cells, so it needed a layout and a whole run of its own, run M below. Its views are committed (commit 8a03da6).
+
+Release 1.1: whole run M
+------------------------
+
+Run M is the whole run of release 1.1's final layout, the RTL freeze with the error unit's table of fit bits (commit 5e189a0), and of the fault inputs brought to release 1.1. ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` ran from a fresh clone of commit 57eb1d2 in 111 minutes of wall time, beside other work on the machine, and rewrote ``runs/signoff.csv``. The clone's rebuilt views equal the committed ones (``rebuilt`` 7 of 7).
+
+::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      7 of 7 items passed, 3 s
+   PASS  lvs          7 of 7 items passed, 299 s
+   PASS  equiv        6 of 6 items passed, 662 s
+   PASS  slack        36 of 36 items passed, 1479 s
+   PASS  rtl          7 of 7 items passed, 2072 s
+           note: not a full proof: 65 of 51485 compare points rest on 20000 random cycles
+                 (u_decoder.g_subblock[10].g_later.offset[2] ... )
+   PASS  clocks       16 of 16 items passed, 2754 s
+   PASS  bench        16 of 16 items passed, 3177 s
+   PASS  coverage     3 of 3 items passed, 3177 s
+   PASS  power        4 of 4 items passed, 3409 s
+   PASS  routing      6 of 6 items passed, 3496 s
+   PASS  ir           2 of 2 items passed, 3640 s
+   PASS  gatesim      24 of 24 items passed, 4599 s
+   PASS  drc          3 of 3 items passed, 4627 s
+           note: the deck ran on 69 of the die's 345 windows; --seed draws others
+           note: 95564 markers lie in 12 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 4838 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 1085 s
+   SIGNOFF PASS frc: 30 passed; not applicable: frozen, antenna, levels, record
+
+   CHECK xprop PASS 0 unknown in 856 samples (3 core and 2 APB resets, 18 reads, 19 blocks written), 0 blocks with
+         unknown data, 0 errors, clock gates: 33 bound, 33 idle through a reset, 0 short of pulses
+   CHECK scan_shift PASS 16 chains, 16572 scan flops, 59 to 1102 long, 2100 bits checked, 0 errors
+   CHECK vt_mix PASS SLVT 2.7% (2375), LVT 7.7% (6839), RVT 89.6% (79679) of 88893 cells, ...
+   CHECK clock_tree PASS clk: insertion 256 ps (registers 226 to 256, SRAMs 226 to 248 ps), skew 29 ps, 744 port
+         registers within 13 ps of the mean 239 ps; pclk: insertion 61 ps ..., parasitics extracted
+   CHECK cells_util FAIL 88893 placed cells, 1.78 times the planned 50000, utilization 53.0% at the first floorplan
+   CHECK views PASS LEF and Liberty at SS TT FF agree with flat timing, 4974 figures, worst 0.49 ps
+
+``make signoff`` exited 1, because the own cell-count check fails (pending: cells_util).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - run L, SS / TT / FF
+     - run M, SS / TT / FF
+   * - setup, functional mode (ps)
+     - +31.3 / +192.9 / +261.0
+     - +23.6 / +179.2 / +244.3
+   * - setup, shift mode (ns)
+     - +5.55 / +5.69 / +5.77
+     - +5.53 / +5.68 / +5.77
+   * - hold, both modes (ps)
+     - +31.6 / +20.5 / +13.1
+     - +33.0 / +20.4 / +12.9
+   * - skew at the registers, SS (ps)
+     - 26.5
+     - 30.3
+   * - power at TT on the workload (mW)
+     - 99.8
+     - 100.1
+   * - clock power at TT (mW)
+     - 4.70
+     - 5.02
+   * - leakage at TT (mW)
+     - 1.22
+     - 1.23
+   * - static drop, VDD / VSS
+     - 1.82% / 1.65%
+     - 1.82% / 1.65%
+   * - placed cells
+     - 89,137
+     - 88,893
+   * - mutants, all and control
+     - 28 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+
+The worst setup path at SS moved to the decoder's first stage, which sums the sixteen subblock offsets from the header: placed, before the clock tree's repair, it missed by 74 ps, and the routed design meets it with 23.6 ps at sign-off. The mutant draw differs from run L's because the RTL differs by the error unit's table; its survivors are in the verification document (Release 1.1).
+
+The release run with the release bars (``signoff run --release``) was not made on run M's layout in this session.
 
 Not checked, or left open
 -------------------------

@@ -2,42 +2,42 @@
 
 Fellfield-FRC is the fixed-rate compression encoder in the load-store path of a mobile GPU's shader core. It gathers storage-image writes of 2x2 RGBA8 quads into 4x4 blocks, compresses every block to 256 bits and writes it to L2, merging partly written blocks with their old compressed copy first. The block is one flat ASAP7 hard macro, `frc`, clocked at 1.1 GHz (909 ps), with eight 64x64 two-port register files as the block store and one 64x256 SRAM as the L2 return buffer.
 
-**Release 1.1** recovers area at its cause. The encoder's cost lanes now score only the bits that each candidate width uses, and one error unit computes the error of each subblock at the cap once the cap is known, where each of release 1.0's five lanes computed it at its own width and all but one result was dropped. The decoder and the packer were read against their function and lost what it does not need. The block fell from 110,040 to 80,100 synthesized cells, and the die, derived again at 53% utilization, from 41,570.5 to 32,078.6 um2, with the ports, function and cycle timing unchanged (runs: Area recovery of release 1.1). Whole run L, `make signoff SIGNOFF_ARGS=--record` from a fresh clone on the layout of the RTL freeze, passed every check of the layout, the bench, coverage and mutants, and failed the faults check on two fault inputs still written for release 1.0 (Sign-off runs, Release 1.1: whole run L). Those were brought to release 1.1, and the error unit was changed to read its fit bits without an unknown, which the strict equivalence proof of CI needs. Whole run M, the same command on commit 57eb1d2 and its layout, was running when this page was written. The project's own cell-count check still fails, at 1.78 times the planned 50,000 cells, so `make signoff` exits 1 after the sign-off verdict while that item stays open. The release notes (Fellfield-FRC release notes) list what is closed and open.
+**Release 1.1** recovers area at its cause. The encoder's cost lanes now score only the bits that each candidate width uses, and one error unit computes the error of each subblock at the cap once the cap is known, where each of release 1.0's five lanes computed it at its own width and all but one result was dropped. The decoder and the packer were read against their function and lost what it does not need. The block fell from 110,040 to 80,100 synthesized cells, and the die, derived again at 53% utilization, from 41,570.5 to 32,078.6 um2, with the ports, function and cycle timing unchanged (runs: Area recovery of release 1.1). Whole run M, `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 57eb1d2, ends SIGNOFF PASS with 30 checks passed, faults and the committed views included, on the final layout (Sign-off runs, Release 1.1: whole run M). It follows whole run L on the layout of the RTL freeze, which passed every check of the layout and failed the faults check on two fault inputs still written for release 1.0, and a change of the error unit that removed an unknown of the RTL, which the strict equivalence proof of CI needs. The project's own cell-count check still fails, at 1.78 times the planned 50,000 cells, so `make signoff` exits 1 after the sign-off verdict while that item stays open. The release notes (Fellfield-FRC release notes) list what is closed and open.
 
 **Release 1.0** is commit d4ff3cd. Its whole run K and release run end SIGNOFF PASS on a die of 256.608 by 162.0 um (Sign-off runs, Whole run K and Release run). It is rebuilt from a checkout of that commit with `make gds`, `make handoff` and `make signoff SIGNOFF_JOBS=4`. Sign-off's lock check then fails, because the locked limits and bench have moved on since that commit.
 
 ![routed frc: units in colour, SRAMs, M8 and M9 straps, top of the clock tree](doc/frc_layout.png)
 
-The picture is the routed layout of commit 5e189a0 drawn with the signal layers off (encoder green, packer yellow, decoder cyan, read-merge magenta, eviction red, gather dark green, block store blue), under the M8 and M9 supply straps, with the top of the clock tree and the pins highlighted. The placed units alone are drawn in the same folder (`doc/`), and the trunk of the earlier run G too.
+The picture is run M's routed layout (commit 5e189a0) drawn with the signal layers off (encoder green, packer yellow, decoder cyan, read-merge magenta, eviction red, gather dark green, block store blue), under the M8 and M9 supply straps, with the top of the clock tree and the pins highlighted. The placed units alone are drawn in the same folder (`doc/`), and the trunk of the earlier run G too.
 
 ## Targets and results
 
-Every figure is from sign-off's report of the run named in its column head, unless the row names an own check: whole run K for release 1.0 (make signoff on commit 886ddc5, layout of commit e5816e2) and whole run L for release 1.1 (make signoff on commit 8e11238 from a fresh clone, layout of the RTL freeze, commit 364c8bf). Run L failed only the faults check, on two stale fault inputs (above). The layout of commit 5e189a0 differs from run L's by one register and the error unit's table of fit bits, and its own whole run M follows. CI (`.ci/run` on a clean clone of commit 57eb1d2 with HOME unset) passed 15 steps in 20.6 minutes, the strict equivalence proof and the encoder's unit bench among them.
+Every figure is from sign-off's report of the run named in its column head, unless the row names an own check: whole run K for release 1.0 (make signoff on commit 886ddc5, layout of commit e5816e2) and whole run M for release 1.1 (make signoff on commit 57eb1d2 from a fresh clone, layout of commit 5e189a0). Later commits change no input of run M's layout. Run L's figures on the freeze layout are in Sign-off runs. CI (`.ci/run` on clean clones of commits 57eb1d2 and 1374620 with HOME unset) passed 15 steps in 20.6 and 18.8 minutes, the strict equivalence proof and the encoder's unit bench among them.
 
-| target (specification) | limit | release 1.0, whole run K | release 1.1, whole run L (layout of the RTL freeze) |
+| target (specification) | limit | release 1.0, whole run K | release 1.1, whole run M (final layout) |
 |---|---|---|---|
-| core clock, setup with 5% OCV, functional mode | 909 ps, slack >= 0 | +27.3 ps at SS, +197.1 at TT, +262.6 at FF; TNS 0 | +31.3 ps at SS, +192.9 at TT, +261.0 at FF; TNS 0 |
-| shift mode, setup | 10 ns | +5.57 ns at SS, +5.70 at TT, +5.78 at FF | +5.55 ns at SS, +5.69 at TT, +5.77 at FF |
-| hold, functional and shift mode | slack >= 0 (closure: >= +10 ps at FF) | +31.7 / +20.2 / +13.1 ps at SS / TT / FF | +31.6 / +20.5 / +13.1 ps at SS / TT / FF |
+| core clock, setup with 5% OCV, functional mode | 909 ps, slack >= 0 | +27.3 ps at SS, +197.1 at TT, +262.6 at FF; TNS 0 | +23.6 ps at SS, +179.2 at TT, +244.3 at FF; TNS 0 |
+| shift mode, setup | 10 ns | +5.57 ns at SS, +5.70 at TT, +5.78 at FF | +5.53 ns at SS, +5.68 at TT, +5.77 at FF |
+| hold, functional and shift mode | slack >= 0 (closure: >= +10 ps at FF) | +31.7 / +20.2 / +13.1 ps at SS / TT / FF | +33.0 / +20.4 / +12.9 ps at SS / TT / FF |
 | SRAM input hold | 50 ps at every corner | met (inside the hold slack) | met (inside the hold slack) |
-| clock insertion at SS | <= 350 ps | 293 ps; mean arrival 272 ps (own clock-tree check, sign-off) | 255 ps (own clock-tree check); mean arrival 239 ps at SS, 181 at TT, 149 at FF (sign-off) |
-| skew at the registers, SS | no worse than the tree builder's own tree | 31.4 ps | 26.5 ps (25 ps own check) |
-| port registers about the mean arrival | within 30 ps | within 16.8 ps | within 16.6 ps |
-| clock slew at the registers, TT | <= 60 ps | 33.3 ps | 33.3 ps |
-| clock power at TT on the workload | no worse than the tree builder's own tree | 6.43 mW | 4.70 mW |
-| Vt mix on the routed database | SLVT <= 35%, RVT >= 30% | SLVT 2.4%, LVT 4.7%, RVT 92.9% of 123,003 cells | SLVT 2.4%, LVT 7.6%, RVT 90.0% of 89,137 cells (own Vt check) |
-| leakage at TT | (recorded) | 1.24 mW after leakage recovery | 1.22 mW after leakage recovery |
-| power at TT on the workload | (recorded) | 107.9 mW | 99.8 mW (SRAMs 78.7, sequential 11.5, combinational 4.8, clock 4.7) |
-| static IR drop | <= 2% per rail | VDD 1.80%, VSS 1.24% | VDD 1.82% (12.8 mV), VSS 1.65% (11.6 mV) |
+| clock insertion at SS | <= 350 ps | 293 ps; mean arrival 272 ps (own clock-tree check, sign-off) | 256 ps (own clock-tree check); mean arrival 239 ps at SS, 182 at TT, 150 at FF (sign-off) |
+| skew at the registers, SS | no worse than the tree builder's own tree | 31.4 ps | 30.3 ps (29 ps own check) |
+| port registers about the mean arrival | within 30 ps | within 16.8 ps | within 13.4 ps |
+| clock slew at the registers, TT | <= 60 ps | 33.3 ps | 31.7 ps |
+| clock power at TT on the workload | no worse than the tree builder's own tree | 6.43 mW | 5.02 mW |
+| Vt mix on the routed database | SLVT <= 35%, RVT >= 30% | SLVT 2.4%, LVT 4.7%, RVT 92.9% of 123,003 cells | SLVT 2.7%, LVT 7.7%, RVT 89.6% of 88,893 cells (own Vt check) |
+| leakage at TT | (recorded) | 1.24 mW after leakage recovery | 1.23 mW after leakage recovery |
+| power at TT on the workload | (recorded) | 107.9 mW | 100.1 mW (SRAMs 78.7, sequential 11.5, combinational 4.8, clock 5.0) |
+| static IR drop | <= 2% per rail | VDD 1.80%, VSS 1.24% | VDD 1.82% (12.7 mV), VSS 1.65% (11.6 mV) |
 | die | at most 41,571 um2 (release 1.0's) | 256.608 x 162.0 um, 41,570.5 um2 | 225.018 x 142.56 um, 32,078.6 um2 |
-| utilization | 53% at the first floorplan | 52.6% first floorplan, 55.7% routed | 53.1% first floorplan (own floorplan check), 56.0% routed |
-| cells | about 50,000 | 110,040 synthesized, 123,003 placed (own check fails) | 80,147 synthesized (80,100 at commit 5e189a0), 89,137 placed (own check fails) |
+| utilization | 53% at the first floorplan | 52.6% first floorplan, 55.7% routed | 53.0% first floorplan (own cells check), 55.9% routed |
+| cells | about 50,000 | 110,040 synthesized, 123,003 placed (own check fails) | 80,100 synthesized, 88,893 placed (own check fails) |
 | encoder rate | <= 2.0 cycles a block | 2.000 (bench, `test=workload`) | 2.000 (bench, `test=workload`) |
 | completing write to `l2wr_valid` | <= 20 cycles | 18 (bench, `test=latency`) | 18 (bench, `test=latency`) |
 | coverage of lines and branches | >= 90% | 100% / 100% | 100% / 100% |
-| mutants caught | >= 85% and >= 70% | 30 of 30 and 20 of 20 | 28 of 30 and 19 of 20 |
+| mutants caught | >= 85% and >= 70% | 30 of 30 and 20 of 20 | 27 of 30 and 19 of 20 |
 | router DRC | 0 | 0 | 0 |
-| kit DRC deck | no class beyond a stock block's | 0 beyond the 13 stock classes, 89 of 442 windows | 0 beyond the 12 stock classes (96,812 markers there), 69 of 345 windows |
+| kit DRC deck | no class beyond a stock block's | 0 beyond the 13 stock classes, 89 of 442 windows | 0 beyond the 12 stock classes (95,564 markers there), 69 of the die's 345 windows |
 
 Cells and cell area by unit, from `make synth` and `flow/cell_parts.py` on commit c8f42b1 (RTL of release 1.0) and on the RTL freeze of release 1.1 (runs: Area recovery of release 1.1):
 
@@ -96,7 +96,7 @@ The test command, which CI runs, is `make ci`.
 | `make compare-gds GDS_A=... GDS_B=...` | compares two GDS files with the dates of their headers masked, and fails on any other difference; the flow dates every header at `SOURCE_DATE_EPOCH` or 1970-01-01, so a rebuilt GDS repeats byte for byte (runs: Repeatable GDS); `make gds-fails` shows the dating script failing on a truncated stream and a DEF, and the compare on a moved shape |
 | `make encoder-equiv` | release 1.1's encoder against release 1.0's at `LANES` 3, 5 and 9, one proof each side by side, each printing PROVED, REFUTED or UNDECIDED, and fails unless all are proved (`make encoder-equiv-fails` on an encoder whose error unit works above the cap, which must be refuted); 46 minutes with the three side by side, so it runs outside CI |
 | `make gds` | the flow from the RTL to the routed database and GDS, with the routed stage between detailed routing and the fillers; a stage reruns when the content of its inputs changes |
-| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run and the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`). It exits 1 while the own cell-count check fails (pending: cells_util), after sign-off's verdict and the other own checks. Run L took about 10 minutes of flow and views and about 80 minutes of sign-off with `SIGNOFF_JOBS=4`, since the faults check builds the bench in copies of the project and more jobs ran out of memory at release 1.0 |
+| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run and the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`). It exits 1 while the own cell-count check fails (pending: cells_util), after sign-off's verdict and the other own checks. Run M took 111 minutes in all with `SIGNOFF_JOBS=4`, beside other work on the machine, since the faults check builds the bench in copies of the project and more jobs ran out of memory at release 1.0 |
 | `make handoff` | the hand-off views in `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF (each corner in a session of its own, from the SDC without its driving cell), netlist, SPEF at each corner as sign-off extracts it, the SDC of each mode, the Vt-mix count, and the size and SHA-256 of the views that are not committed; `make signoff` builds them first |
 | `signoff run signoff/frc.toml --release -j 4 --out build/signoff/release` | sign-off with the release bars, on a build that `make signoff` has made; about 100 minutes on run K's layout at release 1.0; sign-off refuses `--record` here |
 | `make clock-latency` | clock arrival at the registers at SS with and without the constraints' driving cell on the clock ports (Fellfield-FRC integration notes, Known limitations) |
