@@ -163,30 +163,32 @@ The SDC is read again once the tree is built, with ``::clock_tree_built`` set, s
 .. list-table::
    :header-rows: 1
 
-   * - figure, routed, SS, extracted (whole run K)
+   * - figure, routed, SS, extracted (whole run M)
      - ``clk``
      - ``pclk``
    * - insertion at the registers (ps)
-     - 261 to 293
-     - 71 to 72
+     - 226 to 256
+     - 60 to 61
    * - insertion at the SRAM clock pins (ps)
-     - 259 to 280
+     - 226 to 248
      -
    * - skew at the registers (ps)
-     - 32
+     - 29
      - 1
    * - port registers from the mean arrival (ps)
-     - within 17 of 272
-     - within 1 of 71
+     - within 13 of 239
+     - within 1 of 61
    * - clock gates
-     - 48
+     - 33
      -
    * - tree buffers of both clocks; SRAM buffers
-     - 1,013; 17
+     - 634; 17
      -
    * - hold buffers, all stages
-     - 4,224
+     - 2,687
      -
+
+The insertion, skew and port figures are the own clock-tree check's on run M's layout, which the release run's build rebuilt byte for byte; the buffer counts are from that build's logs (tree: 627 and 7 clock buffers; hold: 681 after the tree, 1,157 and 101 at global route, 748 at the routed stage). Release 1.0's figures, whole run K, were 261 to 293 ps of insertion at the registers, 259 to 280 at the SRAMs, 32 ps of skew, port registers within 17 of 272 ps, 48 clock gates, 1,013 tree buffers and 4,224 hold buffers.
 
 The placed trunk
 ~~~~~~~~~~~~~~~~
@@ -201,7 +203,7 @@ The picture shows the trunk of whole run G in its routed layout over the outline
 Routed stage
 ------------
 
-After detailed routing, ``flow/eco.tcl`` times the design on extracted wires at SS and FF, recovers leakage, repairs hold, and places the fillers. Leakage recovery takes each SLVT or LVT data cell, from the most setup slack down, to RVT (an SLVT cell to LVT where RVT is too slow) if the worst setup slack through the cell stays above 25 ps; the flavours differ only in the threshold implant, so the wires stay as routed. A swap also loads the cells ahead of it, so swapped cells on paths that end below 25 ps, or on their nets, go back until setup is there again. Clock cells keep SLVT. Hold is then repaired to 11 ps with the router's repair of routed timing, which reroutes the nets it changes and extracts again. In whole run K, 12,524 cells went to RVT and 860 to LVT, 7 went back, and SLVT fell from 5.9% to 2.4% of the cells. Sign-off's leakage at TT was 1.24 mW, against 1.30 mW for the same layout taken through the routed stage with no swap; the standard cells' share fell from 0.138 to 0.077 mW, and the SRAMs' 1.16 mW is the rest.
+After detailed routing, ``flow/eco.tcl`` times the design on extracted wires at SS and FF, recovers leakage, repairs hold, and places the fillers. Leakage recovery takes each SLVT or LVT data cell, from the most setup slack down, to RVT (an SLVT cell to LVT where RVT is too slow) if the worst setup slack through the cell stays above 25 ps; the flavours differ only in the threshold implant, so the wires stay as routed. A swap also loads the cells ahead of it, so swapped cells on paths that end below 25 ps, or on their nets, go back until setup is there again. Clock cells keep SLVT. Hold is then repaired to 11 ps with the router's repair of routed timing, which reroutes the nets it changes and extracts again. In whole run M (release 1.1), 9,554 cells went to RVT and 766 to LVT, 3 went back, and SLVT fell from 6.0% to 2.7% of the cells; sign-off's leakage at TT was 1.23 mW. In whole run K (release 1.0), 12,524 cells went to RVT and 860 to LVT, 7 went back, and SLVT fell from 5.9% to 2.4%. Sign-off's leakage at TT was then 1.24 mW, against 1.30 mW for the same layout taken through the routed stage with no swap; the standard cells' share fell from 0.138 to 0.077 mW, and the SRAMs' 1.16 mW is the rest. That comparison without the swap was not repeated on release 1.1's layout.
 
 Scan
 ----
