@@ -303,6 +303,24 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      - 0
      - 53.0% / 55.9%
      - Sign-off runs, Release 1.1: whole run M
+   * - release run, fresh clone of commit 6188ca2 on a replaced machine (run M's layout, rebuilt byte for byte)
+     - sign-off with the release bars, SIGNOFF PASS (31 checks, faults, rebuilt views and the record included)
+     - +23.6
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 53.0% / 55.9%
+     - Sign-off runs, Release 1.1: release run
+   * - DRC draws of seeds 2, 3 and 4 on the release run's build
+     - sign-off's drc, PASS in each
+     -
+     -
+     -
+     -
+     -
+     -
+     - Sign-off runs, Further draws on run M's layout
 
 The hand-off views built from whole run G's database, and their check against flat timing, are recorded in Hand-off views, and those of whole run K there too.
 

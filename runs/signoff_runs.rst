@@ -679,7 +679,73 @@ Run M is the whole run of release 1.1's final layout, the RTL freeze with the er
 
 The worst setup path at SS moved to the decoder's first stage, which sums the sixteen subblock offsets from the header: placed, before the clock tree's repair, it missed by 74 ps, and the routed design meets it with 23.6 ps at sign-off. The mutant draw differs from run L's because the RTL differs by the error unit's table; its survivors are in the verification document (Release 1.1).
 
-The release run with the release bars (``signoff run --release``) was not made on run M's layout in this session.
+The release run with the release bars is recorded below (Release 1.1: release run).
+
+Release 1.1: release run
+------------------------
+
+The release run was made on a machine that had replaced the one of run M, from a fresh clone of commit 6188ca2, whose changes since run M's commit 57eb1d2 are documents, the record of run M and the pending list. Its build began empty. ``make handoff`` rebuilt synthesis, the layout to GDS and the views in 8 minutes of wall time (``/usr/bin/time``): the LEF, the three Liberty files, both SDCs and the Vt-mix count equal the committed views byte for byte, and the GDS (129,373,238 bytes, b1904c2a...), the netlist (5ee40c5b...) and the SPEF (ba69334b...) have the SHA-256 sums of the hand-off record (Hand-off views). So run M's layout repeats byte for byte on another machine.
+
+``signoff run signoff/frc.toml --release -j 4 --out build/signoff/release`` then took 85 minutes of wall time, and ended:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      7 of 7 items passed, 2 s
+   PASS  lvs          7 of 7 items passed, 249 s
+   PASS  equiv        6 of 6 items passed, 845 s
+   PASS  slack        36 of 36 items passed, 2533 s
+   PASS  rtl          7 of 7 items passed, 2542 s
+           note: not a full proof: 65 of 51485 compare points rest on 20000 random cycles
+                 (u_decoder.g_subblock[10].g_later.offset[2] ... )
+   PASS  power        4 of 4 items passed, 2563 s
+   PASS  coverage     3 of 3 items passed, 3027 s
+   PASS  bench        16 of 16 items passed, 3036 s
+   PASS  ir           2 of 2 items passed, 3296 s
+   PASS  gatesim      24 of 24 items passed, 3881 s
+   PASS  clocks       16 of 16 items passed, 3887 s
+   PASS  routing      6 of 6 items passed, 3940 s
+   PASS  drc          3 of 3 items passed, 4040 s
+           note: the deck ran on 69 of the die's 345 windows; --seed draws others
+           note: 95564 markers lie in 12 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 4243 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 868 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS frc: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures equal run M's: the record check compared 17 of them with ``runs/signoff.csv``, run M's record (setup +23.6 ps and hold +12.9 ps, power 100.08 mW, die 32,079 um2, 80,091 synthesized cells as sign-off counts them). Its draw of mutants is run M's, with the same four survivors (Fellfield-FRC verification, Release 1.1). The own checks ran on the same database beside it (``make -k`` on the routed-stage checks of ``make signoff``): xprop on the RTL and the netlist, scan shift (2,100 bits, 0 errors), Vt mix (SLVT 2.7%, RVT 89.6%), clock tree (256 ps, skew 29 ps, ports within 13 ps) and views (4,974 figures, worst 0.49 ps) pass, and cells_util fails as in run M (88,893 placed cells, 1.78 times the planned 50,000; pending). As at release 1.0, the release bars do not read the project's own rows of the pending list, so cells_util stays open as the project's own item and is not signed off by this run.
+
+Further draws on run M's layout
+-------------------------------
+
+Three more DRC draws ran on the release run's build, side by side at three jobs each and beside the release run (``signoff run signoff/frc.toml --only drc --seed N -j 3``, each in its own folder outside the build). Each covers 69 of the die's 345 windows, drawn independently, so the four draws overlap in part, and how many windows they cover together was not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - result
+     - markers in stock classes, not judged
+     - time
+   * - (run M's and the release run's draw)
+     - PASS, 3 of 3
+     - 95,564 in 12 rules
+     - part of the whole run
+   * - 2
+     - PASS, 3 of 3
+     - 98,364 in 12 rules
+     - 841 s
+   * - 3
+     - PASS, 3 of 3
+     - 95,184 in 12 rules
+     - 798 s
+   * - 4
+     - PASS, 3 of 3
+     - 98,120 in 13 rules
+     - 814 s
+
+No draw has a marker outside the classes that stock blocks break too. Seed 4's windows hold one of those classes more than the others.
 
 Not checked, or left open
 -------------------------

@@ -2,7 +2,7 @@
 
 Fellfield-FRC is the fixed-rate compression encoder in the load-store path of a mobile GPU's shader core. It gathers storage-image writes of 2x2 RGBA8 quads into 4x4 blocks, compresses every block to 256 bits and writes it to L2, merging partly written blocks with their old compressed copy first. The block is one flat ASAP7 hard macro, `frc`, clocked at 1.1 GHz (909 ps), with eight 64x64 two-port register files as the block store and one 64x256 SRAM as the L2 return buffer.
 
-**Release 1.1** recovers area at its cause. The encoder's cost lanes now score only the bits that each candidate width uses, and one error unit computes the error of each subblock at the cap once the cap is known, where each of release 1.0's five lanes computed it at its own width and all but one result was dropped. The decoder and the packer were read against their function and lost what it does not need. The block fell from 110,040 to 80,100 synthesized cells, and the die, derived again at 53% utilization, from 41,570.5 to 32,078.6 um2, with the ports, function and cycle timing unchanged (runs: Area recovery of release 1.1). Whole run M, `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 57eb1d2, ends SIGNOFF PASS with 30 checks passed, faults and the committed views included, on the final layout (Sign-off runs, Release 1.1: whole run M). It follows whole run L on the layout of the RTL freeze, which passed every check of the layout and failed the faults check on two fault inputs still written for release 1.0, and a change of the error unit that removed an unknown of the RTL, which the strict equivalence proof of CI needs. The project's own cell-count check still fails, at 1.78 times the planned 50,000 cells, so `make signoff` exits 1 after the sign-off verdict while that item stays open. The release notes (Fellfield-FRC release notes) list what is closed and open.
+**Release 1.1** recovers area at its cause. The encoder's cost lanes now score only the bits that each candidate width uses, and one error unit computes the error of each subblock at the cap once the cap is known, where each of release 1.0's five lanes computed it at its own width and all but one result was dropped. The decoder and the packer were read against their function and lost what it does not need. The block fell from 110,040 to 80,100 synthesized cells, and the die, derived again at 53% utilization, from 41,570.5 to 32,078.6 um2, with the ports, function and cycle timing unchanged (runs: Area recovery of release 1.1). Whole run M, `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 57eb1d2, ends SIGNOFF PASS with 30 checks passed, faults and the committed views included, on the final layout (Sign-off runs, Release 1.1: whole run M). It follows whole run L on the layout of the RTL freeze, which passed every check of the layout and failed the faults check on two fault inputs still written for release 1.0, and a change of the error unit that removed an unknown of the RTL, which the strict equivalence proof of CI needs. The release run, `signoff run --release` from a fresh clone of commit 6188ca2 on a replaced machine, whose empty build rebuilt run M's layout and views byte for byte, ends SIGNOFF PASS with 31 checks passed, the record included (Sign-off runs, Release 1.1: release run). The project's own cell-count check still fails, at 1.78 times the planned 50,000 cells, so `make signoff` exits 1 after the sign-off verdict while that item stays open. The release notes (Fellfield-FRC release notes) list what is closed and open.
 
 **Release 1.0** is commit d4ff3cd. Its whole run K and release run end SIGNOFF PASS on a die of 256.608 by 162.0 um (Sign-off runs, Whole run K and Release run). It is rebuilt from a checkout of that commit with `make gds`, `make handoff` and `make signoff SIGNOFF_JOBS=4`. Sign-off's lock check then fails, because the locked limits and bench have moved on since that commit.
 
@@ -35,7 +35,7 @@ Every figure is from sign-off's report of the run named in its column head, unle
 | encoder rate | <= 2.0 cycles a block | 2.000 (bench, `test=workload`) | 2.000 (bench, `test=workload`) |
 | completing write to `l2wr_valid` | <= 20 cycles | 18 (bench, `test=latency`) | 18 (bench, `test=latency`) |
 | coverage of lines and branches | >= 90% | 100% / 100% | 100% / 100% |
-| mutants caught | >= 85% and >= 70% | 30 of 30 and 20 of 20 | 27 of 30 and 19 of 20 |
+| mutants caught | >= 85% and >= 70% | 30 of 30 and 20 of 20 | 27 of 30 and 19 of 20; the three encoder survivors proved to change no port (`make mutant-proofs`), the fourth caught by the encoder's unit bench |
 | router DRC | 0 | 0 | 0 |
 | kit DRC deck | no class beyond a stock block's | 0 beyond the 13 stock classes, 89 of 442 windows | 0 beyond the 12 stock classes (95,564 markers there), 69 of the die's 345 windows |
 
@@ -89,7 +89,7 @@ The test command, which CI runs, is `make ci`.
 |---|---|
 | `make ci` | sign-off's lock, design, bench, mutant and coverage checks; the flow through placement with its log checks; equivalence of the placed netlist with the RTL, in which an x of the RTL must be matched; the early sign-off run on the placed DEF; the floorplan check; the model self-test; the SRAM unit bench and its collision case; the encoder's unit bench at 3, 5 and 9 lanes; the GDS dating script on its bad inputs; every project check on its bad input; the four-state reset simulation |
 | `make equiv-fails` | the equivalence proof on RTL whose APB read data is x between reads, which must not pass; it ends at the proof's 15-minute budget, so it runs outside CI |
-| `make mutant-proofs` | a proof against the original RTL for each survivor of the mutant draws with seeds 2 to 4, which prints PROVED, REFUTED or UNDECIDED for each and fails unless all are proved (`make mutant-proofs-fails` on four caught mutants in five proofs, each of which must be refuted); 23 minutes with three proofs side by side, so it runs outside CI |
+| `make mutant-proofs` | a proof against the original RTL for each survivor of the mutant draws with seeds 2 to 4 and of the default draw on release 1.1, which prints PROVED, REFUTED or UNDECIDED for each and fails unless all are proved (`make mutant-proofs-fails` on four caught mutants in five proofs, each of which must be refuted); 23 minutes with three proofs side by side, so it runs outside CI |
 | `make packer-release-proofs` | the packer against release 1.0's in a miter in which the encoder gives no subblock more than 8 bits, and the encoder's proof of that bound, both of which must be proved (`make packer-release-proofs-fails` on one payload bit inverted and on the bound cut to 7 bits, both of which must be refuted); about 6 minutes, outside CI |
 | `make decoder-proof` | the decoder proved equal at its ports to release 1.0's, from zeros for every input sequence, by signal correspondence and pdr over lemmas that relate their stages; `make decoder-proof-fails` must refute one inverted bit of the clamp (Decoder area at release 1.1); about 6 minutes on one thread each |
 | `make unit-encoder` | the encoder and packer against the reference model in their unit bench, five tests at each of `LANES` = 3, 5 and 9, about 4 s |
@@ -98,7 +98,7 @@ The test command, which CI runs, is `make ci`.
 | `make gds` | the flow from the RTL to the routed database and GDS, with the routed stage between detailed routing and the fillers; a stage reruns when the content of its inputs changes |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run and the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`). It exits 1 while the own cell-count check fails (pending: cells_util), after sign-off's verdict and the other own checks. Run M took 111 minutes in all with `SIGNOFF_JOBS=4`, beside other work on the machine, since the faults check builds the bench in copies of the project and more jobs ran out of memory at release 1.0 |
 | `make handoff` | the hand-off views in `build/views`: GDS, abstract LEF, Liberty at SS, TT and FF (each corner in a session of its own, from the SDC without its driving cell), netlist, SPEF at each corner as sign-off extracts it, the SDC of each mode, the Vt-mix count, and the size and SHA-256 of the views that are not committed; `make signoff` builds them first |
-| `signoff run signoff/frc.toml --release -j 4 --out build/signoff/release` | sign-off with the release bars, on a build that `make signoff` has made; about 100 minutes on run K's layout at release 1.0; sign-off refuses `--record` here |
+| `signoff run signoff/frc.toml --release -j 4 --out build/signoff/release` | sign-off with the release bars, on a build that `make handoff` or `make signoff` has made; 100 minutes on run K's layout (release 1.0) and 85 minutes on run M's (release 1.1); sign-off refuses `--record` here |
 | `make clock-latency` | clock arrival at the registers at SS with and without the constraints' driving cell on the clock ports (Fellfield-FRC integration notes, Known limitations) |
 | `make check-views` | the abstract LEF and each corner's Liberty timed in a parent that places the block, against the block's flat timing from the hand-off netlist and SPEF (`make check-views-fails` on a Liberty with one arc moved) |
 | `make integration-tables` | the pin and port-timing tables of the integration notes, from the views in `views/` (`HANDOFF_RUN` names the run) |
