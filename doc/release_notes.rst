@@ -6,6 +6,8 @@ Release 1.1
 
 Release 1.1 recovers the block's area at its cause and shrinks the outline to what 53% starting utilization then gives. Its RTL is frozen at commit 364c8bf, with one later change for the equivalence report (commit 5e189a0). Its figures are those of whole run M, ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 57eb1d2, which ends SIGNOFF PASS with 30 checks passed, faults and the committed views included (Sign-off runs, Release 1.1: whole run M). Whole run L on the layout of the RTL freeze came before it, passed every check of the layout and failed the faults check on two fault inputs still written for release 1.0. The testbench, the reference model and the bench's four case files are locked at release 1.0's and did not change.
 
+The release run, ``signoff run signoff/frc.toml --release -j 4`` from a fresh clone of commit 6188ca2 on a machine that replaced run M's, ends SIGNOFF PASS with 31 checks passed, faults, rebuilt views and the record included (runs: Sign-off runs, Release 1.1: release run). Its empty build rebuilt run M's layout and views byte for byte, and its figures equal run M's record.
+
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -66,10 +68,9 @@ Figures of release 1.1
 Open at release 1.1
 ~~~~~~~~~~~~~~~~~~~
 
-* The release run with the release bars (``signoff run --release``) has not been made on run M's layout.
 * The design has 88,893 placed cells, 1.78 times the planned 50,000, and the project's own cell-count check fails (pending: cells_util), so ``make signoff`` exits 1 after sign-off's verdict. The ceiling of 100,000 cells is now met, and its pending row is removed. The locked ``cells = 100000`` is still read by sign-off as the planned size, which the specification gives as about 50,000.
 * The equivalence checker decided none of the three units against release 1.0, so the proofs of record are the open tools' (``make decoder-proof``, ``make packer-release-proofs``, ``make encoder-equiv``). The encoder's rests on a split into a control part and a data window, whose joining argument is written in its record and not machine-checked.
-* Run M's mutant draw left four survivors. Three, the encoder's fit and error gates held open and one carry bit of the error unit's compressor, are argued to change no port and were not proved. The fourth, the packer's ``idle`` held at 1, is a miss of the locked bench that the encoder's unit bench catches (Fellfield-FRC verification, Release 1.1).
+* Run M's mutant draw left four survivors, and the release run drew the same. The three in the encoder (the fit gate of the second pass without its reset term, the error gate held open, and one carry bit of subblock 15's compressor in the error unit) are proved to change no port that the packer reads (``make mutant-proofs``), but sign-off still counts them as survivors. The fourth, the packer's ``idle`` held at 1, is a miss of the locked bench that the encoder's unit bench catches.
 * Release 1.0's open items stand unless listed above as closed: the plan's placed clock trunk is not built, the SRAMs are black boxes with typical-only views, glitch power is left out, the DRC deck runs on a sample of windows, the APB inputs are not flopped at the pin, and the weaknesses in the integration notes and the verification document.
 
 Rebuilding every view of release 1.1
