@@ -853,7 +853,7 @@ Power and layout:
 
 Verification (Fellfield-FRC verification, Limits of the bench):
 
-* Whole run M's mutant draw caught 27 of 30 mutants over all modules and 19 of 20 in control logic, with one survivor more than the default draw, in the error unit's compressor (Fellfield-FRC verification, Release 1.1). The default draw on the frozen RTL caught 28 of 30 and 19 of 20, and its three survivors are misses of the testbench: the packer's ``idle`` held at 1, and the reset terms of the encoder's second-pass fit gate and of its error gate stuck at 1 (Fellfield-FRC verification, Release 1.1). The encoder's unit bench catches the first. For the other two the verification document gives the reason why the testbench cannot see them, and that reason was not proved.
+* Whole run M's mutant draw, and the release run's, which drew the same mutants, caught 27 of 30 mutants over all modules and 19 of 20 in control logic. Four survive (Fellfield-FRC verification, Release 1.1): the packer's ``idle`` held at 1, which the encoder's unit bench catches, and three in the encoder, the second-pass fit gate without its reset term, the error gate held open, and one carry bit of subblock 15's compressor in the error unit. Those three are proved to change no port that the packer reads (``make mutant-proofs``), but sign-off counts them as survivors, since it compares every output in every cycle.
 * The errors at the cap are seen only through the extra flags, and ``test=encoder`` probes one residual at a time, so a fault in one texel cell of the error unit is found only for the residuals probed.
 * Eviction order and the LRU choice are checked only through the data and the order of copies of one address. The round-robin between full and merged blocks is checked only in the directed run, against a run of three blocks of one kind.
 * The testbench's bound of four ``clk`` edges on a read's answer rests on the synchronizer depth of the RTL, which the specification does not state. The first cycle in which an APB transfer executes after a core reset is bounded, not checked (Resets).
