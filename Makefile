@@ -4,7 +4,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
--include tools/checks.mk tools/sim.mk
+-include tools/checks.mk tools/sim.mk tools/activity.mk
 
 SYNTH_DIR = build/synth
 FLOW_DIR = build/flow

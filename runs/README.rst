@@ -321,9 +321,20 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      -
      -
      - Sign-off runs, Further draws on run M's layout
+   * - power of release 1.1: run M's layout rebuilt from commit 7d77e5a, with the workload's activity
+     - sign-off's power check alone, PASS, 100.08 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - Power recovery of release 1.2, Power of release 1.1
 
 The hand-off views built from whole run G's database, and their check against flat timing, are recorded in Hand-off views, and those of whole run K there too.
 
 The dating of the GDS's headers, and the two builds of ORFS's gcd design that show the GDS to repeat, are recorded in Repeatable GDS.
 
 The cells of releases 1.0 and 1.1 by unit and by encoder part, the lane counts on the new encoder and what limits the count are recorded in Area recovery of release 1.1, with the decoder and the packer in their own records.
+
+The power of release 1.1 by unit and by SRAM clock pin, the workload's use of each SRAM port and register bank, and the saving that clock gates should bring are recorded in Power recovery of release 1.2.
