@@ -1,4 +1,12 @@
-set planned [expr {[info exists ::env(PLANNED_CELLS)] ? $::env(PLANNED_CELLS) : 50000}]
+# planned size, the synthesized cells of release 1.1
+set planned 80100
+if {[info exists ::env(PLANNED_CELLS)]} {
+  set planned $::env(PLANNED_CELLS)
+}
+if {![string is digit -strict $planned] || $planned == 0} {
+  puts "CHECK cells_util FAIL planned count '$planned' is not a positive whole number"
+  exit 1
+}
 foreach stage {FLOORPLAN PLACED} {
   if {![file exists $::env($stage)]} {
     puts "CHECK cells_util FAIL no DEF at $::env($stage)"
@@ -45,8 +53,9 @@ foreach inst [$block getInsts] {
 }
 set ratio [expr {double($cells) / $planned}]
 
-# The planned count is an estimate and is held to within a fifth. The utilization must lie
-# within a point of the floorplan's target.
+# Placement adds buffers for repair and hold to the synthesized netlist, so the placed count is
+# held to the planned one within a fifth. The utilization must lie within a point of the
+# floorplan's target.
 set failures {}
 if {$ratio < 0.8 || $ratio > 1.2} {
   lappend failures "cell count off the plan by more than 20%"

@@ -218,4 +218,37 @@ Release 1.1 freezes the RTL again, with ``LANES`` = 5, after the area recovery o
    * - utilization at the first floorplan
      - 53%, from 16,169.0 um2 of cells, scan growth and macros
 
-The derivation is in the floorplan description (Fellfield-FRC floorplan, Outline). The die is 23% smaller than release 1.0's (256.608 by 162.0 um, 41,570.5 um2, frozen at commit e98c58e), which is the largest that a later release may have. The plan estimated about 50,000 cells. At ``LANES`` = 5 the block synthesizes to 80,147 cells with 16,571 flops, against 110,040 at release 1.0. ``LANES`` = 3 takes three cycles a block against the limit of two, and 9 adds copies for a block every cycle, so 5 stays. The planned size is therefore still corrected to the synthesized one. From the freeze on, an RTL change needs a reason from a report, a review or a failing test. The freeze is commit 364c8bf. One change followed from the equivalence report: the error unit reads its fit bits from a table of all sixteen 4-bit widths, so that no read passes the end of the nine and the RTL holds no unknown there (commit 5e189a0, 80,100 cells).
+The derivation is in the floorplan description (Fellfield-FRC floorplan, Outline). The die is 23% smaller than release 1.0's (256.608 by 162.0 um, 41,570.5 um2, frozen at commit e98c58e), which is the largest that a later release may have. The freeze is commit 364c8bf. From the freeze on, an RTL change needs a reason from a report, a review or a failing test. One change followed from the equivalence report: the error unit reads its fit bits from a table of all sixteen 4-bit widths, so that no read passes the end of the nine and the RTL holds no unknown there (commit 5e189a0).
+
+Planned size
+~~~~~~~~~~~~
+
+The planned size of the block is 80,100 synthesized cells, the count of ``make synth`` on the RTL of commit 5e189a0 with the nine SRAMs. The requirements' figure of about 50,000 cells was an estimate, and it was corrected at release 1.1 on the basis below. At the freeze the block had 80,147 cells and 16,571 flops, divided by unit with ``flow/cell_parts.py`` (runs, Area recovery of release 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - encoder
+     - 23,922
+   * - decoder
+     - 12,371
+   * - packer
+     - 11,312
+   * - gather
+     - 13,072
+   * - eviction
+     - 9,179
+   * - read-merge and return buffer
+     - 4,662
+   * - block store
+     - 1,346
+   * - registers, APB slave, intake, top and shared logic
+     - 4,283
+   * - block
+     - 80,147
+
+The count follows from the function at the 909 ps cycle (runs, Area recovery of release 1.1, What limits the count). The encoder's rank stage holds the codes of every texel at both widths, because the leftover bits are known only one stage later. The gather unit keeps the state, tag and texel mask of its 64 ways in flops. The decoder and the packer each shift 64 codes to or from 140 packed bits at any offset, and the eviction unit holds three merged blocks. ``LANES`` stays 5 for the rate of one block every two cycles (Throughput and latency). Three lanes take three cycles a block, and nine add the copies that a block every cycle needs.
+
+Placement adds buffers for repair and hold, so the placed count is held to the planned size within a fifth. The placed cells, without taps, fill, decaps and macros, must number between 0.8 and 1.2 times 80,100 (64,080 to 96,120). The locked limits' ``cells = 100000`` is the ceiling on synthesized cells and not the planned size.
