@@ -42,6 +42,39 @@ A partial block requests its old compressed copy from L2 with the block's row as
 
 The return buffer has one port. A return in the same cycle as a merge read takes the port, and the merge read waits for the next cycle. This holds for every captured return, stale or not. Credits and returns are judged against ``l2_link_up`` as it was one cycle earlier. Full and merged blocks take turns at the encoder, round-robin, when both are waiting.
 
+Block store and return buffer
+-----------------------------
+
+The block store holds the open and completed blocks in 64 rows, one for each way of the gather unit, in eight two-port 64x64 register files. Macro ``k`` holds texels ``2k`` and ``2k+1`` of every row, so a quad write goes to macros ``2q`` and ``2q+1``, with a 32-bit mask for each texel. The write is registered once in the block store and reaches the macros one cycle after the gather unit issues it. A block read reads one row in all eight macros together, and the read data is registered in the block store in the next cycle. The return buffer is one single-port 64x256 SRAM in the read-merge unit, which holds the L2 return of each row until its merge reads it.
+
+Each macro clock pin has a clock gate of its own, whose enable is that port's access enable. A port is thus clocked in exactly the cycles in which it is accessed, and in reset and scan shift:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - clock pin
+     - gate enable
+     - accessed in a cycle with
+   * - block store ``k``
+     - ``wclk``
+     - ``wen_in`` of macro ``k``
+     - a registered quad write to quad ``k / 2`` whose mask sets a texel of the macro
+   * - block store ``k``
+     - ``rclk``
+     - ``ren_in``, common to the eight macros
+     - a full-block read or a merge read
+   * - return buffer
+     - ``clk``
+     - ``ce_in``
+     - a captured return for a pending row (write), or a merge read
+
+The macros keep their own enable pins, driven as before. A macro's read data changes only at a clocked read, with the clock gated or free, and holds while the read clock is stopped. Read data has two consumers. The block store's read register loads the register files' data only in the cycle after a read, and the read-merge unit's decode register loads the return buffer's data only in the cycle after a merge read. Neither reads it in any other cycle.
+
+A register file must never read and write one row at the same edge, because its read data is then undefined. The gates change nothing here: in such a cycle both ports are accessed, and both gates open, exactly as the free clock did. The rule is kept by the design, as before, and checked by the register file's simulation model. The return buffer has one port, and a captured return takes it from a merge read in the same cycle.
+
+Every gate's clock input is taken from the register clock tree one level above the leaf whose nearest flop lies closest to the macro pin, and the gate stands beside the pin. The gate's clock thus arrives ahead of the registers that drive its enable, by about one tree level, and the enable has the period less that lead and the gate's setup. The enables come from registers through a few gates (the write enable from the block store's command register, the read enable from the eviction unit's read grant, the buffer enable from the captured return and the merge grant), and the clock-gating checks time them at every corner.
+
 Encoded block
 -------------
 
@@ -190,6 +223,94 @@ Clocks and modes
      - ``scan_en`` = 1, ``rst_n`` = ``presetn`` = 1
 
 The ``pclk`` domain holds only the APB slave. Every register and counter is in the core domain, reached through a four-phase request and acknowledge handshake, with address and data held stable while the request is high. Each handshake signal crosses through a two-flop synchronizer, and the held address and data are taken only once the synchronized request is seen. The crossing is bounded at one core period.
+
+Clock gating
+------------
+
+Every clock gate is a latch-based integrated gate behind one wrapper (``frc_clock_gate``). Its enable is the load enable of its registers ORed with the inverted synchronized core reset, and its test enable is ``scan_en``. A gated register is therefore clocked in reset and in scan shift at every edge, as a free register is, and in operation only in cycles in which it loads.
+
+Release 1.1 has 33 gates, in the encoder's stages, the decoder, the packer and the gather sets. Release 1.2 adds the nine SRAMs' 17 gates (Block store and return buffer), and a gate for each register bank that loads under an enable and meets the width rule below. A gated bank keeps its load enable in the RTL, so that each of its registers takes the same value as in release 1.1 at every edge, including the edges of reset and shift at which the gate is open. The recirculating multiplexer is therefore kept, and only the clock power of the bank's idle cycles is saved.
+
+A bank is gated when the clock power that its flops spend in cycles without a load exceeds the gate's own power at every edge, with a margin of half the gate's power for the enable's wire and for the gate's share of the tree:
+
+    ``N * P_flop * (1 - s) >= 1.5 * P_gate``
+
+``N`` is the bank's width, ``s`` its load share on the workload, ``P_flop`` the internal power of one scan flop's clock pin at every edge, and ``P_gate`` that of a gate's clock pin and latch. Both powers are sign-off's, per instance, at TT on the workload of release 1.1's final layout (runs, Power of release 1.1).
+
+With sign-off's figures, ``P_flop`` is 1.29 uW (the mean of the 1,536 ``SDFHx1`` flops of the eviction unit's merged-block slots, which load in 0.5% of cycles), and ``P_gate`` is about ``0.40 + 2.9 s`` uW (0.40 uW for the decoder's gates at a share of 0.5%, 0.9 to 1.1 uW for the encoder's and packer's at 23%). A bank therefore pays for its gate from 2 bits up at shares below one half, and needs about 35 bits at a share of 0.9. An array that is written at a computed index is one bank, gated by its write enable, and its entries keep their own enables, because a gate for each entry would save at most the array's share of its width again, less than the gates cost here. The banks that are gated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - bits
+     - gate enable
+     - load share
+   * - eviction
+     - merged-block slots
+     - 1,632
+     - a merged block arrives
+     - 0.5%
+   * - eviction
+     - spare full-block slots
+     - 1,088
+     - a full block moves out of the read register
+     - 0.1%
+   * - block store
+     - read register
+     - 512
+     - the cycle after a block-store read
+     - 22.6%
+   * - eviction
+     - full-block queue
+     - 384
+     - a block completes
+     - 22.2%
+   * - intake
+     - skid buffer
+     - 320
+     - a write enters the buffer
+     - 0.1%
+   * - read-merge
+     - decode register
+     - 300
+     - the cycle after a merge read
+     - 0.5%
+   * - read-merge
+     - row flags: reads needed, reads pending, returns held
+     - 3 x 64
+     - a flag of the set may change
+     - 0.9% each
+   * - read-merge
+     - merge launch register
+     - 44
+     - a merge read
+     - 0.5%
+   * - registers
+     - event counters 1 to 6
+     - 6 x 32
+     - the counter's event or clear
+     - 0 to 22.6%
+   * - registers
+     - APB answer
+     - 33
+     - an APB request is executed
+     - 0.2%
+   * - read-merge
+     - L2 read request address and tag
+     - 32
+     - a read request is issued
+     - 0.5%
+   * - eviction
+     - read register's row and address
+     - 32
+     - a full-block read
+     - 22.2%
+
+The rule keeps counter 0, which counts every write and loads in 90% of cycles, on the free clock. It would also gate the gather unit's two stage registers (192 and 234 bits at a share of 0.90), but their enables come from stage 2's hit and hold late in the cycle, and a gate takes its setup ahead of the registers' own clock edge, so they stay free, and with them 0.05 mW of computed saving. Banks of fewer than 16 bits are also left free, although the rule would gate most of them: together they would save about 0.1 mW, and every gate is one more branch for the tree builder to balance.
+
+The new gates are levels of the clock tree. The SRAM gates are placed by the flow beside their macros' clock pins, and each is driven from above the nearest register leaf, as the SRAM clock pins were in release 1.1 (Fellfield-FRC floorplan, SRAM clock pins). The tree builder builds the tree behind each bank gate, as for the 33 gates of release 1.1. Insertion at SS must stay at most 350 ps at the registers and at the macro pins, and the skew and the spread of the port registers about the mean arrival must stay as in release 1.1 (30.3 ps, and within 30 ps).
 
 Test
 ----
