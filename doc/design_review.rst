@@ -169,3 +169,59 @@ The specification now carries the wording of E1 to E5. E6 and E7 were resolved i
 
 On the RTL freeze of release 1.1 the covers ran as follows. The twelve runs of the bench pass, with ``encoder_cycles_per_block`` 2.0 and ``complete_to_l2_cycles`` 18. ``make unit-encoder`` passes all five tests at ``LANES`` = 3, 5 and 9, at 3.0, 2.0 and 1.0 cycles a block and the latencies of release 1.0. Placed at SS after the placement repair (``make timing``, with a probe of the worst path into each register), the fit bits of the passes end at +11.5 ps, the block's worst endpoint there, the error sums at +19.3 ps, the leftover at +29.4 ps and the order at +28.5 ps.
 
+Clock gating of release 1.2
+---------------------------
+
+The plan for release 1.2 (Fellfield-FRC specification, Block store and return buffer, and Clock gating) was read against the requirements, together with the specification's sections on resets, clocks and modes, test, eviction and read-merge, the interface description, release 1.1's RTL and SRAM models, the proposed wrappers and bank gates, the changed clock-tree and tap scripts, sign-off's per-instance power of run M and the workload's activity of each SRAM port and bank. The three passes were mode changes, then resets, then limits, and each case was followed edge by edge. Every gate's enable covers the load enable of its bank, no gate enable is unknown after a core reset (each comes from flops that the reset clears), the registers without reset behind a gate load only under their own valid, and the APB answer register holds through a core reset as before, so the reset pass and the APB handshake found no fault, only the clarifications G6 and G7. Read data holds against both of its consumers, the L2 write port registers were already gated in release 1.1, and by reading the SRAM pins stay near 280 ps of insertion at SS, inside 350 ps. The figures that follow were taken from the ASAP7 Liberty of ``ICGx1`` and from sign-off's power of run M, and nothing was simulated, synthesized or placed for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - G1
+     - At edge n the block store's command register launches a quad write (``wen_in``, ``waddr_in``, ``wdata_in``) to register file 2, which must hold 50 ps past the arrival of the same edge at ``wclk``. In release 1.1 the pin was driven by a ``BUFx4`` from one level above the nearest register leaf and came a few ps ahead of the registers. The plan puts the gate between that net and the ``BUFx4``, so that every SRAM pin now arrives later by the gate's own delay, 13 to 16 ps at FF and 27 to 32 ps at SS for ``ICGx1`` (RVT) at a ``BUFx4`` load. At FF the pin then comes about 10 ps behind the registers that write it, half of run G's 23.9 ps lag at the leaf level, which took 841 hold buffers on SRAM inputs against 54 in run I. Because the gates are open in shift, the same holds in both modes.
+     - serious
+     - Keep each SRAM pin's arrival at or ahead of release 1.1's. Either take the gate's clock from one level higher than now, or let an SLVT gate large enough for the 25 fF pin drive it without the ``BUFx4``. The plan should state the target as a figure (each SRAM pin no later than the mean arrival of the registers that drive its inputs, at FF) and bound the hold buffers on SRAM inputs by release 1.1's count.
+     - sign-off hold at SS and FF in both modes. The hold report by endpoint (``flow/hold_report.tcl``) with the count on SRAM inputs against run M's. The own clock-tree check for insertion at the SRAM pins.
+   * - G2
+     - The plan leaves the collision rule to the register file model, but its cover does not run on the new wrappers. ``make sim-ram`` and ``make sim-ram-fails`` list neither ``frc_clock_gate`` nor an ICG model, and the unit bench leaves ``rst_n`` and ``scan_en`` unconnected. With those added and ``rst_n`` held high, the model's check still never arms, because it arms at an ``rclk`` edge with both ports idle, and a gated ``rclk`` has edges only in reads, in reset and in shift. Rows 05, 05, 2a and 3f of the collision case are then read and written at one edge with no error. In the top-level bench the check arms only because the reset opens the read gate, which the plan does not state.
+     - serious
+     - The unit bench's file list takes the gate wrapper and the ICG cell model, and the bench applies a reset of at least four cycles with ``scan_en`` low before its traffic. The plan should state that the model's check arms in reset, or the model should arm at the first edge of either port clock with both enables low.
+     - ``make sim-ram`` and ``make sim-ram-fails`` on the release 1.2 wrappers. Bench runs ``test=core_reset`` and ``test=random``.
+   * - G3
+     - The plan leaves the gather stage registers free because their enables come late from stage 2's ``hit`` and ``hold``, yet it gates the skid buffer, whose enable has the same source. In cycle n the skid buffer is empty, a write sits in the port register (``arrival``), and stage 2 holds a miss in a set with no invalid way. ``push`` is then ``arrival && !write_ready``, and with stage 1 full ``write_ready`` is stage 1's advance, which waits for ``commit`` and so for ``hit`` and ``hold``. ``push`` must then cross from the gather unit to the intake and meet the gate's setup ahead of the 320 flops. A late ``push`` stores nothing, and the write taken at the port is lost. The 17 SRAM gates likewise take their enables at the net that fed the ``BUFx4``, earlier than release 1.1's enable pins by the buffer's delay, and the return buffer's ``response_live`` selects one of 64 ``pending`` bits by the captured tag. The plan gives no slack for any of them.
+     - minor
+     - Apply one rule. For each gated bank and SRAM gate, state the enable's slack at SS at its gate, from release 1.1's routed timing less the gate's lead and setup. Either leave the skid buffer free (0.41 mW at stake) or gate it from a registered enable. If ``write_ready`` proves early enough, the reason given for keeping the gather stages free does not hold.
+     - sign-off timing at SS and FF, the clock-gating checks of the skid buffer gate and the 17 SRAM gates. A new bench case that fills a set, holds a miss in stage 2 and sends writes at full rate, so that the skid buffer fills and drains, checked by ``test=random``'s scoreboard.
+   * - G4
+     - The width rule's text does not follow from its own figures. At a share of one half a bank needs 5 bits (4.3), and 2 bits pay only below a share of 28.6%. The full-block queue is kept as one bank, since a gate for each entry "would save at most the array's share of its width again, less than the gates cost". One gate opens all 384 bits in 22.2% of cycles, about 110 uW of clock. Eight gates on groups of eight entries, selected by the write pointer's upper bits, would clock 14 uW in all and cost about 4 uW, which is about 0.09 mW less.
+     - minor
+     - Correct the sentence on 2 bits. Either gate the queue in groups by the write pointer, or keep it whole with the figure that decides it.
+     - the computed saving in runs (Power recovery of release 1.2) redone with the corrected banks. Sign-off power at TT on the workload.
+   * - G5
+     - The plan gives no expected saving, and the computed 45.25 mW (runs, Power recovery of release 1.2) takes 39.4 mW from the 17 SRAM pins. Both macros' Liberty views are typical-only and charge 1.345 pJ at every clock edge whether or not ``ren_in``, ``wen_in`` or ``ce_in`` is set, so the saving is that of the views' idle edges, and a real macro spends far less on an edge without an access. The 27.0 mW that the sign-off configuration adds for the macros stays in both figures. Neither document marks the SRAM part as an estimate, as the requirements ask.
+     - minor
+     - State release 1.2's expected power in two parts: about 5.9 mW from the standard-cell banks, and 39.4 mW from the SRAM pins as an estimate that rests on the macros' typical-only views. The measure is sign-off's power of release 1.2's layout on the same workload.
+     - sign-off power at TT on the workload of release 1.2's layout, by part against run M's (``flow/power_parts.py``).
+   * - G6
+     - The plan says the SRAM ports are clocked in scan shift but not what the SRAMs then do. With ``scan_en`` high all 17 gates are open, and at each shift edge a register file is written at ``waddr_in`` whenever the shifting command register gives it ``wen_in``, and the return buffer likewise. Their contents are lost in test, and the hold of their inputs is checked in shift mode too (G1).
+     - minor
+     - State that the SRAMs are written at random rows in shift and capture, that nothing reads them after a core reset, and that a core reset must follow test before operation. The plan may instead hold the SRAM access enables low while ``scan_en`` is high.
+     - ``make check-scan``. Sign-off hold in shift mode at FF. Bench run ``test=core_reset``.
+   * - G7
+     - Every gate ORs the reset into its enable, so that while ``rst_n`` is held low with ``clk`` running, all 36 new gates are open at every edge. By sign-off's figures the 17 SRAM pins alone then take 50.3 mW, nearly the whole block's expected power in operation after release 1.2, and they serve no flop. The plan states neither this nor why the SRAM gates take the reset, apart from arming the model (G2).
+     - minor
+     - State the clock cost of a held reset. Alternatively the SRAM gates may leave the reset out of their enables, once the model arms some other way.
+     - the four-state simulation ``make check-xprop``. Sign-off power with an activity that holds the reset.
+   * - G8
+     - The clock-tree limits are ambiguous. The skew "as in release 1.1 (30.3 ps)" is sign-off's figure at SS, while the floorplan gives 29 ps from the own clock-tree check, and the plan does not say whether 30.3 ps is a ceiling. It gives no insertion target for the SRAM pins behind their gates (226 to 248 ps in release 1.1, about 280 ps now by reading), and no total of gates (33, 17 and 19 make 69).
+     - minor
+     - Give each figure once, with the check that measures it: skew at the registers at most 30.3 ps at SS by sign-off, port registers within 30 ps of the mean, insertion at most 350 ps at SS at the registers and at the SRAM pins, and 69 gates.
+     - the own clock-tree check and sign-off's clock checks at SS.
+
+The specification now carries the fixes of G1 and G4 to G8 (Block store and return buffer, and Clock gating): each SRAM gate takes its clock two levels above the nearest register leaf, the width rule's figures are corrected and the queue's grouping is left open with its figure, the expected saving is given with the SRAMs' part marked as resting on their views, and the scan, reset and clock-tree figures are stated. G2 is answered by the SRAM unit bench on the new wrappers, and G3 by the enable slacks at every gate. The covers' results on the final layout are in runs (Power recovery of release 1.2).

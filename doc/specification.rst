@@ -73,7 +73,9 @@ The macros keep their own enable pins, driven as before. A macro's read data cha
 
 A register file must never read and write one row at the same edge, because its read data is then undefined. The gates change nothing here: in such a cycle both ports are accessed, and both gates open, exactly as the free clock did. The rule is kept by the design, as before, and checked by the register file's simulation model. The return buffer has one port, and a captured return takes it from a merge read in the same cycle.
 
-Every gate's clock input is taken from the register clock tree one level above the leaf whose nearest flop lies closest to the macro pin, and the gate stands beside the pin. The gate's clock thus arrives ahead of the registers that drive its enable, by about one tree level, and the enable has the period less that lead and the gate's setup. The enables come from registers through a few gates (the write enable from the block store's command register, the read enable from the eviction unit's read grant, the buffer enable from the captured return and the merge grant), and the clock-gating checks time them at every corner.
+Every gate stands beside its pin and drives the pin through a buffer of its own. Its clock input is taken from the register clock tree two levels above the leaf whose nearest flop lies closest to the pin, one level higher than the pin's buffer in release 1.1, so that the gate's own delay does not make the pin later than the registers that drive its inputs, whose 50 ps of hold at every corner that lead covers. Each SRAM pin's insertion at SS must stay within 350 ps. The gate's clock thus arrives ahead of the registers that drive its enable, by about two tree levels, and the enable has the period less that lead and the gate's setup. The enables come from registers through a few gates (the write enable from the block store's command register, the read enable from the eviction unit's read grant, the buffer enable from the captured return and the merge grant), and the clock-gating checks time them at every corner.
+
+In scan shift all SRAM gates are open, and the macros are written at whatever rows the shifting registers give, as in release 1.1. Their contents are lost in test, and a core reset must follow a test before operation; nothing reads a row after a core reset before it is written. While the core reset is held with ``clk`` running, every gate is open, and the 17 SRAM clock pins take about 50 mW, as in release 1.1. The SRAM gates take the reset like every other gate, so that the register file's simulation model sees edges with both ports idle and arms its collision check.
 
 Encoded block
 -------------
@@ -237,7 +239,7 @@ A bank is gated when the clock power that its flops spend in cycles without a lo
 
 ``N`` is the bank's width, ``s`` its load share on the workload, ``P_flop`` the internal power of one scan flop's clock pin at every edge, and ``P_gate`` that of a gate's clock pin and latch. Both powers are sign-off's, per instance, at TT on the workload of release 1.1's final layout (runs, Power of release 1.1).
 
-With sign-off's figures, ``P_flop`` is 1.29 uW (the mean of the 1,536 ``SDFHx1`` flops of the eviction unit's merged-block slots, which load in 0.5% of cycles), and ``P_gate`` is about ``0.40 + 2.9 s`` uW (0.40 uW for the decoder's gates at a share of 0.5%, 0.9 to 1.1 uW for the encoder's and packer's at 23%). A bank therefore pays for its gate from 2 bits up at shares below one half, and needs about 35 bits at a share of 0.9. An array that is written at a computed index is one bank, gated by its write enable, and its entries keep their own enables, because a gate for each entry would save at most the array's share of its width again, less than the gates cost here. The banks that are gated:
+With sign-off's figures, ``P_flop`` is 1.29 uW (the mean of the 1,536 ``SDFHx1`` flops of the eviction unit's merged-block slots, which load in 0.5% of cycles), and ``P_gate`` is about ``0.40 + 2.9 s`` uW (0.40 uW for the decoder's gates at a share of 0.5%, 0.9 to 1.1 uW for the encoder's and packer's at 23%). A bank therefore pays for its gate from 2 bits up at shares below 29%, needs 5 bits at a share of one half, and about 35 bits at 0.9. An array that is written at a computed index is one bank, gated by its write enable, and its entries keep their own enables. For the merged-block and spare slots and the skid buffer a gate for each entry would save under 0.01 mW. The full-block queue, open in 22% of cycles, would save about 0.09 mW more in eight groups by the write pointer's upper bits, and is left whole in this release. The banks that are gated:
 
 .. list-table::
    :header-rows: 1
@@ -308,9 +310,11 @@ With sign-off's figures, ``P_flop`` is 1.29 uW (the mean of the 1,536 ``SDFHx1``
      - a full-block read
      - 22.2%
 
-The rule keeps counter 0, which counts every write and loads in 90% of cycles, on the free clock. It would also gate the gather unit's two stage registers (192 and 234 bits at a share of 0.90), but their enables come from stage 2's hit and hold late in the cycle, and a gate takes its setup ahead of the registers' own clock edge, so they stay free, and with them 0.05 mW of computed saving. Banks of fewer than 16 bits are also left free, although the rule would gate most of them: together they would save about 0.1 mW, and every gate is one more branch for the tree builder to balance.
+The rule keeps counter 0, which counts every write and loads in 90% of cycles, on the free clock. The rule would also gate the gather unit's two stage registers (192 and 234 bits at a share of 0.90, 0.05 mW together), and banks of fewer than 16 bits (about 0.1 mW together). They are left free in this release, because every gate is one more branch for the tree builder to balance against the rest, and the skew of release 1.1 is to be kept.
 
-The new gates are levels of the clock tree. The SRAM gates are placed by the flow beside their macros' clock pins, and each is driven from above the nearest register leaf, as the SRAM clock pins were in release 1.1 (Fellfield-FRC floorplan, SRAM clock pins). The tree builder builds the tree behind each bank gate, as for the 33 gates of release 1.1. Insertion at SS must stay at most 350 ps at the registers and at the macro pins, and the skew and the spread of the port registers about the mean arrival must stay as in release 1.1 (30.3 ps, and within 30 ps).
+Release 1.1's workload power is 100.1 mW, and the gates above should take it to about 55 mW (runs, Power recovery of release 1.2). About 39.4 mW of that saving comes from the SRAM clock pins, and rests on the macros' Liberty views, which are typical-only and charge 1.345 pJ at every edge of a clock pin whether the port is accessed or not. About 5.9 mW comes from the register banks, with the clock-tree wires behind the new gates on top.
+
+The new gates are levels of the clock tree. The SRAM gates are placed by the flow beside their macros' clock pins, and each is driven from above the nearest register leaf, as the SRAM clock pins were in release 1.1 (Fellfield-FRC floorplan, SRAM clock pins). The tree builder builds the tree behind each bank gate, as for the 33 gates of release 1.1. Release 1.2 has 69 gates: release 1.1's 33, the 17 SRAM gates and 19 bank gates. Insertion at SS must stay at most 350 ps at the registers and at the SRAM pins, by the own clock-tree check. The skew at the registers must stay at most 30.3 ps at SS by sign-off, release 1.1's figure, and the port registers within 30 ps of the mean arrival.
 
 Test
 ----
