@@ -157,6 +157,7 @@ module frc #(
   frc_intake u_intake (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .ls_valid(ls_valid),
     .ls_ready(ls_ready),
     .ls_addr(ls_addr),
@@ -213,6 +214,7 @@ module frc #(
   frc_block_store u_block_store (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .write_valid(store_valid),
     .write_row(store_row),
     .write_quad(store_quad),
@@ -227,6 +229,7 @@ module frc #(
   frc_evict #(.MERGE_SLOTS(MERGE_SLOTS)) u_evict (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .complete_valid(complete_valid),
     .complete_row(complete_row),
     .row_ready(row_ready),
@@ -256,6 +259,7 @@ module frc #(
   frc_readmerge #(.MERGE_SLOTS(MERGE_SLOTS)) u_readmerge (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .link_up(l2_link_up),
     .victim_valid(victim_valid),
     .victim_row(victim_row),
@@ -387,6 +391,7 @@ module frc #(
   frc_regs #(.LANES(LANES)) u_regs (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .apb_req(apb_req),
     .apb_req_write(apb_req_write),
     .apb_req_addr(apb_req_addr),

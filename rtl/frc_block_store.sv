@@ -1,6 +1,7 @@
 module frc_block_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         write_valid,
   input  logic [5:0]   write_row,
   input  logic [1:0]   write_quad,
@@ -18,6 +19,7 @@ module frc_block_store (
   logic [127:0] command_data;
   logic         read_done;
   logic [7:0][63:0] read_data;
+  logic         read_clk;
 
   // write command
   always_ff @(posedge clk) begin
@@ -43,6 +45,8 @@ module frc_block_store (
 
     frc_ram_2p64x64 u_ram (
       .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
       .read_enable(read_enable),
       .read_row(read_row),
       .read_data(read_data[k]),
@@ -54,7 +58,15 @@ module frc_block_store (
   end
 
   // read register
-  always_ff @(posedge clk) begin
+  frc_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_done),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read_done) begin
       read_texels <= read_data;
     end

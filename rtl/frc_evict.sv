@@ -3,6 +3,7 @@ module frc_evict #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         complete_valid,
   input  logic [5:0]   complete_row,
@@ -95,6 +96,11 @@ module frc_evict #(
   logic        slot_push;
   logic        slot_pop;
 
+  logic        queue_clk;
+  logic        out_clk;
+  logic        spare_clk;
+  logic        slot_clk;
+
   logic        pick_full;
   logic        prefer_merged;
   logic        accept;
@@ -133,7 +139,15 @@ module frc_evict #(
   // Entries are written whether or not the head bypass takes them, which
   // keeps the dispatch decision off the entry enables. The pointer moves
   // only on a push.
-  always_ff @(posedge clk) begin
+  frc_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(complete_valid),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (complete_valid) begin
       queue[queue_write] <= complete_row;
     end
@@ -211,11 +225,30 @@ module frc_evict #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  frc_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(full_read),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (full_read) begin
       out_row <= full_read_row;
       out_addr <= full_read_addr;
     end
+  end
+
+  frc_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(out_full && any_read),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
     if (out_full && any_read) begin
       spare_row[spare_write] <= out_row;
       spare_addr[spare_write] <= out_addr;
@@ -254,7 +287,15 @@ module frc_evict #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  frc_clock_gate u_slot_gate (
+    .clk(clk),
+    .enable(merged_valid),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gated_clk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (merged_valid) begin
       slot_texels[slot_write] <= merged_texels;
       slot_addr[slot_write] <= merged_addr;

@@ -1,6 +1,7 @@
 module frc_intake (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         ls_valid,
   output logic         ls_ready,
   input  logic [25:0]  ls_addr,
@@ -39,6 +40,7 @@ module frc_intake (
   logic [1:0]   count_next;
   logic         push;
   logic         pop;
+  logic         buffer_clk;
 
   // port flops
   always_ff @(posedge clk) begin
@@ -92,7 +94,15 @@ module frc_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
+  frc_clock_gate u_buffer_gate (
+    .clk(clk),
+    .enable(push),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gated_clk(buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (push) begin
       buffer_addr[write_pointer] <= port_addr;
       buffer_quad[write_pointer] <= port_quad;

@@ -1,5 +1,7 @@
 module frc_ram_2p64x64 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [5:0]  read_row,
   output logic [63:0] read_data,
@@ -9,12 +11,32 @@ module frc_ram_2p64x64 (
   input  logic [63:0] write_mask
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // each port is clocked only in the cycles in which it is accessed
+  frc_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  frc_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk(clk),
+    .rclk(read_clk),
     .ren_in(read_enable),
     .raddr_in(read_row),
     .rdata_out(read_data),
-    .wclk(clk),
+    .wclk(write_clk),
     .wen_in(write_enable),
     .waddr_in(write_row),
     .wdata_in(write_data),

@@ -1,5 +1,7 @@
 module frc_ram_sp64x256 (
   input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write_enable,
   input  logic [5:0]   row,
@@ -7,8 +9,19 @@ module frc_ram_sp64x256 (
   output logic [255:0] read_data
 );
 
-  fakeram7_64x256 u_macro (
+  logic macro_clk;
+
+  // clocked only in the cycles in which the port is accessed
+  frc_clock_gate u_gate (
     .clk(clk),
+    .enable(enable),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram7_64x256 u_macro (
+    .clk(macro_clk),
     .ce_in(enable),
     .we_in(write_enable),
     .addr_in(row),

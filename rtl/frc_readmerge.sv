@@ -3,6 +3,7 @@ module frc_readmerge #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         link_up,
 
   input  logic         victim_valid,
@@ -85,6 +86,12 @@ module frc_readmerge #(
   logic         buffer_enable;
   logic [5:0]   buffer_row;
   logic [255:0] buffer_data;
+  logic         launch_clk;
+  logic         request_clk;
+  logic         need_clk;
+  logic         pending_clk;
+  logic         returned_clk;
+  logic         decode_clk;
 
   // port flops
   // Credits and returns are judged against the link state that the L2
@@ -127,8 +134,6 @@ module frc_readmerge #(
       request_valid <= 1'b0;
       credits <= '0;
       l2rd_req_valid <= 1'b0;
-      l2rd_req_addr <= '0;
-      l2rd_req_tag <= '0;
     end else begin
       if (request_pick) begin
         request_valid <= 1'b1;
@@ -137,10 +142,24 @@ module frc_readmerge #(
       end
       credits <= credits + 6'(credit_in && link_seen) - 6'(request_issue);
       l2rd_req_valid <= request_issue;
-      if (request_issue) begin
-        l2rd_req_addr <= {request_lookup_tag, request_row[5:2]};
-        l2rd_req_tag <= request_row;
-      end
+    end
+  end
+
+  frc_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(request_issue),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (!rst_n) begin
+      l2rd_req_addr <= '0;
+      l2rd_req_tag <= '0;
+    end else if (request_issue) begin
+      l2rd_req_addr <= {request_lookup_tag, request_row[5:2]};
+      l2rd_req_tag <= request_row;
     end
   end
 
@@ -150,12 +169,34 @@ module frc_readmerge #(
     end
   end
 
-  // row bookkeeping
-  always_ff @(posedge clk) begin
+  // row bookkeeping, each set of flags on a clock that runs only when one of them may change
+  frc_clock_gate u_need_gate (
+    .clk(clk),
+    .enable(request_pick || victim_valid || flush_rows != 64'd0),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gated_clk(need_clk)
+  );
+
+  frc_clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(request_issue || response_live),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  frc_clock_gate u_returned_gate (
+    .clk(clk),
+    .enable(response_live || merge_pick),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gated_clk(returned_clk)
+  );
+
+  always_ff @(posedge need_clk) begin
     if (!rst_n) begin
       need_read <= '0;
-      pending <= '0;
-      returned <= '0;
     end else begin
       for (int r = 0; r < 64; r++) begin
         if (request_pick && picked_row == 6'(r)) begin
@@ -163,13 +204,29 @@ module frc_readmerge #(
         end else if (victim_rows[r] || flush_rows[r]) begin
           need_read[r] <= 1'b1;
         end
+      end
+    end
+  end
 
+  always_ff @(posedge pending_clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      for (int r = 0; r < 64; r++) begin
         if (request_issue && request_row == 6'(r)) begin
           pending[r] <= 1'b1;
         end else if (response_live && response_tag == 6'(r)) begin
           pending[r] <= 1'b0;
         end
+      end
+    end
+  end
 
+  always_ff @(posedge returned_clk) begin
+    if (!rst_n) begin
+      returned <= '0;
+    end else begin
+      for (int r = 0; r < 64; r++) begin
         if (response_live && response_tag == 6'(r)) begin
           returned[r] <= 1'b1;
         end else if (merge_pick && merge_pick_row == 6'(r)) begin
@@ -214,11 +271,33 @@ module frc_readmerge #(
     if (merge_pick) begin
       command_row <= merge_pick_row;
     end
+  end
+
+  frc_clock_gate u_launch_gate (
+    .clk(clk),
+    .enable(merge_grant),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gated_clk(launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
     if (merge_grant) begin
       launch_row <= command_row;
       launch_tag <= merge_lookup_tag;
       launch_mask <= merge_lookup_mask;
     end
+  end
+
+  frc_clock_gate u_decode_gate (
+    .clk(clk),
+    .enable(launch_valid),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gated_clk(decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
     if (launch_valid) begin
       decode_row <= launch_row;
       decode_tag <= launch_tag;
@@ -235,6 +314,8 @@ module frc_readmerge #(
 
   frc_ram_sp64x256 u_buffer (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(buffer_enable),
     .write_enable(response_live),
     .row(buffer_row),

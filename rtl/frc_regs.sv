@@ -3,6 +3,7 @@ module frc_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        apb_req,
   input  logic        apb_req_write,
   input  logic [11:0] apb_req_addr,
@@ -50,6 +51,7 @@ module frc_regs #(
   logic [COUNTERS-1:0] events;
   logic [COUNTERS-1:0] clear;
   logic [31:0] counter [COUNTERS];
+  logic        answer_clk;
 
   frc_sync #(.WIDTH(1)) u_req_sync (
     .clk(clk),
@@ -120,7 +122,15 @@ module frc_regs #(
   // No reset here. The pclk side may still take an answer whose ack a
   // core reset has just cleared, so the answer stays put until the next
   // request is taken.
-  always_ff @(posedge clk) begin
+  frc_clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(rst_n && pending),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     if (rst_n && pending) begin
       core_err <= !mapped;
       core_rdata <= mapped && !command_write ? read_value : '0;
@@ -139,10 +149,25 @@ module frc_regs #(
   // counters
   assign events = {ev_stall, ev_stale, ev_lossless, ev_merged, ev_full, ev_block_sent, ev_write};
 
+  // Counter 0 counts every write and loads in nine cycles of ten, so it stays on the free clock.
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+    logic counter_clk;
+
     assign clear[k] = pending && command_write && index == 10'(FIRST_COUNTER + k) && command_addr[1:0] == 2'b00;
 
-    always_ff @(posedge clk) begin
+    if (k == 0) begin : g_free
+      assign counter_clk = clk;
+    end else begin : g_gated
+      frc_clock_gate u_gate (
+        .clk(clk),
+        .enable(clear[k] || events[k]),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .gated_clk(counter_clk)
+      );
+    end
+
+    always_ff @(posedge counter_clk) begin
       if (!rst_n || clear[k]) begin
         counter[k] <= '0;
       end else if (events[k]) begin
