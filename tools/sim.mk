@@ -32,16 +32,34 @@ sim-bench:
 
 # the SRAM wrappers and models on their own; the regfile model must reject a row read and written at one edge
 RAM_UNIT = $(shell cat tests/unit/frc_ram.f)
-.PHONY: sim-ram sim-ram-fails
+RAM_SIM = $(SIM_EXE) sim --threads 1 -nospecify --top frc_ram_tb --seed 1 $(SIM_CELLS)
+.PHONY: sim-ram sim-ram-fails sim-ram-gate-fails
 sim-ram:
 	mkdir -p $(SIM_DIR)
-	$(SIM_EXE) sim --threads 1 --top frc_ram_tb --seed 1 $(RAM_UNIT) > $(SIM_DIR)/ram.log 2>&1 || { tail -5 $(SIM_DIR)/ram.log; false; }
+	$(RAM_SIM) $(RAM_UNIT) > $(SIM_DIR)/ram.log 2>&1 || { tail -5 $(SIM_DIR)/ram.log; false; }
 	tail -1 $(SIM_DIR)/ram.log | grep -qx 'BENCH PASS'
 
 sim-ram-fails:
 	mkdir -p $(SIM_DIR)
-	! $(SIM_EXE) sim --threads 1 --top frc_ram_tb --seed 1 $(RAM_UNIT) +collide=tests/cases/ram_same_row.hex > $(SIM_DIR)/ram_bad.log 2>&1
+	! $(RAM_SIM) $(RAM_UNIT) +collide=tests/cases/ram_same_row.hex > $(SIM_DIR)/ram_bad.log 2>&1
 	grep -q 'read and written in one cycle' $(SIM_DIR)/ram_bad.log
+
+# each clock-pin check on a wrapper or gate that breaks it: file replaced, its stand-in, required message
+RAM_GATE_CASES = \
+	gate_open:rtl/frc_ram_2p64x64.sv:tests/cases/frc_ram_2p64x64_gate_open.sv:clock.pulses.differ.from.accesses \
+	read_enable_high:rtl/frc_ram_2p64x64.sv:tests/cases/frc_ram_2p64x64_read_enable_high.sv:read.data.changed.without.a.read \
+	scan_closed:rtl/frc_ram_sp64x256.sv:tests/cases/frc_ram_sp64x256_scan_closed.sv:gate.closed.in.shift \
+	no_reset:rtl/frc_clock_gate.sv:tests/cases/frc_clock_gate_no_reset.sv:gate.closed.in.reset
+sim-ram-gate-fails:
+	mkdir -p $(SIM_DIR)
+	@status=0; for case in $(RAM_GATE_CASES); do \
+		name=$${case%%:*}; rest=$${case#*:}; good=$${rest%%:*}; rest=$${rest#*:}; bad=$${rest%%:*}; message=$${rest#*:}; \
+		log=$(SIM_DIR)/ram_gate_$$name.log; \
+		$(RAM_SIM) $$(echo $(RAM_UNIT) | sed "s|$$good|$$bad|") > $$log 2>&1; \
+		if [ $$? -ne 0 ] && tail -1 $$log | grep -q '^BENCH FAIL' && grep -q "$$message" $$log; then \
+			echo "$$name: failed as it should: $$(grep -m1 "$$message" $$log)"; \
+		else echo "$$name: not seen to fail with '$$message', see $$log"; status=1; fi; \
+	done; exit $$status
 
 # the encoder and packer against the model at every allowed lane count, one log a run
 ENCODER_UNIT = $(shell cat tests/unit/frc_encoder.f)
