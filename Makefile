@@ -4,7 +4,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
--include tools/checks.mk tools/sim.mk tools/activity.mk
+-include tools/checks.mk tools/sim.mk tools/activity.mk tools/idle.mk
 
 SYNTH_DIR = build/synth
 FLOW_DIR = build/flow
@@ -373,7 +373,7 @@ lock:
 	signoff run signoff/frc.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # the testbench and the flow run side by side
-CI_FLOW_STEPS = place check-flow check-flow-fails equiv early check-floorplan check-floorplan-fails sim-model sim-ram sim-ram-fails unit-encoder checks-fail gds-fails check-xprop
+CI_FLOW_STEPS = place check-flow check-flow-fails equiv early check-floorplan check-floorplan-fails sim-model sim-ram sim-ram-fails sim-ram-gate-fails unit-encoder checks-fail gds-fails check-xprop
 ci:
 	$(MAKE) --no-print-directory -j 2 lock ci-flow
 	@echo "ci: $(words lock $(CI_FLOW_STEPS)) passed, 0 failed"
