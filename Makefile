@@ -4,7 +4,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
--include tools/checks.mk tools/sim.mk tools/activity.mk tools/idle.mk
+-include tools/checks.mk tools/sim.mk tools/activity.mk tools/idle.mk checks/release_equiv/release.mk
 
 SYNTH_DIR = build/synth
 FLOW_DIR = build/flow
@@ -76,7 +76,7 @@ save_view = ODB=$(1) $(call router,flow/save_views.tcl,$(basename $(1)).views.lo
 export FRC_CLOCK_TRUNK ?= 0
 $(STAMPS)/cts.vars: FORCE
 	@mkdir -p $(STAMPS)
-	@echo "FRC_CLOCK_TRUNK=$(FRC_CLOCK_TRUNK)" > $@.new
+	@echo "FRC_CLOCK_TRUNK=$(FRC_CLOCK_TRUNK) $(ROUTER_FLOW_VARS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 cts: $(RESULTS)/4_cts.odb

@@ -79,11 +79,12 @@ foreach inst [$block getInsts] {
 }
 
 # Each SRAM clock pin loads 25 fF, as much as fifty flops, so it gets a buffer of its own beside the pin,
-# fed from above the free leaf whose nearest flop is closest to the pin, and the leaf keeps its slew.
+# behind the pin's clock gate. The gate is fed from above the free leaf whose nearest flop is closest to
+# the pin, and the leaf keeps its slew.
 set sram_buffer_cell BUFx4_ASAP7_75t_SL
 set sram_buffers 0
 foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name
+  lassign $entry inst_name pin_name gate_name
   set macro [$block findInst $inst_name]
   set iterm [$macro findITerm $pin_name]
   set pin_box [$iterm getBBox]
@@ -114,14 +115,15 @@ foreach entry $::sram_clock_pins {
   if {$parent eq "" || $parent eq "NULL"} {
     utl::error FLW 934 "the leaf [$best getName] has no buffer above it"
   }
-  # one level above the leaf's buffer, or the trunk's tap, so that the SRAM is clocked ahead of the
-  # registers that write it, which its 50 ps hold on the inputs needs
+  # two levels above the leaf's buffer, or the trunk's tap, so that the SRAM is clocked ahead of the
+  # registers that write it, which its 50 ps hold on the inputs needs; the gate in front of the pin's
+  # buffer takes one level of that lead
   if {$::env(FRC_CLOCK_TRUNK) eq "1"} {
     set parent [tap_net_above $parent]
   } else {
-    set parent [net_above $parent]
+    set parent [net_above [net_above $parent]]
   }
-  $iterm connect $parent
+  [[$block findInst $gate_name] findITerm CLK] connect $parent
   # the buffer stands 1.5 um outside the macro edge that holds the pin
   set macro_box [$macro getBBox]
   if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
@@ -134,7 +136,7 @@ foreach entry $::sram_clock_pins {
   insert_buffer -buffer_cell $sram_buffer_cell -load_pins $pin -location [list $buffer_x $buffer_y] \
     -buffer_name clkbuf_sram -net_name clknet_sram
   incr sram_buffers
-  utl::info FLW 932 "$inst_name/$pin_name on its own buffer from [$parent getName], beside the leaf [$best getName], [expr {double($best_distance) / $dbu}] um from its nearest flop"
+  utl::info FLW 932 "$inst_name/$pin_name on its own gate and buffer from [$parent getName], beside the leaf [$best getName], [expr {double($best_distance) / $dbu}] um from its nearest flop"
 }
 utl::info FLW 935 "$sram_buffers SRAM clock pins on buffers of their own"
 
