@@ -16,6 +16,7 @@ parser.add_argument("--miter", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--engine", choices=["scorr", "edges", "pdr"], required=True)
 parser.add_argument("--seconds", type=int, required=True)
+parser.add_argument("--arrays-as-flops", action="store_true")
 parser.add_argument("files", nargs="+")
 args = parser.parse_args()
 
@@ -77,7 +78,7 @@ for file in [*(out / "gold").glob("*fake*"), *(out / "mutant").glob("*fake*")]:
 gold = " ".join(f"gold/{pathlib.Path(f).name}" for f in args.files)
 mutant = " ".join(f"mutant/{pathlib.Path(f).name}" for f in args.files)
 (out / "read.ys").write_text(f"""read_verilog -lib {here / 'cells.v'}
-read_slang --top {top} -j 1 --single-unit --ignore-timing {gold} {mutant} {root / args.miter}
+read_slang --top {top} -j 1 --single-unit --ignore-timing{' --no-implicit-memories' if args.arrays_as_flops else ''} {gold} {mutant} {root / args.miter}
 chformal -remove a:src=*/frc_*
 proc
 memory
