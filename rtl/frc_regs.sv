@@ -149,25 +149,10 @@ module frc_regs #(
   // counters
   assign events = {ev_stall, ev_stale, ev_lossless, ev_merged, ev_full, ev_block_sent, ev_write};
 
-  // Counter 0 counts every write and loads in nine cycles of ten, so it stays on the free clock.
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
-    logic counter_clk;
-
     assign clear[k] = pending && command_write && index == 10'(FIRST_COUNTER + k) && command_addr[1:0] == 2'b00;
 
-    if (k == 0) begin : g_free
-      assign counter_clk = clk;
-    end else begin : g_gated
-      frc_clock_gate u_gate (
-        .clk(clk),
-        .enable(clear[k] || events[k]),
-        .rst_n(rst_n),
-        .scan_en(scan_en),
-        .gated_clk(counter_clk)
-      );
-    end
-
-    always_ff @(posedge counter_clk) begin
+    always_ff @(posedge clk) begin
       if (!rst_n || clear[k]) begin
         counter[k] <= '0;
       end else if (events[k]) begin
