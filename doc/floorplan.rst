@@ -141,7 +141,7 @@ Sign-off feeds each rail at points on its M9 straps that stand for the parent gr
 Clock structure
 ---------------
 
-``clk`` enters at the middle of the south edge and reaches 16,512 flops, the 33 clock gates of the RTL and the 17 clock pins of the nine SRAMs (release 1.1; release 1.0 had about 22,600 flops and 48 gates). The tree builder builds its own tree from the port, balancing the gated branches against the rest. ``pclk`` reaches only the APB slave at the south edge and gets a tree of its own, six buffers.
+``clk`` enters at the middle of the south edge and reaches 16,512 flops, the 63 clock gates of the RTL and, through 17 of them, the 17 clock pins of the nine SRAMs (release 1.2; release 1.1 had 33 gates and the SRAM pins on the tree, release 1.0 about 22,600 flops and 48 gates). The tree builder builds its own tree from the port, balancing the gated branches against the rest. ``pclk`` reaches only the APB slave at the south edge and gets a tree of its own, six buffers.
 
 The plan carried ``clk`` on a placed trunk to about sixteen taps. Three attempts at that trunk missed the closure bar for the clock, which asks for skew at the registers and clock power no worse than the tree builder's own tree, at most 350 ps of insertion at SS and port registers within 30 ps of the mean arrival. The structure is chosen by this rule: the one that meets that bar; where both meet it or both miss it, the one with less clock power. The tree builder's own tree meets it, so the flow builds it, and the trunk is kept behind ``FRC_CLOCK_TRUNK=1`` (runs: Clock structure and hold at their causes). This is a miss of the plan. The trunk clocked registers of one tap through a long common path, which spared about 2,000 hold buffers (2,827 against 4,855 in runs J and I), but each of its 303 gate copies and sixteen taps had a tree of its own, which doubled clock power, and its taps could be evened out only in steps of a delay cell, which left 48 to 52 ps of skew against 32.
 
@@ -153,7 +153,9 @@ The port's net and the three levels of buffers below it take a double-spacing ru
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 
-The SRAM clock pins are disconnected before the tree is built, so that the tree builder makes no separate macro tree for them. Afterwards each pin gets a ``BUFx4`` of its own, 1.5 um outside the macro edge that holds the pin, driven from one level above the leaf of the register tree whose nearest flop lies closest to the pin. The SRAM is thus clocked a few ps ahead of the registers that write it, which covers most of the 50 ps hold of its inputs: at the leaf level, as in run G, the SRAMs came 30 to 40 ps after those registers, and 841 hold buffers stood on SRAM inputs, against 54 in run I. Its pin, which loads 25 fF, as much as fifty flops, stays off the register leaf. The first layouts hung the pins on the leaf itself, two to four on one leaf: 211 register clock pins on six leaves then reached 178 ps of slew at TT against the limit of 60 ps, and the SRAMs' insertion 358 ps (runs: Sign-off runs, whole run A).
+From release 1.2 each SRAM clock pin is driven by a clock gate of its own, enabled by that port's access (Fellfield-FRC specification, Block store and return buffer). The floorplan's tap script places each gate, fixed, 3 um outside the macro edge that holds the pin, in the pin's row or the nearest free row. Before the tree is built the gates' clock inputs are disconnected, so that the tree builder makes no separate macro tree for them. Afterwards each gate is driven from two levels above the leaf of the register tree whose nearest flop lies closest to the pin, and drives the pin through a ``BUFx4`` of its own, 1.5 um outside the macro edge. The SRAM is thus clocked ahead of the registers that write it, which covers most of the 50 ps hold of its inputs. With the gate hung one level above the leaf, as the buffer was in release 1.1, the gate's delay made the pins later, and the layout took 3,508 hold buffers against 3,170 at two levels (trial layouts of commit 68b5ac6). In release 1.1 the buffer alone hung one level above the leaf; at the leaf level, as in run G, the SRAMs came 30 to 40 ps after those registers, and 841 hold buffers stood on SRAM inputs, against 54 in run I. The pin, which loads 25 fF, as much as fifty flops, stays off the register leaf. The first layouts hung the pins on the leaf itself, two to four on one leaf: 211 register clock pins on six leaves then reached 178 ps of slew at TT against the limit of 60 ps, and the SRAMs' insertion 358 ps (runs: Sign-off runs, whole run A).
+
+The 13 bank gates of release 1.2 are placed by the placer among their registers, and the tree builder builds the tree behind each, as for release 1.1's 33 gates.
 
 Repair
 ~~~~~~

@@ -290,11 +290,6 @@ With sign-off's figures, ``P_flop`` is 1.29 uW (the mean of the 1,536 ``SDFHx1``
      - a merge read
      - 0.5%
    * - registers
-     - event counters 1 to 6
-     - 6 x 32
-     - the counter's event or clear
-     - 0 to 22.6%
-   * - registers
      - APB answer
      - 33
      - an APB request is executed
@@ -310,11 +305,11 @@ With sign-off's figures, ``P_flop`` is 1.29 uW (the mean of the 1,536 ``SDFHx1``
      - a full-block read
      - 22.2%
 
-The rule keeps counter 0, which counts every write and loads in 90% of cycles, on the free clock. The rule would also gate the gather unit's two stage registers (192 and 234 bits at a share of 0.90, 0.05 mW together), and banks of fewer than 16 bits (about 0.1 mW together). They are left free in this release, because every gate is one more branch for the tree builder to balance against the rest, and the skew of release 1.1 is to be kept.
+The rule keeps counter 0, which counts every write and loads in 90% of cycles, on the free clock. It would gate the other six event counters (0.23 mW together), but the seven counters are one array of the RTL, and with its words on different clocks sign-off's RTL reader leaves the array a memory that it cannot compare, so all seven stay on the free clock. The rule would also gate the gather unit's two stage registers (192 and 234 bits at a share of 0.90, 0.05 mW together), and banks of fewer than 16 bits (about 0.1 mW together). They are left free in this release, because every gate is one more branch for the tree builder to balance against the rest, and the skew of release 1.1 is to be kept.
 
-Release 1.1's workload power is 100.1 mW, and the gates above should take it to about 55 mW (runs, Power recovery of release 1.2). About 39.4 mW of that saving comes from the SRAM clock pins, and rests on the macros' Liberty views, which are typical-only and charge 1.345 pJ at every edge of a clock pin whether the port is accessed or not. About 5.9 mW comes from the register banks, with the clock-tree wires behind the new gates on top.
+Release 1.1's workload power is 100.1 mW, and the gates above should take it to about 55.1 mW (runs, Power recovery of release 1.2). About 39.4 mW of that saving comes from the SRAM clock pins, and rests on the macros' Liberty views, which are typical-only and charge 1.345 pJ at every edge of a clock pin whether the port is accessed or not. About 5.7 mW comes from the register banks, with the clock-tree wires behind the new gates on top.
 
-The new gates are levels of the clock tree. The SRAM gates are placed by the flow beside their macros' clock pins, and each is driven from above the nearest register leaf, as the SRAM clock pins were in release 1.1 (Fellfield-FRC floorplan, SRAM clock pins). The tree builder builds the tree behind each bank gate, as for the 33 gates of release 1.1. Release 1.2 has 69 gates: release 1.1's 33, the 17 SRAM gates and 19 bank gates. Insertion at SS must stay at most 350 ps at the registers and at the SRAM pins, by the own clock-tree check. The skew at the registers must stay at most 30.3 ps at SS by sign-off, release 1.1's figure, and the port registers within 30 ps of the mean arrival.
+The new gates are levels of the clock tree. The SRAM gates are placed by the flow beside their macros' clock pins, and each is driven from above the nearest register leaf, as the SRAM clock pins were in release 1.1 (Fellfield-FRC floorplan, SRAM clock pins). The tree builder builds the tree behind each bank gate, as for the 33 gates of release 1.1. Release 1.2 has 63 gates: release 1.1's 33, the 17 SRAM gates and 13 bank gates. Insertion at SS must stay at most 350 ps at the registers and at the SRAM pins, by the own clock-tree check. The skew at the registers must stay at most 30.3 ps at SS by sign-off, release 1.1's figure, and the port registers within 30 ps of the mean arrival.
 
 Test
 ----

@@ -31,7 +31,7 @@ BANKS = [
     ("registers, APB answer", r"^u_regs\.core_(err|rdata)", r"^u_regs\tcore_err"),
     ("read-merge, L2 request", r"^u_readmerge\.l2rd_req_(addr|tag)", r"^u_readmerge\tl2rd_req_addr"),
     ("eviction, read register's row and address", r"^u_evict\.out_(row|addr)", r"^u_evict\tout_row"),
-] + [(f"registers, counter {k}", rf"^u_regs\.counter\\?\[{k}\\?\]", rf"^u_regs\tcounter\[{k}\]") for k in range(1, 7)]
+]
 GATE_IDLE_UW = 0.40
 GATE_OPEN_UW = 2.9
 

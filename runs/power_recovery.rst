@@ -219,17 +219,13 @@ A gated SRAM pin or flop keeps the power of the cycles in which its gate is open
      - 0.38
      - 0.8 to 22.6%
      - 0.37
-   * - event counters 1 to 6
-     - 0.25
-     - 0.6 to 23.1%
-     - 0.23
-   * - the 36 new gates' own power
+   * - the 30 new gates' own power
      -
      -
      - -0.03
    * - net saving
      -
      -
-     - 45.25
+     - 45.03
 
-That would take the block from 100.1 to about 54.8 mW on the workload, mostly in the SRAMs. The computation leaves out the clock network's share: the wires and buffers behind a closed gate also stop, so the measured saving in the clock network should be larger, and the tree behind the new gates costs some of it back. The recirculating multiplexers stay in the RTL and keep their power.
+That would take the block from 100.1 to about 55.1 mW on the workload, mostly in the SRAMs. A first version of the plan also gated event counters 1 to 6, for 0.23 mW more (45.25 mW in all); they went back to the free clock (Fellfield-FRC specification, Clock gating). The computation leaves out the clock network's share: the wires and buffers behind a closed gate also stop, so the measured saving in the clock network should be larger, and the tree behind the new gates costs some of it back. The recirculating multiplexers stay in the RTL and keep their power.

@@ -125,7 +125,7 @@ fails = "bench:run/test=cases"
 name = "clock_gate_reset"
 patch = "tests/faults/clock_gate_reset.patch"
 command = "make check-xprop"
-says = "207 short of pulses"
+says = "189 short of pulses"
 
 [[fault]]
 name = "gather_gate_reset"
