@@ -16,7 +16,8 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 # the enable of each clock gate, and the gate's clock arrival
 puts [format "%-48s %9s %9s %s" gate "setup" "clock" "start"]
 foreach inst [get_cells -hierarchical *] {
-  if {![string match ICG* [get_property [get_lib_cells -of_objects $inst] name]]} continue
+  set cell [get_lib_cells -quiet -of_objects $inst]
+  if {![llength $cell] || ![string match ICG* [get_property $cell name]]} continue
   set name [get_full_name $inst]
   set enable [get_pins -of_objects $inst -filter "name == ENA"]
   set clock [get_pins -of_objects $inst -filter "name == CLK"]
@@ -25,7 +26,7 @@ foreach inst [get_cells -hierarchical *] {
     puts [format "%-48s %9s" $name untimed]
     continue
   }
-  set arrival [get_property $clock arrival_max_rise]
+  set arrival [expr {[llength $clock] ? [get_property $clock arrival_max_rise] : "NaN"}]
   puts [format "%-48s %9.1f %9.1f %s" $name [sta::time_sta_ui [$path slack]] $arrival \
     [get_full_name [$path startpoint]]]
 }
@@ -33,8 +34,8 @@ foreach inst [get_cells -hierarchical *] {
 # the worst setup and hold into the inputs of each SRAM
 puts [format "\n%-48s %9s %9s" macro "setup" "hold"]
 foreach inst [get_cells -hierarchical *] {
-  set master [get_property [get_lib_cells -of_objects $inst] name]
-  if {![string match fake* $master]} continue
+  set cell [get_lib_cells -quiet -of_objects $inst]
+  if {![llength $cell] || ![string match fake* [get_property $cell name]]} continue
   set name [get_full_name $inst]
   set inputs [get_pins -of_objects $inst -filter "direction == input"]
   set late [lindex [find_timing_paths -to $inputs -path_delay max] 0]
