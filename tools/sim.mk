@@ -77,3 +77,21 @@ unit-encoder:
 		tail -1 $$log | grep -qx 'BENCH PASS' || status=1; \
 		echo "lanes $$lanes $$test: $$(grep -E '^BENCH|^lanes' $$log | cut -d, -f4,6 | tr '\n' ' ')"; \
 	done; done; exit $$status
+
+# the APB slave and the register block against their model; the answer must hold through a core reset,
+# which a register block whose answer loads at every open edge of its gate breaks
+APB_UNIT = $(shell cat tests/unit/frc_apb_regs.f)
+APB_UNIT_STEP_PS ?= 20000
+.PHONY: unit-apb unit-apb-fails
+unit-apb:
+	mkdir -p $(SIM_DIR)
+	$(SIM_EXE) sim --threads 1 --top frc_apb_regs_tb --seed 1 $(SIM_CELLS) $(APB_UNIT) +step_ps=$(APB_UNIT_STEP_PS) \
+		> $(SIM_DIR)/apb.log 2>&1 || { tail -5 $(SIM_DIR)/apb.log; false; }
+	tail -1 $(SIM_DIR)/apb.log | grep -qx 'BENCH PASS'
+
+unit-apb-fails:
+	mkdir -p $(SIM_DIR)
+	! $(SIM_EXE) sim --threads 1 --top frc_apb_regs_tb --seed 1 $(SIM_CELLS) \
+		$(filter-out rtl/frc_regs.sv,$(APB_UNIT)) tests/cases/frc_regs_answer_always.sv +step_ps=$(APB_UNIT_STEP_PS) \
+		> $(SIM_DIR)/apb_bad.log 2>&1
+	grep -q 'the APB answer changed' $(SIM_DIR)/apb_bad.log
