@@ -73,6 +73,7 @@ module frc_apb_regs_tb;
   frc_regs #(.LANES(LANES)) u_regs (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .apb_req(req),
     .apb_req_write(req_write),
     .apb_req_addr(req_addr),
@@ -217,6 +218,25 @@ module frc_apb_regs_tb;
     errors++;
     $error("%t: %s", $realtime, text);
   endfunction
+
+  // The answer to the APB side loads only at an edge that takes a request with the core out of reset,
+  // and holds through a core reset, since the pclk side may still take it.
+  logic [32:0] answer_before;
+  bit          load_before = 1'b0;
+  bit          answer_known = 1'b0;
+  int          answer_holds = 0;
+
+  always @(posedge clk) begin
+    if (answer_known && !load_before && {err, rdata} !== answer_before) begin
+      error($sformatf("the APB answer changed from 0x%09h to 0x%09h without a request taken", answer_before, {err, rdata}));
+    end
+    if (answer_known && !load_before && rst_n === 1'b0) begin
+      answer_holds++;
+    end
+    answer_before = {err, rdata};
+    load_before = rst_n === 1'b1 && u_regs.pending === 1'b1;
+    answer_known = !$isunknown({err, rdata});
+  end
 
   // apb master
   bit abort = 1'b0;
@@ -664,6 +684,18 @@ module frc_apb_regs_tb;
     repeat (50) @(posedge clk);
     events_on = 1'b0;
     repeat (4) @(posedge clk);
+
+    // a counter's value as the answer, then a core reset that clears the counter
+    read_expect(12'(ADDR_COUNTER + 4), model[1], 1'b0);
+    if (model[1] == 0) begin
+      error("counter 1 is zero before the answer-hold reset");
+    end
+    core_reset(8);
+    wait_ready();
+    $display("FIGURE answer_held_in_reset %0d", answer_holds);
+    if (answer_holds == 0) begin
+      error("no core reset cycle found the answer held");
+    end
 
     pclk_held_through_core_reset();
     clk_held_through_apb_reset();
