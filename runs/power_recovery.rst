@@ -229,3 +229,71 @@ A gated SRAM pin or flop keeps the power of the cycles in which its gate is open
      - 45.03
 
 That would take the block from 100.1 to about 55.1 mW on the workload, mostly in the SRAMs. A first version of the plan also gated event counters 1 to 6, for 0.23 mW more (45.25 mW in all); they went back to the free clock (Fellfield-FRC specification, Clock gating). The computation leaves out the clock network's share: the wires and buffers behind a closed gate also stop, so the measured saving in the clock network should be larger, and the tree behind the new gates costs some of it back. The recirculating multiplexers stay in the RTL and keep their power.
+
+Power of release 1.2
+--------------------
+
+Release 1.2's RTL puts a gate on each of the 17 SRAM clock pins and on 13 register banks (commits 68b5ac6 and 24a7f57), and is proved equal to release 1.1's at the ports (Verification, Release 1.2). Whole run N (Sign-off runs, Release 1.2: whole run N) measured its layout on the same workload. Its power check, against run M's and the computation above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (mW, TT, workload)
+     - release 1.1, whole run M
+     - release 1.2, whole run N
+     - measured saving
+   * - SRAMs (27.0 of each figure are the configuration's 3 mW a macro)
+     - 78.70
+     - 39.44
+     - 39.26
+   * - sequential cells
+     - 11.54
+     - 5.96
+     - 5.58
+   * - clock network
+     - 5.02
+     - 2.57
+     - 2.46
+   * - combinational cells
+     - 4.82
+     - 5.09
+     - -0.27
+   * - block
+     - 100.08
+     - 53.07
+     - 47.02
+
+By unit, the block store fell from 49.65 to 12.83 mW, the read-merge unit from 4.24 to 0.60, the eviction unit from 4.19 to 0.29 and the intake from 0.78 to 0.36 mW; the top level with the clock tree, fill and hold buffers fell from 9.82 to 7.62 mW. The 63 gates take 0.05 mW. The workload's energy fell from 609.9 to 323.4 nJ, or from 0.405 to 0.215 nJ a block of its 1,504.
+
+The computation gave a net saving of 45.03 mW, and the measured one is 47.02 mW, 4.4% more. The difference is within the 10% that the plan allows, and comes from the clock network and the tree: the computation counts only the flops' and SRAMs' own clock pins, while the wires and buffers that drive them also stop behind a closed gate, and the bank gates let the tree builder drop part of the tree that fed the gated flops.
+
+Idle power
+~~~~~~~~~~
+
+``make idle-power`` runs the final netlist in the simulator with ``clk`` at 909 ps and ``pclk`` at 5 ns, both resets released, the L2 link up with its credits granted and no other traffic, and then gives the power engine that sign-off uses the activity of 1,000 ``clk`` cycles, with the TT libraries, the SPEF at TT and the functional SDC. It is an own figure, not sign-off's. The SRAMs' 3 mW each are added as the sign-off configuration adds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (mW, TT, idle)
+     - release 1.1 (run M's views)
+     - release 1.2 (run N's views)
+   * - sequential
+     - 8.14
+     - 2.12
+   * - combinational
+     - 0.03
+     - 0.05
+   * - clock network
+     - 4.09
+     - 1.44
+   * - SRAMs, of which 27.0 is the configuration's 3 mW a macro
+     - 78.47
+     - 28.16
+   * - block
+     - 90.72
+     - 31.77
+
+In release 1.1 an idle block took 91% of its workload power, because the SRAM clock pins and the ungated banks ran at every edge. In release 1.2 the SRAMs' clock pins are still, the 63 gates are closed, and what is left is the configuration's SRAM allowance, the free-running registers and the tree up to the gates. Every pin of the netlist had activity from the simulation (100%). ``make idle-power-fails`` shows the script failing on an activity file of another design, at 0% of the pins.
+
+The combinational cells take 0.27 mW more than in release 1.1: the gates' enables are new logic, and the layout has 586 more cells than run M's. The SRAMs' part of the saving rests on the macros' typical-only Liberty views, which charge each clock edge whether the port is accessed or not, so it is an estimate (Fellfield-FRC specification, Clock gating).
