@@ -330,6 +330,15 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      -
      -
      - Power recovery of release 1.2, Power of release 1.1
+   * - whole run N, commit 1b7465a (release 1.2, 63 gates), fresh clone
+     - sign-off, SIGNOFF PASS (29 checks, faults and views included), every own check passes
+     - +28.2
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 53.2% / 56.5%
+     - Sign-off runs, Release 1.2: whole run N
 
 The hand-off views built from whole run G's database, and their check against flat timing, are recorded in Hand-off views, and those of whole run K there too.
 
