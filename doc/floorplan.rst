@@ -165,32 +165,40 @@ The SDC is read again once the tree is built, with ``::clock_tree_built`` set, s
 .. list-table::
    :header-rows: 1
 
-   * - figure, routed, SS, extracted (whole run M)
-     - ``clk``
-     - ``pclk``
+   * - figure, routed, SS, extracted
+     - ``clk``, whole run N
+     - ``clk``, whole run M
+     - ``pclk``, whole run N
    * - insertion at the registers (ps)
+     - 239 to 280
      - 226 to 256
      - 60 to 61
    * - insertion at the SRAM clock pins (ps)
+     - 228 to 259
      - 226 to 248
      -
    * - skew at the registers (ps)
+     - 41
      - 29
      - 1
    * - port registers from the mean arrival (ps)
+     - within 20 of 252
      - within 13 of 239
      - within 1 of 61
    * - clock gates
+     - 63
      - 33
      -
    * - tree buffers of both clocks; SRAM buffers
+     - 741; 17
      - 634; 17
      -
    * - hold buffers, all stages
+     - 2,966
      - 2,687
      -
 
-The insertion, skew and port figures are the own clock-tree check's on run M's layout, which the release run's build rebuilt byte for byte; the buffer counts are from that build's logs (tree: 627 and 7 clock buffers; hold: 681 after the tree, 1,157 and 101 at global route, 748 at the routed stage). Release 1.0's figures, whole run K, were 261 to 293 ps of insertion at the registers, 259 to 280 at the SRAMs, 32 ps of skew, port registers within 17 of 272 ps, 48 clock gates, 1,013 tree buffers and 4,224 hold buffers.
+The insertion, skew and port figures are the own clock-tree check's on each run's layout; sign-off reads a skew of 39.6 ps for run N and 30.3 ps for run M. The buffer counts are from the builds' logs (run N: 737 and 4 clock buffers; hold buffers 770 after the tree, 1,282 and 438 at global route, 476 at the routed stage; run M: 627 and 7, and 681, 1,157, 101 and 748). The skew of release 1.2 misses the plan's bar of release 1.1's tree: each new gate is one more branch for the tree builder to balance against the rest. Release 1.0's figures, whole run K, were 261 to 293 ps of insertion at the registers, 259 to 280 at the SRAMs, 32 ps of skew, port registers within 17 of 272 ps, 48 clock gates, 1,013 tree buffers and 4,224 hold buffers.
 
 The placed trunk
 ~~~~~~~~~~~~~~~~

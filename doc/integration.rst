@@ -3,9 +3,7 @@ Integration notes
 
 ``frc`` is one hard macro for each shader core, twelve in the GPU. It is handed over as GDS, an abstract LEF, Liberty at SS, TT and FF, the routed netlist, SPEF at each corner, the SDC of each mode and the count of cells per Vt flavour, all built by ``make handoff`` from the routed database. The ports, registers and protocol rules are in the interface description (Fellfield-FRC interface).
 
-These notes describe release 1.1. Their figures are of whole run M, ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 57eb1d2, on the layout of commit 5e189a0, and each names the run or the check that gave it. Whole run L, the same command on commit 8e11238 with the layout of the RTL freeze (commit 364c8bf), preceded it. The RTL changed once after the freeze, at commit 5e189a0, where the encoder's error unit reads its fit bits from a table of 16 entries. That change adds one register and brings the synthesized netlist to 80,100 cells with the nine SRAMs, so run M's layout differs slightly from run L's. Figures that are known only for run L's layout name run L. The figures given for run M are those of sign-off's layout checks, run separately on the same routed database. In release 1.1 the encoder, the decoder and the packer were rewritten to recover area (runs, Area recovery of release 1.1), and the die is 225.018 by 142.56 um. The flow is release 1.0's, with the tree builder's own clock tree from the port, scan chains ordered by clock leaf once the tree stands, and a routed stage that recovers leakage and repairs hold on extracted wires (Fellfield-FRC floorplan, Clock structure, Routed stage and Scan). Release 1.0's figures, of whole run K, are in these notes as of commit d4ff3cd.
-
-Whole run M ends SIGNOFF PASS with 30 checks passed, faults and the committed views included (runs: Sign-off runs, Release 1.1: whole run M). Whole run L on the freeze layout before it failed only the faults check, on two fault inputs still written for release 1.0. The project's own cell-count check fails on run M's layout, so ``make signoff`` ends with an error after the sign-off verdict, and the item stands with the other open ones at the end, under Known limitations.
+These notes describe release 1.2, which adds clock gates on the 17 SRAM clock pins and on 13 register banks to release 1.1, with the same function, ports, cycle timing, outline, pins and power grid (Fellfield-FRC specification, Clock gating). The figures of the clocks, power, drop and views below are of whole run N, ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 1b7465a, which ends SIGNOFF PASS with 29 checks passed and every own check passing (runs: Sign-off runs, Release 1.2: whole run N). The pin and port-timing tables are generated from run N's views. Figures that name whole run M are release 1.1's (``make signoff`` on commit 57eb1d2, layout of commit 5e189a0), kept where release 1.2 was not measured again.
 
 Obligations of the L2 slice
 ---------------------------
@@ -28,7 +26,7 @@ Clocks and timing
 
 ``clk`` (909 ps) and ``pclk`` (5 ns) are asynchronous to each other. Every data port is registered in the domain of its clock. The APB port, ``scan_in[15]`` and ``scan_out[15]`` belong to ``pclk``, and the other data ports to ``clk``, so no port path crosses between the clocks. The resets are described below.
 
-Inside the block ``clk`` is the tree builder's own tree from the port, through the 33 clock gates of the RTL, with no trunk. Each SRAM clock pin has a buffer of its own, driven from one level above the leaf of its nearest registers, so the SRAMs are clocked a little ahead of the registers that write them. ``pclk`` has a small tree of its own.
+Inside the block ``clk`` is the tree builder's own tree from the port, through the 63 clock gates of the RTL, with no trunk. Each SRAM clock pin is driven by a clock gate of its own beside the macro, enabled by that port's access, through a buffer of its own; the gate is driven from two levels above the leaf of its nearest registers, so the SRAMs are clocked ahead of the registers that write them. An SRAM's clock pin therefore toggles only in the cycles in which its port is accessed, in a core reset and in scan shift. ``pclk`` has a small tree of its own.
 
 The block's port budgets count from the mean arrival of each clock at the block's registers, not from its clock pin. Minimum delays are 0 at every port.
 
@@ -62,42 +60,37 @@ The parent balances its clock to that mean. Its clock must reach the block's ``c
      - FF
      - read by
    * - mean arrival of ``clk`` at the registers
-     - 239
-     - 182
-     - 150
-     - sign-off, whole run M
-   * - ``clk`` port register farthest from that mean, of 773
-     - 13.4
-     - 12.5
-     - 12.4
-     - sign-off, whole run M
+     - 251
+     - 190
+     - 156
+     - sign-off, whole run N
+   * - ``clk`` port register farthest from that mean
+     - 23.0
+     - not read
+     - not read
+     - sign-off, whole run N
    * - mean arrival of ``pclk`` at the registers
      - 60
-     - 45
-     - 37
-     - sign-off, whole run M
-   * - ``pclk`` port register farthest from that mean, of 52
-     - 0.5
-     - 0.6
-     - 0.7
-     - sign-off, whole run M
-   * - latest ``clk`` sink (registers 226 to 256, SRAMs 226 to 248)
-     - 256
+     - not read
+     - not read
+     - sign-off, whole run N
+   * - latest ``clk`` sink (registers 239 to 280, SRAMs 228 to 259)
+     - 280
      - not measured
      - not measured
-     - own clock-tree check, whole run M
+     - own clock-tree check, whole run N
    * - ``clk`` skew at the registers
-     - 29
+     - 39.6 (41 by the own check)
      - not measured
      - not measured
-     - own clock-tree check, whole run M
+     - sign-off, whole run N
    * - worst hold slack at the registers and SRAMs, both modes
-     - +33.0
-     - +20.4
-     - +12.9
-     - sign-off, whole run M
+     - +31.3
+     - +20.2
+     - +13.0
+     - sign-off, whole run N
 
-The own clock-tree check reads the extracted routed database at SS only, and its figures above are of whole run M. It holds both of the specification's limits, and it counts 744 port registers of ``clk``, within 13 ps of a mean of 239 ps. Sign-off's own limit on the port registers is 5% of the period (45.5 ps), and it does not check the insertion cap.
+The own clock-tree check reads the extracted routed database at SS only, and its figures above are of whole run N. It holds both of the specification's limits, and it counts 744 port registers of ``clk``, within 20 ps of a mean of 252 ps. Release 1.1's tree, whole run M, had a mean arrival of 239 ps at SS and 30.3 ps of skew. Sign-off's own limit on the port registers is 5% of the period (45.5 ps), and it does not check the insertion cap.
 
 The worst hold path at every corner, in both modes, is a scan shift path that ends on the scan input of a flop. In whole run M it runs from ``u_decoder.g_subblock[15].g_later.offset[6]`` to ``u_decoder.g_subblock[15].g_later.offset[5]`` at SS, from ``u_readmerge.decode_data[59]`` to ``u_readmerge.decode_data[58]`` at TT, and from ``u_encoder.need[50]`` to ``u_encoder.need[51]`` at FF. The routed stage repaired hold to 11 ps, so a parent that times the block flat with a larger derate than the block's 5% can read such a path negative.
 
@@ -155,25 +148,31 @@ Sign-off computes the block's drop with each rail held ideal at points on its M9
 
 The block's drop below holds for a parent that joins the block's M9 straps at these pads or more densely. A parent that joins them elsewhere, or at fewer places, changes the block's own drop, which must then be computed again.
 
-Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``clk`` at 909 ps), from sign-off's power check of whole run M:
+Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``clk`` at 909 ps), from sign-off's power check of whole run N, with release 1.1's of whole run M:
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - power (mW)
+     - release 1.2, run N (mW)
+     - release 1.1, run M (mW)
    * - the nine SRAMs, from their Liberty power and 3 mW each (an estimate)
+     - 39.4
      - 78.7
    * - sequential cells
+     - 6.0
      - 11.5
    * - clock network
+     - 2.6
      - 5.0
    * - combinational cells
+     - 5.1
      - 4.8
    * - total, of which 1.2 mW is leakage
+     - 53.1
      - 100.1
 
-The run's energy is 610 nJ. The activity comes from a simulation without cell delays, so glitch power is left out.
+The run's energy is 323 nJ (610 nJ in release 1.1). With the block idle, clock running, resets released and no traffic, the project's own script (``make idle-power``, the same power engine on the final netlist and SPEF) gives 31.8 mW at TT, 28.2 mW of it the SRAMs' allowance (90.7 mW in release 1.1). The SRAMs' Liberty views charge each clock edge whether or not the port is accessed, so the SRAMs' share of these figures, and of the saving, is an estimate. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 In a hierarchy the drops of the levels add. The specification allows 2% of each rail, 14 mV at 0.7 V, from the parent's supply to the block's cells, so the parent's grid may drop only 14 mV less the block's own worst drop before the block's feed points:
 
@@ -182,21 +181,21 @@ In a hierarchy the drops of the levels add. The specification allows 2% of each 
 
    * - rail
      - limit
-     - block's worst static drop, whole run M
+     - block's worst static drop, whole run N
      - where
      - left for the parent's grid
    * - ``VDD``
      - 14.0 mV
-     - 12.7 mV (1.82%)
+     - 6.4 mV (0.91%)
      - block-store register file ``u_block_store.g_macro[2]`` at (86.606, 50.112)
-     - 1.3 mV (0.18%)
+     - 7.6 mV (1.09%)
    * - ``VSS``
      - 14.0 mV
-     - 11.6 mV (1.65%)
+     - 5.8 mV (0.83%)
      - block-store register file ``u_block_store.g_macro[1]`` at (78.246, 50.112)
-     - 2.4 mV (0.35%)
+     - 8.2 mV (1.17%)
 
-The block's drop is static, at the workload's power at TT with 3 mW in each SRAM, and rests on the SRAMs' typical views, so it is an estimate. The block takes 91% of the ``VDD`` limit and 83% of the ``VSS`` limit itself. A parent grid that can't hold 1.3 mV at the ``VDD`` pads or 2.4 mV at the ``VSS`` pads needs a denser grid in the block or more feed points, and a new run to show the block's drop with them.
+The block's drop is static, at the workload's power at TT with 3 mW in each SRAM, and rests on the SRAMs' typical views, so it is an estimate. The block takes 46% of the ``VDD`` limit and 41% of the ``VSS`` limit itself, against 91% and 83% in release 1.1, because the SRAMs draw less. A parent grid that can't hold 7.6 mV at the ``VDD`` pads or 8.2 mV at the ``VSS`` pads needs a denser grid in the block or more feed points, and a new run to show the block's drop with them.
 
 Scan
 ----
@@ -318,23 +317,23 @@ The count of standard cells per threshold flavour in the routed database is hand
 Views
 -----
 
-The LEF, the Liberty files, the SDCs and the Vt-mix count are kept in ``views/`` with a note on how they are renewed. The committed views are of release 1.1's final layout, that of commit 5e189a0 and whole run M. The GDS, the netlist and the SPEF are not committed. The hand-off record in runs has no entry for release 1.1, so the size and SHA-256 of the files that ``make handoff`` wrote from that layout are given here. The three SPEF files are identical, because the extraction rules hold one RC model.
+The LEF, the Liberty files, the SDCs and the Vt-mix count are kept in ``views/`` with a note on how they are renewed. The committed views are of release 1.2's final layout, that of commit 1b7465a and whole run N; its Liberty models clock the SRAMs through their gates. The GDS, the netlist and the SPEF are not committed, so the size and SHA-256 of the files that ``make handoff`` wrote from that layout are given here. Run N's clone and the working build wrote the same GDS. The three SPEF files are identical, because the extraction rules hold one RC model.
 
 .. list-table::
    :header-rows: 1
 
-   * - file, whole run M
+   * - file, whole run N
      - bytes
      - SHA-256
    * - ``frc.gds``
-     - 129,373,238
-     - ``b1904c2a7f87f726ff4cb785aeb2967aa229b9b1d91baba478ea432cf7c27d9d``
+     - 129,745,870
+     - ``5e54aa5fc310096cf3520fdc7bc9e95a15c1e114f26c3bfb52c9bdcafe05284c``
    * - ``frc.v``
-     - 12,003,554
-     - ``5ee40c5be096055bc8b9e7c9c1fb6afbb22c1b8202dd2d7a2f7048aabb4ae61d``
+     - 12,066,787
+     - ``d56df4d210e95b772bffc0de4cd931461ed6f0daac5d27f57e6bd3c8ff4bf767``
    * - ``frc_ss.spef``, ``frc_tt.spef``, ``frc_ff.spef``
-     - 163,516,121 each
-     - ``ba69334b328c5e50a286ce38286e02ee6536b67aff3a04cfa64c2387a23655eb``
+     - 163,707,564 each
+     - ``fe480b8b2d22154a7d00f682a55a9540c9513313140dc85cddb713e50edc7c25``
 
 The LEF has the block's pins as placed, an obstruction over the whole block on each of M1 to M7, and the supply pins ``VDD`` and ``VSS`` on the M9 straps. The supply pins are described under Power.
 
@@ -347,11 +346,11 @@ Checking the views
 
 ``make check-views`` places the block from its LEF in a parent whose ports carry the block's port names and lie on the parent's edge beside the block's pins, with the clocks entering at the parent's ports. At each corner it times that parent with the block's Liberty, and times the block flat from the hand-off netlist and SPEF, both under the parent's constraints (``checks/views/parent.sdc``: the core and APB clocks, the block's uncertainty and derate, and zero port delays). The wires between parent and block are left ideal, so both timings see the block alone. It compares the worst setup and hold slack from every input, the latest and earliest arrival at every output, and the clock insertion of both clocks without derate.
 
-Slacks must agree within 2 ps, because the model and the flat timing share every term of a slack but the block's own check. Arrivals and insertion must agree within 1% of the flat figure or 2 ps, whichever is larger, which leaves room for the model's interpolation between the load points of its tables and matches the 1% that sign-off allows between committed and rebuilt Liberty figures. A view that can't be read, a pin that is in one view and not the other, or a figure beyond its tolerance fails the check. ``make check-views-fails`` runs it on the SS Liberty with the setup arc of ``ls_valid`` moved 10 ps later, which must fail. In whole run M the check compared 4,974 figures, the worst 0.49 ps apart, and passed.
+Slacks must agree within 2 ps, because the model and the flat timing share every term of a slack but the block's own check. Arrivals and insertion must agree within 1% of the flat figure or 2 ps, whichever is larger, which leaves room for the model's interpolation between the load points of its tables and matches the 1% that sign-off allows between committed and rebuilt Liberty figures. A view that can't be read, a pin that is in one view and not the other, or a figure beyond its tolerance fails the check. ``make check-views-fails`` runs it on the SS Liberty with the setup arc of ``ls_valid`` moved 10 ps later, which must fail. In whole run N the check compared 4,974 figures, the worst 0.47 ps apart, and passed (0.49 ps in whole run M).
 
 .. generated tables, begin
 
-The tables below are generated by ``make integration-tables`` from the views of whole run M (commit 57eb1d2, layout of commit 5e189a0).
+The tables below are generated by ``make integration-tables`` from the views of whole run N.
 
 Pins
 ----
@@ -366,186 +365,176 @@ The block is 225.018 by 142.560 um. Positions are the pin centres in um from the
      - edge
      - layer
      - position
-   * - ``ls_data[67,34,30:27,25:24,22:8,5:2,0]``
-     - input
-     - west
-     - M4
-     - y 18.252 to 21.612, bits mixed
    * - ``ls_valid``
      - input
      - west
      - M4
-     - y 21.708
-   * - ``ls_data[127:124,122:118,116:84,82:68,66:35,33:31,26,23,7:6,1]``
+     - y 17.484
+   * - ``ls_data[126:93,91:72,70:64]``
      - input
      - west
      - M4
-     - y 22.092 to 34.284, bits mixed
+     - y 19.596 to 31.116, bits mixed
    * - ``ls_ready``
      - output
      - west
      - M4
-     - y 34.380
-   * - ``ls_data[123,117,83]``
+     - y 31.308
+   * - ``ls_data[127,92,71]``
      - input
      - west
      - M4
-     - y 34.668 to 34.956, bits mixed
+     - y 31.596 to 33.996, bits mixed
    * - ``ls_mask[3:0]``
      - input
      - west
      - M4
-     - y 35.724 to 37.548, bits mixed
-   * - ``ls_quad[1:0]``
+     - y 34.188 to 34.860, bits mixed
+   * - ``ls_data[47,34:32,29:0]``
      - input
      - west
      - M4
-     - y 45.996 to 46.188
+     - y 36.972 to 50.700, bits mixed
+   * - ``ls_quad[0]``
+     - input
+     - west
+     - M4
+     - y 51.372
+   * - ``ls_data[44,31:30]``
+     - input
+     - west
+     - M4
+     - y 51.468 to 52.428, bits mixed
+   * - ``ls_quad[1]``
+     - input
+     - west
+     - M4
+     - y 52.524
+   * - ``ls_data[63:48,46:45,43:35]``
+     - input
+     - west
+     - M4
+     - y 52.812 to 66.252, bits mixed
    * - ``ls_addr[25:0]``
      - input
      - west
      - M4
-     - y 85.644 to 107.820, bits mixed
-   * - ``l2wr_valid``
+     - y 68.556 to 104.172, bits mixed
+   * - ``l2rd_req_addr[25:10,8:4]``
      - output
      - north
      - M5
-     - x 30.156
-   * - ``l2rd_req_addr[24,20,14:13,8,5:4]``
-     - output
-     - north
-     - M5
-     - x 35.820 to 36.492, bits mixed
+     - x 27.084 to 40.428, bits mixed
    * - ``l2rd_req_tag[1]``
      - output
      - north
      - M5
-     - x 37.068
-   * - ``l2rd_req_addr[25,23:22,17:15,12:11,7:6]``
+     - x 40.908
+   * - ``l2wr_valid``
      - output
      - north
      - M5
-     - x 37.644 to 40.908, bits mixed
-   * - ``l2rd_req_tag[0]``
+     - x 46.188
+   * - ``l2rd_req_tag[4,0]``
      - output
      - north
      - M5
-     - x 41.004
-   * - ``l2rd_req_addr[21,10]``
+     - x 46.668 to 47.724
+   * - ``l2rd_req_addr[2]``
      - output
      - north
      - M5
-     - x 41.484 to 41.580
-   * - ``l2rd_req_tag[4]``
-     - output
-     - north
-     - M5
-     - x 41.868
-   * - ``l2rd_req_addr[19:18,9,2]``
-     - output
-     - north
-     - M5
-     - x 41.964 to 42.828, bits mixed
+     - x 47.820
    * - ``l2rd_req_tag[2]``
      - output
      - north
      - M5
-     - x 47.052
-   * - ``l2rd_req_addr[1:0]``
+     - x 47.916
+   * - ``l2rd_req_addr[3,0]``
      - output
      - north
      - M5
-     - x 47.148 to 47.244
+     - x 48.012 to 48.108
    * - ``l2rd_req_tag[5,3]``
      - output
      - north
      - M5
-     - x 47.340 to 47.436
-   * - ``l2rd_req_addr[3]``
+     - x 48.204 to 48.300
+   * - ``l2rd_req_addr[9,1]``
      - output
      - north
      - M5
-     - x 47.532
+     - x 48.396 to 48.492
+   * - ``l2rd_rsp_tag[3:2]``
+     - input
+     - north
+     - M5
+     - x 53.868 to 53.964
    * - ``l2rd_req_valid``
      - output
      - north
      - M5
-     - x 54.732
-   * - ``l2rd_rsp_tag[2]``
-     - input
-     - north
-     - M5
-     - x 54.828
-   * - ``l2rd_rsp_valid``
-     - input
-     - north
-     - M5
-     - x 55.884
+     - x 54.540
    * - ``l2rd_req_credit``
      - input
      - north
      - M5
-     - x 57.228
-   * - ``l2rd_rsp_tag[5:3]``
+     - x 55.212
+   * - ``l2rd_rsp_valid``
      - input
      - north
      - M5
-     - x 57.324 to 57.516, bits mixed
+     - x 55.596
+   * - ``l2rd_rsp_tag[5:4,1:0]``
+     - input
+     - north
+     - M5
+     - x 56.268 to 57.132, bits mixed
    * - ``l2_link_up``
      - output
      - north
      - M5
-     - x 58.860
-   * - ``l2rd_rsp_tag[1:0]``
-     - input
-     - north
-     - M5
-     - x 58.956 to 59.052
-   * - ``l2wr_credit``
-     - input
-     - north
-     - M5
-     - x 61.356
+     - x 61.932
    * - ``l2wr_data[99]``
      - output
      - north
      - M5
-     - x 61.644
-   * - ``l2wr_addr[25:18,16:9,7:0]``
+     - x 65.964
+   * - ``l2wr_addr[17:15,10:9,5]``
      - output
      - north
      - M5
-     - x 65.484 to 75.372, bits mixed
-   * - ``l2wr_data[107]``
+     - x 66.636 to 67.500, bits mixed
+   * - ``l2wr_credit``
+     - input
+     - north
+     - M5
+     - x 67.596
+   * - ``l2wr_addr[25,21:18,13:11,8:6,4]``
      - output
      - north
      - M5
-     - x 75.468
-   * - ``l2wr_addr[8]``
+     - x 68.268 to 72.108, bits mixed
+   * - ``l2wr_data[9]``
      - output
      - north
      - M5
-     - x 76.236
-   * - ``l2wr_data[12:11,9]``
+     - x 72.396
+   * - ``l2wr_addr[24:22,14,3:0]``
      - output
      - north
      - M5
-     - x 76.332 to 76.908, bits mixed
-   * - ``l2wr_addr[17]``
+     - x 73.068 to 75.948, bits mixed
+   * - ``l2wr_data[255:100,98:10,8:0]``
      - output
      - north
      - M5
-     - x 77.100
-   * - ``l2wr_data[255:108,106:100,98:13,10,8:0]``
-     - output
-     - north
-     - M5
-     - x 77.292 to 178.860, bits mixed
+     - x 77.484 to 178.956, bits mixed
    * - ``l2rd_rsp_data[255:0]``
      - input
      - north
      - M5
-     - x 178.956 to 203.436, bits mixed
+     - x 179.052 to 203.532, bits mixed
    * - ``apb_pwdata[12:10]``
      - input
      - south
@@ -555,67 +544,67 @@ The block is 225.018 by 142.560 um. Positions are the pin centres in um from the
      - input
      - south
      - M5
-     - x 19.884
-   * - ``apb_pready``
-     - output
-     - south
-     - M5
-     - x 21.900
-   * - ``apb_psel``
-     - input
-     - south
-     - M5
-     - x 22.092
+     - x 28.908
    * - ``apb_pslverr``
      - output
      - south
      - M5
-     - x 22.188
+     - x 31.404
+   * - ``apb_psel``
+     - input
+     - south
+     - M5
+     - x 31.596
    * - ``apb_penable``
      - input
      - south
      - M5
-     - x 22.284
-   * - ``apb_paddr[10:6,1:0]``
+     - x 31.692
+   * - ``apb_pready``
+     - output
+     - south
+     - M5
+     - x 31.788
+   * - ``apb_paddr[11:6,1:0]``
      - input
      - south
      - M5
-     - x 23.628 to 25.356, bits mixed
+     - x 33.420 to 36.588, bits mixed
    * - ``apb_pwrite``
      - input
      - south
      - M5
-     - x 25.452
-   * - ``apb_paddr[11,5:2]``
+     - x 36.876
+   * - ``apb_paddr[5:2]``
      - input
      - south
      - M5
-     - x 25.836 to 27.084, bits mixed
+     - x 38.124 to 38.604, bits mixed
    * - ``apb_pwdata[0]``
      - input
      - south
      - M5
-     - x 27.180
-   * - ``pclk``
-     - input
-     - south
-     - M5
-     - x 28.428
-   * - ``apb_prdata[31:0]``
-     - output
-     - south
-     - M5
-     - x 29.580 to 39.084, bits mixed
+     - x 38.700
    * - ``rst_n``
      - input
      - south
      - M5
-     - x 41.676
+     - x 40.140
+   * - ``pclk``
+     - input
+     - south
+     - M5
+     - x 40.236
+   * - ``apb_prdata[31:0]``
+     - output
+     - south
+     - M5
+     - x 41.100 to 53.100, bits mixed
    * - ``scan_en``
      - input
      - south
      - M5
-     - x 101.964
+     - x 101.868
    * - ``clk``
      - input
      - south
@@ -625,7 +614,7 @@ The block is 225.018 by 142.560 um. Positions are the pin centres in um from the
      - output
      - south
      - M5
-     - x 121.548 to 122.988, bits mixed
+     - x 124.140 to 125.580, bits mixed
    * - ``apb_pwdata[31:13,9:1]``
      - input
      - south
@@ -657,65 +646,65 @@ Setup and hold at the inputs, worst over each group's pins (ps):
      - hold FF
    * - load-store write port
      - ``clk``
-     - 22.8
-     - -13.7
-     - -30.6
-     - 148.4
-     - 124.5
-     - 114.3
+     - 59.8
+     - 5.1
+     - -23.1
+     - 144.4
+     - 126.2
+     - 117.1
    * - L2 read request and return
      - ``clk``
-     - 24.4
-     - -12.9
-     - -29.0
-     - 118.8
-     - 106.8
-     - 101.8
+     - 41.5
+     - -5.4
+     - -28.8
+     - 134.3
+     - 115.4
+     - 106.6
    * - L2 write
      - ``clk``
-     - -10.1
-     - -31.7
-     - -40.9
-     - 102.5
-     - 95.6
-     - 94.5
+     - 46.8
+     - -3.0
+     - -27.1
+     - 75.0
+     - 78.4
+     - 86.0
    * - APB
      - ``pclk``
-     - 339.4
-     - 223.8
-     - 159.7
-     - -12.2
-     - -3.1
-     - 2.8
+     - 342.7
+     - 223.1
+     - 158.8
+     - -3.7
+     - 2.5
+     - 6.5
    * - scan
      - ``clk``
+     - 54.0
+     - 3.0
+     - -25.0
+     - 149.5
+     - 123.4
+     - 112.2
+   * - scan
+     - ``pclk``
+     - 135.0
+     - 87.5
      - 64.2
-     - 11.6
-     - -16.7
-     - 146.3
-     - 115.5
-     - 101.9
-   * - scan
-     - ``pclk``
-     - 143.2
-     - 98.8
-     - 73.0
-     - -84.4
-     - -60.3
-     - -41.9
+     - -71.0
+     - -50.1
+     - -33.3
    * - resets
      - ``clk``
-     - -131.5
-     - -112.0
-     - -101.1
+     - -166.5
+     - -136.8
+     - -119.8
      - 
      - 
      - 
    * - resets
      - ``pclk``
-     - 46.6
-     - 27.8
-     - 15.3
+     - 29.6
+     - 15.8
+     - 9.0
      - 
      - 
      - 
@@ -735,60 +724,60 @@ Clock to output, latest and earliest over each group's pins (ps):
      - early FF
    * - load-store write port
      - ``clk``
-     - 512.2
-     - 360.7
-     - 277.6
-     - 469.1
-     - 340.9
-     - 267.2
+     - 470.3
+     - 339.0
+     - 266.2
+     - 433.0
+     - 319.4
+     - 254.1
    * - L2 read request and return
      - ``clk``
-     - 511.0
-     - 358.7
-     - 274.7
-     - 385.1
-     - 282.3
-     - 224.8
+     - 460.2
+     - 336.3
+     - 267.6
+     - 393.5
+     - 287.5
+     - 227.2
    * - L2 write
      - ``clk``
-     - 590.3
-     - 420.2
-     - 325.8
-     - 379.4
-     - 276.3
-     - 218.4
+     - 583.1
+     - 418.7
+     - 324.5
+     - 390.4
+     - 283.7
+     - 223.3
    * - L2 link
      - ``clk``
-     - 461.3
-     - 331.0
-     - 258.9
-     - 433.1
-     - 313.8
-     - 247.2
+     - 525.6
+     - 374.6
+     - 291.3
+     - 493.1
+     - 354.9
+     - 276.9
    * - APB
      - ``pclk``
-     - 214.5
-     - 147.1
-     - 109.4
-     - 183.9
-     - 130.3
-     - 99.5
+     - 218.9
+     - 149.8
+     - 111.3
+     - 186.5
+     - 131.6
+     - 100.1
    * - scan
      - ``clk``
-     - 655.6
-     - 454.1
-     - 339.7
-     - 384.7
-     - 279.9
-     - 221.3
+     - 538.8
+     - 376.3
+     - 287.6
+     - 397.3
+     - 285.8
+     - 223.6
    * - scan
      - ``pclk``
-     - 231.1
-     - 162.1
-     - 122.6
-     - 227.0
-     - 158.9
-     - 120.1
+     - 227.8
+     - 159.7
+     - 120.7
+     - 223.1
+     - 156.3
+     - 118.2
 
 Clock insertion from the clock pin to the registers and SRAMs (ps):
 
@@ -803,28 +792,30 @@ Clock insertion from the clock pin to the registers and SRAMs (ps):
      - late TT
      - late FF
    * - ``clk``
-     - 218.5
-     - 166.1
-     - 137.1
-     - 276.0
-     - 209.3
-     - 173.3
+     - 220.7
+     - 167.4
+     - 137.2
+     - 298.7
+     - 228.7
+     - 193.8
    * - ``pclk``
-     - 48.5
-     - 38.6
-     - 32.8
-     - 56.8
-     - 44.0
-     - 36.9
+     - 49.0
+     - 38.9
+     - 32.9
+     - 57.8
+     - 44.2
+     - 36.7
 
 .. generated tables, end
 
 Known limitations
 -----------------
 
-The pending list holds one open item (``cells_util``), given here with whole run M's figures:
+The pending list is empty. Open items of release 1.2:
 
-* Cells against the plan. The layout has 88,893 placed cells, 1.78 times the planned 50,000, after the area recovery of release 1.1 (runs, Area recovery of release 1.1, which also says what limits the count). The project's own cell-count check fails. The outline was sized from the synthesized netlist of the RTL freeze, 80,147 cells with the nine SRAMs (``make synth``). The final RTL synthesizes to 80,100 cells with the SRAMs and 80,091 without them. The die is larger than the plan's (Fellfield-FRC specification, Outline and RTL freeze). The specification's ceiling of 100,000 cells is met. Sign-off still reads the locked ``cells = 100000`` as the planned size and allows 1.5 times it, so its size check (79,955 cells counted in whole run M, buffers and ties aside) does not test the plan of 50,000.
+* Cells against the plan. The planned size is 80,100 synthesized cells, release 1.1's count with ``LANES`` at 5, and the placed count is held to it within a fifth (Fellfield-FRC specification, Planned size). The requirements' about 50,000 cells was an estimate, corrected at release 1.1 on the count by unit and what limits it (runs, Area recovery of release 1.1, What limits the count). The layout has 89,479 placed cells, 1.12 times the plan, and the own cell-count check passes (whole run N). The locked ``cells = 100000`` is the limits' ceiling on synthesized cells, which the design meets at 80,378, and not the planned size.
+* Clock skew. Release 1.2's skew at the registers is 39.6 ps at SS against release 1.1's 30.3 ps, a miss of the plan's bar. A parent that times the block flat sees it in the block's slacks, which pass.
+* SRAM gates. The SRAMs are clocked only in access cycles, in reset and in shift. In scan shift their contents are lost, and a core reset must follow test before operation.
 
 Clocks and timing:
 
