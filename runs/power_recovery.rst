@@ -297,3 +297,28 @@ Idle power
 In release 1.1 an idle block took 91% of its workload power, because the SRAM clock pins and the ungated banks ran at every edge. In release 1.2 the SRAMs' clock pins are still, the 63 gates are closed, and what is left is the configuration's SRAM allowance, the free-running registers and the tree up to the gates. Every pin of the netlist had activity from the simulation (100%). ``make idle-power-fails`` shows the script failing on an activity file of another design, at 0% of the pins.
 
 The combinational cells take 0.27 mW more than in release 1.1: the gates' enables are new logic, and the layout has 586 more cells than run M's. The SRAMs' part of the saving rests on the macros' typical-only Liberty views, which charge each clock edge whether the port is accessed or not, so it is an estimate (Fellfield-FRC specification, Clock gating).
+
+Paths through the gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/gate_paths.tcl`` times every gate's enable and every SRAM's inputs at SS. Before detailed routing it read the first trial layout on global-route parasitics (all 69 gates of the first RTL met, the worst the return buffer's gate at +110 ps), and after it the final layout of run N on the SS SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, final layout, SS
+     - worst slack (ps)
+   * - enable of the return buffer's gate (from the captured return's tag through the pending flags)
+     - +37.7
+   * - enable of the skid buffer's gate (from the gather unit's set state)
+     - +304.9
+   * - enables of the other new gates (the spare slots' gate the worst, from the core reset's synchronizer)
+     - +87.6 or more
+   * - enables of release 1.1's gates (a gather set's the worst)
+     - +49.0 or more (the packer's entry gate)
+   * - setup into the SRAM inputs
+     - +35.6 to +227.4
+   * - hold into the SRAM inputs at SS
+     - +76.2 to +100.9
+
+With the SRAM gate hung one level above the nearest register leaf, the first trial layout took 3,508 hold buffers; at two levels, 3,170 (trial layouts with 69 gates), and run N's layout with 63 gates took 2,966, against run M's 2,687. Sign-off's hold at FF, which covers the SRAM inputs' 50 ps, is +13.0 ps in run N.
