@@ -314,8 +314,8 @@ Paths through the gates
      - +304.9
    * - enables of the other new gates (the spare slots' gate the worst, from the core reset's synchronizer)
      - +87.6 or more
-   * - enables of release 1.1's gates (a gather set's the worst)
-     - +49.0 or more (the packer's entry gate)
+   * - enables of release 1.1's 33 gates (the packer's entry gate the worst)
+     - +49.0 or more
    * - setup into the SRAM inputs
      - +35.6 to +227.4
    * - hold into the SRAM inputs at SS
