@@ -59,6 +59,7 @@ module frc_readmerge #(
   logic [255:0] response_data;
   logic         response_live;
   logic         response_stale;
+  logic         response_pending;
 
   logic [63:0]  need_read;
   logic [63:0]  pending;
@@ -113,8 +114,11 @@ module frc_readmerge #(
     response_data <= l2rd_rsp_data;
   end
 
-  assign response_live = response_valid && link_seen && pending[response_tag];
-  assign response_stale = response_valid && link_seen && !pending[response_tag];
+  // A return is judged against the reads pending at the edge that captured it. A request issued at
+  // that same edge (now on the port) had not been seen by the L2 slice, so its tag does not count.
+  assign response_pending = pending[response_tag] && !(l2rd_req_valid && l2rd_req_tag == response_tag);
+  assign response_live = response_valid && link_seen && response_pending;
+  assign response_stale = response_valid && link_seen && !response_pending;
 
   // read requests
   always_comb begin
