@@ -38,6 +38,7 @@ module frc_evict #(
 
   localparam int SLOT_BITS = $clog2(MERGE_SLOTS + 1);
   localparam int SLOT_INDEX_BITS = MERGE_SLOTS > 1 ? $clog2(MERGE_SLOTS) : 1;
+  localparam int FULL_SLOTS = 3;
 
   // full block queue
   logic [5:0] queue [64];
@@ -61,16 +62,19 @@ module frc_evict #(
   logic [5:0] full_read_row;
   logic [25:0] full_read_addr;
 
-  // full block slots: the block-store read register and two spares
+  // full block slots: the block-store read register and three spares
   logic        out_full;
   logic [5:0]  out_row;
   logic [25:0] out_addr;
-  logic [511:0] spare_texels [2];
-  logic [5:0]  spare_row [2];
-  logic [25:0] spare_addr [2];
-  logic        spare_read;
-  logic        spare_write;
+  logic [511:0] spare_texels [FULL_SLOTS];
+  logic [5:0]  spare_row [FULL_SLOTS];
+  logic [25:0] spare_addr [FULL_SLOTS];
+  logic [1:0]  spare_read;
+  logic [1:0]  spare_write;
   logic [1:0]  spare_count;
+  logic [511:0] spare_head_texels;
+  logic [5:0]  spare_head_row;
+  logic [25:0] spare_head_addr;
   logic        full_offer;
   logic [5:0]  full_offer_row;
   logic [25:0] full_offer_addr;
@@ -111,8 +115,10 @@ module frc_evict #(
   assign head_valid = queue_count != 7'd0 || complete_valid;
   assign head_row = queue_count != 7'd0 ? queue[queue_read] : complete_row;
 
-  // two full blocks at most between command and encoder
-  assign dispatch = head_valid && row_ready[head_row] && !command_valid && full_count < 2'd2;
+  // Three full blocks at most between command and encoder, which one block a cycle keeps in flight.
+  // A block may dispatch in the cycle that grants the one before it, and in place of one taken then.
+  assign dispatch = head_valid && row_ready[head_row] && (!command_valid || full_grant)
+    && (full_count != 2'(FULL_SLOTS) || full_taken);
   assign queue_pop = dispatch && queue_count != 7'd0;
   assign queue_push = complete_valid && !(dispatch && queue_count == 7'd0);
 
@@ -192,12 +198,17 @@ module frc_evict #(
 
   // full block slots
   // A full block waits in the read register until another read is about to
-  // land there, and only then moves to a spare. With at most two full blocks
+  // land there, and only then moves to a spare. With at most three full blocks
   // out, a spare is always free for it, so merge reads never wait for them.
+  // The spare pointers never take their fourth code.
+  assign spare_head_texels = spare_read[1] ? spare_texels[2] : spare_read[0] ? spare_texels[1] : spare_texels[0];
+  assign spare_head_row = spare_read[1] ? spare_row[2] : spare_read[0] ? spare_row[1] : spare_row[0];
+  assign spare_head_addr = spare_read[1] ? spare_addr[2] : spare_read[0] ? spare_addr[1] : spare_addr[0];
+
   assign full_offer = spare_count != 2'd0 || out_full;
-  assign full_offer_row = spare_count != 2'd0 ? spare_row[spare_read] : out_row;
-  assign full_offer_addr = spare_count != 2'd0 ? spare_addr[spare_read] : out_addr;
-  assign full_offer_texels = spare_count != 2'd0 ? spare_texels[spare_read] : read_texels;
+  assign full_offer_row = spare_count != 2'd0 ? spare_head_row : out_row;
+  assign full_offer_addr = spare_count != 2'd0 ? spare_head_addr : out_addr;
+  assign full_offer_texels = spare_count != 2'd0 ? spare_head_texels : read_texels;
 
   assign spare_taken = full_taken && spare_count != 2'd0;
   assign out_taken = full_taken && spare_count == 2'd0;
@@ -207,8 +218,8 @@ module frc_evict #(
     if (!rst_n) begin
       out_full <= 1'b0;
       spare_count <= '0;
-      spare_read <= 1'b0;
-      spare_write <= 1'b0;
+      spare_read <= '0;
+      spare_write <= '0;
     end else begin
       if (full_read) begin
         out_full <= 1'b1;
@@ -217,10 +228,10 @@ module frc_evict #(
       end
       spare_count <= spare_count + 2'(out_moves) - 2'(spare_taken);
       if (out_moves) begin
-        spare_write <= !spare_write;
+        spare_write <= spare_write == 2'(FULL_SLOTS - 1) ? 2'd0 : spare_write + 2'd1;
       end
       if (spare_taken) begin
-        spare_read <= !spare_read;
+        spare_read <= spare_read == 2'(FULL_SLOTS - 1) ? 2'd0 : spare_read + 2'd1;
       end
     end
   end
@@ -333,7 +344,7 @@ module frc_evict #(
 
   // checks
   spares_never_overflow: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) out_moves && !spare_taken |-> spare_count < 2'd2
+    @(posedge clk) disable iff (rst_n !== 1'b1) out_moves && !spare_taken |-> spare_count < 2'(FULL_SLOTS)
   );
 
   slots_never_overflow: assert property (
