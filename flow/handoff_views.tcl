@@ -36,9 +36,9 @@ if {$corner ne "ss"} {
   exit
 }
 
-# abstract with obstructions on the signal layers only
-# The occupied-layer blockage covers every layer, implants and M8 and M9 too, and on M9 it would
-# cover the supply pins, so only M1 to M7 are kept.
+# abstract with obstructions on every metal layer that the block draws but M9
+# The occupied-layer blockage covers every layer, implants too. M1 to M7 carry signals and M8 the
+# supply straps, so those are kept. M9 holds only the supply pins, which an obstruction would cover.
 set lef $::env(VIEWS_DIR)/frc.lef
 write_abstract_lef -bloat_occupied_layers $lef
 set file [open $lef]
@@ -56,7 +56,7 @@ foreach line $lines {
   } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
     set in_obstruction 0
   } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-    set keep_layer [expr {$layer in {M1 M2 M3 M4 M5 M6 M7}}]
+    set keep_layer [expr {$layer in {M1 M2 M3 M4 M5 M6 M7 M8}}]
   }
   if {!$in_obstruction || $keep_layer || [regexp {^\s*OBS\s*$} $line]} {
     lappend kept $line
