@@ -366,6 +366,15 @@ encoder-equiv-fails:
 	@cat $(ENCODER_EQUIV_DIR)/bad/verdict.txt 2>/dev/null || echo "LANES=5: UNDECIDED (no verdict, see $(ENCODER_EQUIV_DIR)/bad.log)"
 	@grep -q ": REFUTED (" $(ENCODER_EQUIV_DIR)/bad/verdict.txt
 
+# the abstract check on a small layout and its abstract, and on the same abstract without its M8 obstruction
+LEF_LAYERS_DIR = build/checks/lef_layers
+.PHONY: check-lef-layers-cases
+check-lef-layers-cases:
+	$(call check_run,lef_layers,$(LEF_LAYERS_DIR)/case.log,python3 checks/views/lef_layers.py \
+	  --lef tests/cases/lef_layers_case.lef --def tests/cases/lef_layers_case.def)
+	$(call check_fails,lef_layers,$(LEF_LAYERS_DIR)/no_m8.log,python3 checks/views/lef_layers.py \
+	  --lef tests/cases/lef_layers_no_m8.lef --def tests/cases/lef_layers_case.def)
+
 early:
 	signoff run signoff/frc.toml -j 8 --early $(RESULTS)/3_place.def --out build/signoff/early
 
@@ -373,7 +382,7 @@ lock:
 	signoff run signoff/frc.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # the testbench and the flow run side by side
-CI_FLOW_STEPS = place check-flow check-flow-fails equiv early check-floorplan check-floorplan-fails sim-model sim-ram sim-ram-fails sim-ram-gate-fails unit-encoder checks-fail gds-fails check-xprop
+CI_FLOW_STEPS = place check-flow check-flow-fails equiv early check-floorplan check-floorplan-fails sim-model sim-ram sim-ram-fails sim-ram-gate-fails unit-encoder checks-fail gds-fails check-xprop check-lef-layers-cases
 ci:
 	$(MAKE) --no-print-directory -j 2 lock ci-flow
 	@echo "ci: $(words lock $(CI_FLOW_STEPS)) passed, 0 failed"
