@@ -161,11 +161,15 @@ check-views:
 	rm -rf $(VIEWS_CHECK_DIR)
 	$(foreach corner,$(VIEW_CORNERS),$(call views_sessions,$(VIEWS_DIR),$(VIEWS_DIR),$(VIEWS_CHECK_DIR),$(corner)) && ) true
 	$(call check_run,views,$(VIEWS_CHECK_DIR)/compare.log,python3 checks/views_compare.py $(VIEWS_CHECK_DIR) $(VIEW_CORNERS))
+	$(call check_run,lef_layers,$(VIEWS_CHECK_DIR)/lef_layers.log,python3 checks/views/lef_layers.py --lef $(VIEWS_DIR)/frc.lef --def $(PLACED_DEF))
 
-# the SS Liberty with the setup arc of ls_valid 10 ps later
+# the SS Liberty with the setup arc of ls_valid 10 ps later, and the abstract without its M8 obstruction
 check-views-fails:
 	rm -rf $(VIEWS_CHECK_DIR)_bad
 	mkdir -p $(VIEWS_CHECK_DIR)_bad/views
+	sed '/^    LAYER M8 ;$$/,+1d' $(VIEWS_DIR)/frc.lef > $(VIEWS_CHECK_DIR)_bad/frc_no_m8.lef
+	$(call check_fails,lef_layers,$(VIEWS_CHECK_DIR)_bad/lef_layers.log,python3 checks/views/lef_layers.py \
+	  --lef $(VIEWS_CHECK_DIR)_bad/frc_no_m8.lef --def $(PLACED_DEF))
 	cp $(VIEWS_DIR)/frc.lef $(VIEWS_CHECK_DIR)_bad/views/
 	python3 checks/views/shift_arc.py $(VIEWS_DIR)/frc_ss.lib $(VIEWS_CHECK_DIR)_bad/views/frc_ss.lib ls_valid setup_rising 10
 	$(call views_sessions,$(VIEWS_DIR),$(VIEWS_CHECK_DIR)_bad/views,$(VIEWS_CHECK_DIR)_bad,SS)
