@@ -18,7 +18,7 @@ Obligations of the shader core and the GPU
 
 * A block address belongs to one instance at a time. Read-merge reads the old line and writes the whole line back, so two instances that both held partial writes to one block would each write back the other's old texels (Fellfield-FRC specification, Ownership of a block address). The unit that moves work between shader cores must enforce this. It is named here by its role only, because the project holds no description of the GPU's units.
 * Before another shader core writes a block address that this instance may hold, software writes ``CONTROL.FLUSH`` to this instance and waits until ``STATUS.FLUSH_DONE`` reads 1. The flush makes every open way start evicting two cycles after the register write is taken in the core domain, and ``FLUSH_DONE`` rises once every block that was open or evicting then has been sent on the L2 write channel (Fellfield-FRC specification, Gather).
-* Writes may continue during a flush, but the blocks that they open are not part of it. This includes a write that was held by a full set and commits after the command, so the shader core must stop writing the addresses that move before the flush. The specification gives software no status of a held write. Where one may be pending, software stops every write to the instance and waits for ``STATUS.IDLE``, which reads 1 only when no way is open or evicting and nothing is in flight (Fellfield-FRC interface, APB port).
+* Writes may continue during a flush, but the blocks that they open are not part of it. This includes a write that was held by a full set and commits after the command, so the shader core must stop writing the addresses that move before the flush. The specification gives software no status of a held write. Where one may be pending, software stops every write to the instance, then writes ``CONTROL.FLUSH`` and waits for ``FLUSH_DONE``, and repeats both until ``STATUS.IDLE`` reads 1. ``IDLE`` reads 1 only when no way is open or evicting and nothing is in flight (Fellfield-FRC interface, APB port).
 * Flush at the end of every dispatch whose results are read by another agent, because a partial block stays open until its set needs the way.
 
 Clocks and timing
@@ -110,18 +110,18 @@ Each domain has its own active-low reset, which enters through a synchronizer of
      - four ``pclk`` cycles low, with ``pclk`` running
    * - state
      - The gather state, the queues, the encoder pipeline and the credit counters are cleared, and every open block is dropped. Registers and counters take their reset values (Fellfield-FRC interface, APB port).
-     - A transfer in progress ends. The core side finishes or drops the request that it holds and returns to rest. Core state, counters included, is unchanged.
+     - A transfer in progress waits and then executes. The core side finishes or drops the request that it holds and returns to rest, so a write whose request had reached the core before the reset takes effect a second time. Core state, counters included, is unchanged.
    * - ports during the reset
      - ``ls_ready`` and ``l2_link_up`` are low. L2 returns and credits are ignored. APB transfers end with ``apb_pslverr`` set and change nothing.
      - ``apb_pready`` stays low while ``presetn`` is low or being synchronized, and a transfer waits.
    * - first access after the reset
-     - ``ls_ready`` is low for the first cycle after the reset. ``l2_link_up`` rises two ``clk`` cycles after the internal reset ends, and the L2 slice grants its first credits only then. An APB transfer that starts within 60 ns of ``rst_n`` rising ends with ``apb_pslverr``, and a later one executes, because the core holds its ready flag low for 32 ``clk`` cycles after its internal reset ends and until it has seen the APB request at rest.
+     - ``ls_ready`` is low for the first cycle after the reset. ``l2_link_up`` rises two ``clk`` cycles after the internal reset ends, and the L2 slice grants its first credits only then. The core holds its ready flag low for 32 ``clk`` cycles after its internal reset ends and until it has seen the APB request at rest. An APB transfer that starts within 32 ``clk`` cycles (29 ns) of ``rst_n`` rising therefore ends with ``apb_pslverr`` and changes nothing, one that starts 60 ns or more after it executes, and one that starts in between may do either.
      - A transfer in the first cycle after ``presetn`` rises waits until the slave leaves reset, then executes.
    * - checked by
      - testbench runs ``test=core_reset`` (five resets of 4 to 8 cycles in mid-traffic, with reads outstanding, credits held, and credit pulses and returns during the last reset that must be ignored) and ``test=apb_reset`` (resets of 2, 5 and 50 cycles at eight points across an APB transfer, with accesses from the first cycle after), and the four-state reset simulation (three core resets)
      - testbench run ``test=apb_reset`` (resets of five ``pclk`` cycles in the middle of transfers with traffic running, each followed by an access that must execute, and the counters checked afterwards), and the four-state reset simulation (two APB resets)
 
-The behaviour is the specification's (Fellfield-FRC specification, Resets) and the interface's (Fellfield-FRC interface, Load-store write port, Link state and APB port). Neither states a cycle count from the ``rst_n`` pin to ``ls_ready`` or ``l2_link_up``, which depends on the synchronizer. The testbench requires ``ls_ready`` low from the fourth cycle of a core reset and rising at most one cycle before ``l2_link_up``, and ``l2_link_up`` low five cycles into a core reset and high eight cycles after it ends (Fellfield-FRC verification, Testbench). After a core reset the testbench requires a transfer that starts 6 ``pclk`` cycles or more after ``l2_link_up`` rises to execute, and does not check the first cycle in which one does (Fellfield-FRC verification, Runs). The number of ``pclk`` cycles before the slave leaves an APB reset is not stated. ``test=apb_reset`` also applies core resets of two cycles, shorter than the minimum, to see that the APB side notices them. What such a pulse does to the core state is not stated.
+The behaviour is the specification's (Fellfield-FRC specification, Resets) and the interface's (Fellfield-FRC interface, Load-store write port, Link state and APB port). The testbench requires ``ls_ready`` low from the fourth cycle of a core reset and rising at most one cycle before ``l2_link_up``, and ``l2_link_up`` low five cycles into a core reset and high eight cycles after it ends (Fellfield-FRC verification, Testbench). After a core reset the testbench requires a transfer that starts 6 ``pclk`` cycles or more after ``l2_link_up`` rises to execute, and does not check the first cycle in which one does (Fellfield-FRC verification, Runs). The number of ``pclk`` cycles before the slave leaves an APB reset is not stated. ``test=apb_reset`` also applies core resets of two cycles, shorter than the minimum, to see that the APB side notices them. What such a pulse does to the core state is not stated.
 
 Power
 -----

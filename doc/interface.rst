@@ -141,9 +141,9 @@ Ports
 Load-store write port
 ---------------------
 
-A write is taken at a rising edge of ``clk`` where ``ls_valid`` and ``ls_ready`` are both high. ``ls_ready`` comes from a flop. The source may change or drop an offered write at any time. ``ls_ready`` is low while the core is in reset and for the first cycle after, and falls when a miss finds its set full (see below), when the intake buffer fills, or never otherwise.
+A write is taken at a rising edge of ``clk`` where ``ls_valid`` and ``ls_ready`` are both high. ``ls_ready`` comes from a flop. The source may change or drop an offered write at any time. ``ls_ready`` is low while the core is in reset and for the first cycle after, and falls when a miss finds its set full (see below), when the intake buffer fills, or never otherwise. The port takes a held miss and up to three writes behind it before ``ls_ready`` falls.
 
-Back-to-back writes to one block, to one texel or to one set never stall. A write to a block that has just been completed or flushed opens a new copy at once, provided the set has an invalid way. L2 sees the older copy's write before the new copy's read or write.
+Back-to-back writes to one block, to one texel or to one set never stall unless a miss finds its set full. A write to a block that has just been completed or flushed opens a new copy at once, provided the set has an invalid way. L2 sees the older copy's write before the new copy's read or write.
 
 A miss in a set with four ways that are open or evicting holds the port until one of that set's ways becomes invalid. Other writes behind it wait too, because writes are taken in order.
 
@@ -162,12 +162,12 @@ Write credits work as read credits do: a counter that resets to 0, one credit fo
 Link state
 ----------
 
-``l2_link_up`` rises two ``clk`` cycles after the internal core reset ends, and falls in the cycle after ``rst_n`` is seen low by the reset synchronizer. Credits and returns that arrive while it is low are ignored. The L2 slice grants its initial credits only while it is high, and when it falls drops this block's outstanding reads and takes back its credits. The L2 slice keeps the order of a write and a later read of the same address.
+``l2_link_up`` rises two ``clk`` cycles after the internal core reset ends, and falls in the cycle after ``rst_n`` is seen low by the reset synchronizer. At the pins, with r the first ``clk`` edge at which ``rst_n`` is low, ``ls_ready`` and ``l2_link_up`` fall at edge r + 2. With r the first edge at which ``rst_n`` is high again, ``ls_ready`` rises at edge r + 2 and ``l2_link_up`` at edge r + 3. Credits and returns that arrive while ``l2_link_up`` is low are ignored, and such returns are not counted in ``CNT_STALE``. The L2 slice grants its initial credits only while it is high, and when it falls drops this block's outstanding reads and takes back its credits. The L2 slice keeps the order of a write and a later read of the same address.
 
 APB port
 --------
 
-The port is an APB3 slave on ``pclk``. Every transfer has wait states, while the request crosses into the core domain and the answer comes back. ``apb_pready`` is high for one cycle at the end. Addresses are byte addresses of 32-bit registers. A transfer to an address outside the map, or with ``apb_paddr[1:0]`` not 0, ends with ``apb_pslverr`` high and changes nothing. While the core is in reset, and until 60 ns after ``rst_n`` rises, a transfer ends with ``apb_pslverr`` high and changes nothing. The core side raises its ready flag only 32 ``clk`` cycles after its reset ends and once it has seen the request at rest, so a request that was raised across the reset is never executed. A transfer that starts later executes. While ``presetn`` is low or being synchronized, ``apb_pready`` stays low and a transfer waits. Reads of write-only bits return 0, and writes to read-only registers are ignored without an error.
+The port is an APB3 slave on ``pclk``. Every transfer has wait states, while the request crosses into the core domain and the answer comes back. ``apb_pready`` is high for one cycle at the end. Addresses are byte addresses of 32-bit registers. A transfer to an address outside the map, or with ``apb_paddr[1:0]`` not 0, ends with ``apb_pslverr`` high and changes nothing. While the core is in reset, a transfer ends with ``apb_pslverr`` high and changes nothing. The core side raises its ready flag only 32 ``clk`` cycles after its reset ends and once it has seen the request at rest, so a request that was raised across the reset is never executed. A transfer that starts within 32 ``clk`` cycles (29 ns) of ``rst_n`` rising also ends with ``apb_pslverr`` high and changes nothing, one that starts 60 ns or more after it executes, and one that starts in between may do either. While ``presetn`` is low or being synchronized, ``apb_pready`` stays low and a transfer waits. A transfer that the master holds across the reset then executes, and a write whose request had reached the core before the reset takes effect a second time. Reads of write-only bits return 0, and writes to read-only registers are ignored without an error.
 
 .. list-table::
    :header-rows: 1
@@ -187,11 +187,11 @@ The port is an APB3 slave on ``pclk``. Every transfer has wait states, while the
    * - 0x008
      - ``STATUS``
      - RO
-     - bit 0 ``FLUSH_DONE``, bit 1 ``IDLE`` (no way open or evicting and nothing in flight), bits 22:16 ``OPEN_WAYS`` (0 to 48)
+     - bit 0 ``FLUSH_DONE``, bit 1 ``IDLE`` (no way open or evicting and nothing in flight), bits 22:16 ``OPEN_WAYS`` (0 to 48), the other bits read 0
    * - 0x00C
      - ``PARAMS``
      - RO
-     - bits 3:0 ``LANES``, bits 15:8 number of ways (64)
+     - bits 3:0 ``LANES``, bits 15:8 number of ways (64), the other bits read 0
    * - 0x010
      - ``CNT_WRITES``
      - RW
@@ -219,9 +219,9 @@ The port is an APB3 slave on ``pclk``. Every transfer has wait states, while the
    * - 0x028
      - ``CNT_STALLS``
      - RW
-     - cycles with ``ls_valid`` high and ``ls_ready`` low
+     - cycles with ``ls_valid`` high and ``ls_ready`` low, including the first cycle after a core reset, in which ``ls_ready`` is still low
 
-``FLUSH_DONE`` resets to 1, falls when a flush is taken, and rises once every block that was open or evicting at that moment has been sent. Counters are 32 bits, wrap, reset to 0, and are cleared by any write. A counter event in the cycle of the clearing write is lost.
+``FLUSH_DONE`` resets to 1, falls when a flush is taken, and rises once every block that was open or evicting at that moment has been sent. Counters are 32 bits, wrap, reset to 0, and are cleared by a write of any value to that counter. A counter event in the cycle of the clearing write is lost.
 
 Requests that meet
 ------------------
@@ -232,7 +232,7 @@ Requests that meet
    * - case
      - outcome
    * - two writes in a row to one block
-     - both taken without a stall, the later one's texels win
+     - both taken without a stall unless a miss finds its set full, and the later one's texels win
    * - a write to a block completed or flushed in the last cycles
      - a new copy opens; L2 gets the old copy's write first
    * - a miss in a full set

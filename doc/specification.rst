@@ -19,7 +19,7 @@ Gather
 
 The gather unit holds 64 open blocks in 16 sets of 4 ways. The set of a block address is ``addr[3:0]`` and its tag ``addr[25:4]``. Each way has a state (invalid, open or evicting), a 22-bit tag and a 16-bit texel-valid mask, all in flops, and each set has a 4-way LRU order. The block of way ``w`` of set ``k`` is kept in row ``4k + w`` of the block store, and the same number is the block's tag on the L2 read channel.
 
-A write is looked up in two cycles. In the first the set is selected and the tags of its open ways are compared. In the second the hit or allocation is decided and the state, tag, mask and LRU order are written back. When the writes in the two stages fall in one set, the first stage takes the whole set state as the second stage leaves it, so back-to-back writes to one block never stall and a way that the second stage reallocates is never hit on its old tag.
+A write is looked up in two cycles. In the first the set is selected and the tags of its open ways are compared. In the second the hit or allocation is decided and the state, tag, mask and LRU order are written back. When the writes in the two stages fall in one set, the first stage takes the whole set state as the second stage leaves it, so back-to-back writes to one block never stall unless a miss finds its set full, and a way that the second stage reallocates is never hit on its old tag.
 
 * A hit on an open way ORs the write's texel mask into the way's mask and writes the masked texels into its row. A texel written again before the block leaves takes the later value.
 * A miss takes the lowest-numbered invalid way of the set, sets its tag and mask, and writes its texels. When that was the last invalid way of the set, the least recently used open way (other than the new one) starts evicting in the same cycle, so that a later miss usually finds a free way.
@@ -36,7 +36,7 @@ Because a miss always leaves its set at least one way that is not open, at most 
 Eviction and read-merge
 -----------------------
 
-Full blocks are read from the block store in the order in which they completed, each in one access of all eight SRAMs, and sent to the encoder. Partial blocks request their L2 reads, and are merged, lowest row first among those whose older copies have been sent. The block-store read port alternates between full-block reads and merge reads when both wait. The block store is read for nothing else: each full block and each merge reads its row once, in all eight SRAMs, and no SRAM of the block store has its read enable high in any other cycle.
+Full blocks are read from the block store in the order in which they completed, each in one access of all eight SRAMs, and sent to the encoder. The next L2 read request is chosen, lowest row first among the partial blocks whose older copies have been sent, when the previous request is issued or while none is chosen, and then waits for a read credit. The next merge is chosen the same way among the rows whose returns have been written, when the previous merge read is granted or while none is chosen, and then waits for the block-store read port. The block-store read port alternates between full-block reads and merge reads when both wait. The block store is read for nothing else: each full block and each merge reads its row once, in all eight SRAMs, and no SRAM of the block store has its read enable high in any other cycle.
 
 A partial block requests its old compressed copy from L2 with the block's row as the tag, one request for each read credit. The return is written into row ``tag`` of the return buffer. The merge then reads that row and the block-store row, decodes the old block and replaces every texel whose valid bit is clear by its decoded value. The merged block goes to the encoder. A return for a row with no read pending is dropped and counted in ``CNT_STALE``.
 
@@ -194,16 +194,16 @@ The sums rise with the width, so the fits of the nine widths form a prefix and t
 
 At ``LANES`` = 5 the block leaves the encoder in cycle 8, as in release 1.0, whose lanes each computed the error of all sixteen subblocks at their own candidate width and dropped all but the cap's. At one pass (``LANES`` = 9) a block enters every cycle, so the error and rank stages keep their own copies of the residual block, the needs, the bases, the address and the row.
 
-The write that completes a block reaches ``l2wr_valid`` 18 cycles after its acceptance at the port, unchanged by this pipeline.
+The write that completes a block reaches ``l2wr_valid`` 18 cycles after its acceptance at the port at ``LANES`` = 5, unchanged by this pipeline, and 17 cycles at ``LANES`` = 9, counted from the edge that takes the write to the first edge at which ``l2wr_valid`` is high.
 
 Resets
 ------
 
 Each domain has a reset synchronizer of two plain flops, with no asynchronous clear, so that both edges of the internal reset are timed like any other signal. Every other flop takes the synchronized reset at its D input. The clock gates OR the synchronized reset into their enables, so that gated flops see the reset. ``rst_n`` must stay low for at least four ``clk`` cycles, and ``presetn`` for at least four ``pclk`` cycles, with the clock running.
 
-A core reset alone (``rst_n``) clears the gather state, the queues, the encoder pipeline and the credit counters, and drops every block that was open. ``ls_ready`` and ``l2_link_up`` are low while the core is in reset. L2 returns and credits that arrive then are ignored, and APB transfers complete with ``apb_pslverr`` set and change nothing. The core keeps its ready flag low for 32 ``clk`` cycles after its internal reset ends, and until it has seen the APB request at rest, so transfers that start within 60 ns of ``rst_n`` rising also end with ``apb_pslverr``. A transfer that starts later executes. The L2 slice drops this block's outstanding reads when ``l2_link_up`` falls, and grants its initial credits only once it is high again.
+A core reset alone (``rst_n``) clears the gather state, the queues, the encoder pipeline and the credit counters, and drops every block that was open. ``ls_ready`` and ``l2_link_up`` are low while the core is in reset. L2 returns and credits that arrive then are ignored, and APB transfers complete with ``apb_pslverr`` set and change nothing. The core keeps its ready flag low for 32 ``clk`` cycles after its internal reset ends, and until it has seen the APB request at rest. A transfer that starts within 32 ``clk`` cycles (29 ns) of ``rst_n`` rising therefore also ends with ``apb_pslverr`` and changes nothing, one that starts 60 ns or more after it executes, and one that starts in between may do either. The L2 slice drops this block's outstanding reads when ``l2_link_up`` falls, and grants its initial credits only once it is high again.
 
-An APB reset alone (``presetn``) ends any transfer in progress. The core side finishes or drops the request that it holds and returns to rest. Core state, counters included, is unchanged.
+An APB reset alone (``presetn``) makes a transfer in progress wait, and the transfer executes once the slave leaves reset. The core side finishes or drops the request that it holds and returns to rest, so a write whose request had reached the core before the reset takes effect a second time. Core state, counters included, is unchanged.
 
 Clocks and modes
 ----------------
