@@ -86,7 +86,7 @@ module frc_evict_tb;
   logic         ev_merged;
   logic         ev_stale;
 
-  frc_intake u_intake (.clk, .rst_n, .ls_valid, .ls_ready, .ls_addr, .ls_quad, .ls_mask, .ls_data,
+  frc_intake u_intake (.clk, .rst_n, .scan_en(1'b0), .ls_valid, .ls_ready, .ls_addr, .ls_quad, .ls_mask, .ls_data,
     .write_valid, .write_ready, .write_addr, .write_quad, .write_mask, .write_data,
     .empty(intake_empty), .ev_write, .ev_stall);
 
@@ -97,17 +97,17 @@ module frc_evict_tb;
     .merge_lookup_row, .merge_lookup_tag, .merge_lookup_mask, .sent_valid, .sent_row,
     .flush, .flush_done, .open_ways, .idle(gather_idle));
 
-  frc_block_store u_block_store (.clk, .rst_n, .write_valid(store_valid), .write_row(store_row),
+  frc_block_store u_block_store (.clk, .rst_n, .scan_en(1'b0), .write_valid(store_valid), .write_row(store_row),
     .write_quad(store_quad), .write_mask(store_mask), .write_data(store_data), .read_enable,
     .read_row, .read_texels);
 
-  frc_evict #(.MERGE_SLOTS(MERGE_SLOTS)) u_evict (.clk, .rst_n, .complete_valid, .complete_row,
+  frc_evict #(.MERGE_SLOTS(MERGE_SLOTS)) u_evict (.clk, .rst_n, .scan_en(1'b0), .complete_valid, .complete_row,
     .row_ready, .full_lookup_row, .full_lookup_tag, .read_enable, .read_row, .read_texels,
     .merge_request, .merge_row, .merge_grant, .merged_valid, .merged_texels, .merged_addr,
     .merged_row, .encoder_valid, .encoder_ready, .encoder_addr, .encoder_row, .encoder_texels,
     .merged_release, .empty(evict_empty), .ev_full, .ev_merged);
 
-  frc_readmerge #(.MERGE_SLOTS(MERGE_SLOTS)) u_readmerge (.clk, .rst_n, .link_up, .victim_valid,
+  frc_readmerge #(.MERGE_SLOTS(MERGE_SLOTS)) u_readmerge (.clk, .rst_n, .scan_en(1'b0), .link_up, .victim_valid,
     .victim_row, .flush_rows, .row_ready, .request_lookup_row, .request_lookup_tag,
     .merge_lookup_row, .merge_lookup_tag, .merge_lookup_mask, .l2rd_req_valid, .l2rd_req_addr,
     .l2rd_req_tag, .l2rd_req_credit, .l2rd_rsp_valid, .l2rd_rsp_tag, .l2rd_rsp_data,
@@ -174,6 +174,11 @@ module frc_evict_tb;
   longint       last_take;
   int           takes;
   int           take_kinds [$];
+  longint       take_cycles [$];
+  logic [25:0]  take_addrs [$];
+  int           full_held;
+  int           full_held_peak;
+  int           merges_behind_full;
   longint       accept_cycle;
   longint       latency;
   bit           measure_latency;
@@ -293,6 +298,17 @@ module frc_evict_tb;
         read_due[row] = int'(cycle) + $urandom_range(read_latency_min, read_latency_max);
       end
 
+      // full blocks read and not yet taken when a merge read is granted
+      if (merge_grant && full_held > 0) begin
+        merges_behind_full++;
+        if (full_held > full_held_peak) begin
+          full_held_peak = full_held;
+        end
+      end
+      if (read_enable && !merge_grant) begin
+        full_held++;
+      end
+
       // encoder input
       if (encoder_valid && encoder_ready) begin
         row = int'(encoder_row);
@@ -305,6 +321,8 @@ module frc_evict_tb;
         end
         last_take = cycle;
         takes++;
+        take_cycles.push_back(cycle);
+        take_addrs.push_back(encoder_addr);
         if (state[row] != EVICTING || row_delivered[row]) begin
           fail($sformatf("row %0d given to the encoder in state %0d", row, state[row]));
         end else begin
@@ -317,6 +335,7 @@ module frc_evict_tb;
           if (row_full[row]) begin
             expected = row_texels[row];
             full_taken++;
+            full_held--;
           end else begin
             if (!row_returned[row]) begin
               fail($sformatf("partial row %0d encoded before its return", row));
@@ -365,6 +384,7 @@ module frc_evict_tb;
         1: encoder_ready <= ready_gap == 0 && !(encoder_valid && encoder_ready);
         2: encoder_ready <= $urandom_range(99) < 40;
         3: encoder_ready <= $urandom_range(99) < 3;
+        5: encoder_ready <= $urandom_range(99) < 80;
         default: encoder_ready <= 1'b0;
       endcase
 
@@ -449,6 +469,15 @@ module frc_evict_tb;
       fail("drain timed out");
     end
   endtask
+
+  function automatic int stored_full_rows();
+    int count;
+    count = 0;
+    for (int r = 0; r < 64; r++) begin
+      count += int'(state[r] == EVICTING && row_full[r]);
+    end
+    return count;
+  endfunction
 
   task automatic reset_counts();
     takes = 0;
@@ -600,6 +629,155 @@ module frc_evict_tb;
       idle_cycles(3);
       ready_mode = 2;
       drain();
+    end
+
+    // every row holding a full block at a stopped encoder, then one take a cycle
+    stale_chance = 0;
+    send_delay = 0;
+    read_latency_min = 10;
+    read_latency_max = 10;
+    ready_mode = 4;
+    take_cycles.delete();
+    fork
+      for (int n = 0; n < 80; n++) begin
+        for (int q = 0; q < 4; q++) begin
+          put({22'(400 + n / 16), 4'(n % 16)}, 2'(q), 4'hf);
+        end
+      end
+    join_none
+    for (int n = 0; n < 1000 && !(stored_full_rows() == 64 && !ls_ready); n++) begin
+      @(negedge clk);
+    end
+    idle_cycles(20);
+    if (stored_full_rows() != 64 || ls_ready || !ls_valid || take_cycles.size() != 0) begin
+      fail($sformatf("%0d rows hold full blocks, port ready %b, write offered %b, %0d taken at a stopped encoder",
+        stored_full_rows(), ls_ready, ls_valid, take_cycles.size()));
+    end
+    take_addrs.delete();
+    ready_mode = 0;
+    for (int n = 0; n < 400 && take_cycles.size() < 64; n++) begin
+      @(negedge clk);
+    end
+    if (take_cycles.size() < 64) begin
+      fail($sformatf("%0d of 64 stored full blocks taken", take_cycles.size()));
+    end else begin
+      // The packer frees rows from the first take on, and the held writes refill them, so only
+      // the first 64 takes are the stored blocks. Their order is checked to be sure of it.
+      for (int n = 0; n < 64; n++) begin
+        if (take_addrs[n] != {22'(400 + n / 16), 4'(n % 16)}) begin
+          fail($sformatf("take %0d is block %h, not stored block %0d", n, take_addrs[n], n));
+          break;
+        end
+      end
+      $display("FIGURE full_cycles_per_block_ready %0.2f", real'(take_cycles[63] - take_cycles[0]) / 63.0);
+      if (real'(take_cycles[63] - take_cycles[0]) / 63.0 > 1.0) begin
+        fail($sformatf("stored full blocks slower than one a cycle: 64 taken in %0d cycles",
+          take_cycles[63] - take_cycles[0] + 1));
+      end
+    end
+    wait fork;
+    drain();
+
+    // full blocks completed back to back at an encoder ready in every cycle
+    ready_mode = 0;
+    for (int n = 0; n < 32; n++) begin
+      for (int q = 0; q < 3; q++) begin
+        put({22'(420 + n / 16), 4'(n % 16)}, 2'(q), 4'hf);
+      end
+    end
+    idle_cycles(20);
+    take_cycles.delete();
+    for (int n = 0; n < 32; n++) begin
+      put({22'(420 + n / 16), 4'(n % 16)}, 2'd3, 4'hf);
+    end
+    idle_cycles(40);
+    if (take_cycles.size() != 32) begin
+      fail($sformatf("%0d of 32 completed full blocks taken", take_cycles.size()));
+    end else begin
+      $display("FIGURE full_cycles_per_block_streaming %0.2f", real'(take_cycles[31] - take_cycles[0]) / 31.0);
+      if (real'(take_cycles[31] - take_cycles[0]) / 31.0 > 1.0) begin
+        fail("full blocks completed back to back slower than one a cycle");
+      end
+    end
+    drain();
+
+    // full and merged blocks both waiting, then the encoder ready in every cycle
+    ready_mode = 4;
+    for (int n = 0; n < 16; n++) begin
+      put({22'd440, 4'(n)}, 2'(n % 4), 4'h9);
+    end
+
+    // Writes still in the gather stages at the flush open their blocks after it, and those
+    // blocks would stay open, so the last write commits first.
+    idle_cycles(4);
+    flush = 1'b1;
+    @(negedge clk);
+    flush = 1'b0;
+    for (int n = 0; n < 16; n++) begin
+      for (int q = 0; q < 4; q++) begin
+        put({22'd441, 4'(n)}, 2'(q), 4'hf);
+      end
+    end
+    idle_cycles(80);
+    take_cycles.delete();
+    take_kinds.delete();
+    ready_mode = 0;
+    idle_cycles(60);
+    if (take_cycles.size() != 32) begin
+      fail($sformatf("%0d of 32 full and merged blocks taken", take_cycles.size()));
+    end else begin
+      for (int n = 1; n < 32; n++) begin
+        if (take_kinds[n] == take_kinds[n - 1]) begin
+          fail($sformatf("takes %0d and %0d are both %s blocks", n - 1, n, take_kinds[n] ? "full" : "merged"));
+          break;
+        end
+      end
+      $display("FIGURE mixed_cycles_per_block %0.2f", real'(take_cycles[31] - take_cycles[0]) / 31.0);
+      if (real'(take_cycles[31] - take_cycles[0]) / 31.0 > 1.0) begin
+        fail("full and merged blocks in turn slower than one a cycle");
+      end
+    end
+    drain();
+
+    // bursts of completing full blocks at a randomly ready encoder, with merge reads among them
+    stale_chance = 20;
+    send_delay = 6;
+    read_latency_min = 2;
+    read_latency_max = 30;
+    merges_behind_full = 0;
+    full_held_peak = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      ready_mode = phase == 0 ? 2 : 5;
+      for (int burst = 0; burst < 120; burst++) begin
+        logic [25:0] burst_addr [8];
+        for (int b = 0; b < 8; b++) begin
+          burst_addr[b] = {22'(460 + $urandom_range(3)), 4'($urandom_range(15))};
+        end
+        for (int q = 0; q < 3; q++) begin
+          for (int b = 0; b < 8; b++) begin
+            put(burst_addr[b], 2'(q), 4'hf);
+          end
+        end
+        for (int n = 0; n < 3; n++) begin
+          put({22'(460 + $urandom_range(3)), 4'($urandom_range(15))}, 2'($urandom_range(3)),
+            4'($urandom_range(1, 15)));
+        end
+        for (int b = 0; b < 8; b++) begin
+          put(burst_addr[b], 2'd3, 4'hf);
+        end
+        if ($urandom_range(9) == 0) begin
+          flush = 1'b1;
+          @(negedge clk);
+          flush = 1'b0;
+        end
+      end
+      ready_mode = 2;
+      drain();
+    end
+    $display("FIGURE merge_reads_behind_full_blocks %0d", merges_behind_full);
+    $display("FIGURE full_blocks_held_at_merge_read %0d", full_held_peak);
+    if (merges_behind_full == 0) begin
+      fail("no merge read was granted while a full block waited");
     end
 
     stale_chance = 0;
