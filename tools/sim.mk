@@ -95,3 +95,40 @@ unit-apb-fails:
 		$(filter-out rtl/frc_regs.sv,$(APB_UNIT)) tests/cases/frc_regs_answer_always.sv +step_ps=$(APB_UNIT_STEP_PS) \
 		> $(SIM_DIR)/apb_bad.log 2>&1
 	grep -q 'the APB answer changed' $(SIM_DIR)/apb_bad.log
+
+# the eviction unit with the intake, gather, block store, read-merge and decoder; full blocks must reach
+# the encoder at one a cycle, which an eviction unit that dispatches a read every second cycle breaks
+EVICT_UNIT = $(shell cat tests/unit/frc_evict.f)
+EVICT_SIM = $(SIM_EXE) sim --threads 1 --top frc_evict_tb --seed 1 $(SIM_CELLS)
+.PHONY: unit-evict unit-evict-fails
+unit-evict:
+	mkdir -p $(SIM_DIR)
+	$(EVICT_SIM) $(EVICT_UNIT) > $(SIM_DIR)/evict.log 2>&1 || { tail -5 $(SIM_DIR)/evict.log; false; }
+	@grep '^FIGURE' $(SIM_DIR)/evict.log
+	tail -1 $(SIM_DIR)/evict.log | grep -qx 'BENCH PASS'
+
+# the bench reports its failure in its last line, and the simulator exits 0 unless an assertion fails
+unit-evict-fails:
+	mkdir -p $(SIM_DIR)
+	$(EVICT_SIM) $(filter-out rtl/frc_evict.sv,$(EVICT_UNIT)) tests/cases/frc_evict_dispatch_every_second.sv \
+		> $(SIM_DIR)/evict_bad.log 2>&1 || true
+	@grep '^FIGURE' $(SIM_DIR)/evict_bad.log
+	tail -1 $(SIM_DIR)/evict_bad.log | grep -q '^BENCH FAIL'
+	grep 'stored full blocks slower than one a cycle' $(SIM_DIR)/evict_bad.log
+# the read-merge unit alone; a return captured at the edge that issues its tag's request has no read
+# pending and must be counted as stale, which a unit that judges it against the new pending flag breaks
+READMERGE_UNIT = $(shell cat tests/unit/frc_readmerge.f)
+.PHONY: unit-readmerge unit-readmerge-fails
+unit-readmerge:
+	mkdir -p $(SIM_DIR)
+	$(SIM_EXE) sim --threads 1 --top frc_readmerge_tb --seed 1 $(SIM_CELLS) $(READMERGE_UNIT) \
+		> $(SIM_DIR)/readmerge.log 2>&1 || { tail -5 $(SIM_DIR)/readmerge.log; false; }
+	tail -1 $(SIM_DIR)/readmerge.log | grep -qx 'BENCH PASS'
+
+unit-readmerge-fails:
+	mkdir -p $(SIM_DIR)
+	! $(SIM_EXE) sim --threads 1 --top frc_readmerge_tb --seed 1 $(SIM_CELLS) \
+		$(filter-out rtl/frc_readmerge.sv,$(READMERGE_UNIT)) tests/cases/frc_readmerge_pending_at_issue.sv \
+		> $(SIM_DIR)/readmerge_bad.log 2>&1
+	tail -1 $(SIM_DIR)/readmerge_bad.log | grep -q '^BENCH FAIL'
+	grep -q 'test a: row 8 merged with the return captured at edge m+2' $(SIM_DIR)/readmerge_bad.log
