@@ -382,7 +382,7 @@ lock:
 	signoff run signoff/frc.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # the testbench and the flow run side by side
-CI_FLOW_STEPS = place check-flow check-flow-fails equiv early check-floorplan check-floorplan-fails sim-model sim-ram sim-ram-fails sim-ram-gate-fails unit-encoder checks-fail gds-fails check-xprop check-lef-layers-cases
+CI_FLOW_STEPS = place check-flow check-flow-fails equiv early check-floorplan check-floorplan-fails sim-model sim-ram sim-ram-fails sim-ram-gate-fails unit-encoder checks-fail gds-fails check-xprop check-lef-layers-cases unit-readmerge unit-readmerge-fails unit-evict unit-evict-fails
 ci:
 	$(MAKE) --no-print-directory -j 2 lock ci-flow
 	@echo "ci: $(words lock $(CI_FLOW_STEPS)) passed, 0 failed"
