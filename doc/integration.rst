@@ -126,7 +126,7 @@ The behaviour is the specification's (Fellfield-FRC specification, Resets) and t
 Power
 -----
 
-The block has one supply, ``VDD`` at 0.70 V at TT (0.63 V at SS, 0.77 V at FF), and ``VSS``. Its supply pins are the M9 straps in the LEF, 41 of each rail, 1.6 um wide and as tall as the core. A ``VSS`` and ``VDD`` pair repeats every 5.4 um, the first ``VSS`` strap centred at x = 3.16 um and each ``VDD`` strap 2.7 um east of a ``VSS`` strap (Fellfield-FRC floorplan, Power grid). The block's own M8 straps lie under them and are not in the LEF, so the parent must keep its M8 off the block and join the block's supply on M9 only.
+The block has one supply, ``VDD`` at 0.70 V at TT (0.63 V at SS, 0.77 V at FF), and ``VSS``. Its supply pins are the M9 straps in the LEF, 41 of each rail, 1.6 um wide and as tall as the core. A ``VSS`` and ``VDD`` pair repeats every 5.4 um, the first ``VSS`` strap centred at x = 3.16 um and each ``VDD`` strap 2.7 um east of a ``VSS`` strap (Fellfield-FRC floorplan, Power grid). The block's own M8 straps lie under them. The LEF obstructs M8 over the whole block, so the parent's grid and router keep their M8 off it and join the block's supply on M9 only.
 
 Sign-off computes the block's drop with each rail held ideal at points on its M9 straps, which stand for the parent grid's connections. They lie under pads of 16 by 16 um, 15 for ``VDD`` and 10 for ``VSS``, with the ``VDD`` and ``VSS`` pads staggered. Only two rows of ``VSS`` pads fit below the core's top edge, so ``VSS`` is fed at fewer points than ``VDD``. Each pad covers three straps of its rail, and each of those straps takes three points 6 um apart. Positions are in um from the block's lower left corner, and ``signoff/frc.feeds.toml`` lists every point.
 
@@ -335,7 +335,7 @@ The LEF, the Liberty files, the SDCs and the Vt-mix count are kept in ``views/``
      - 163,707,564 each
      - ``fe480b8b2d22154a7d00f682a55a9540c9513313140dc85cddb713e50edc7c25``
 
-The LEF has the block's pins as placed, an obstruction over the whole block on each of M1 to M7, and the supply pins ``VDD`` and ``VSS`` on the M9 straps. The supply pins are described under Power.
+The LEF has the block's pins as placed, an obstruction over the whole block on each of M1 to M8, and the supply pins ``VDD`` and ``VSS`` on the M9 straps. The supply pins are described under Power.
 
 Each Liberty file is written with only its corner loaded, from the SPEF that sign-off uses at that corner and from the functional SDC without its driving cell, because a driving cell on the clock port would be counted into every arc. The setup and hold checks in the model hold the block's 5% derate. Its delays and clock tree delays are without it, so the parent applies its own cell derate to the block as to any cell. Both SRAMs have typical views only, which every corner uses, so any figure through them is an estimate, and each Liberty file says so at its head. The model covers the functional mode. The scan shift mode has no model and is timed flat from the netlist and SPEF with ``frc_shift.sdc``. Resets have no hold figure, because their hold is not checked.
 

@@ -152,7 +152,7 @@ L2 read channel
 
 The block holds read-request credits in a counter that resets to 0 and counts up to 63. Each ``l2rd_req_credit`` pulse adds one. ``l2rd_req_valid`` spends one, and is never raised with the counter at 0. The L2 slice must not grant more than 63 credits outstanding.
 
-``l2rd_req_tag`` is the row of the partial block in the block store and the return buffer, 0 to 63. A tag is never reused until its return has arrived. Returns may come in any order and at any rate, one each cycle at most, and are never refused. A return whose tag has no read pending is dropped and counted in ``CNT_STALE``.
+``l2rd_req_tag`` is the row of the partial block in the block store and the return buffer, 0 to 63. A tag is never reused until its return has arrived. Returns may come in any order and at any rate, one each cycle at most, and are never refused. A return whose tag has no read pending at the edge that captures it is dropped and counted in ``CNT_STALE``. A read is pending from the first edge after the cycle in which ``l2rd_req_valid`` shows it.
 
 L2 write channel
 ----------------

@@ -38,9 +38,11 @@ Eviction and read-merge
 
 Full blocks are read from the block store in the order in which they completed, each in one access of all eight SRAMs, and sent to the encoder. The next L2 read request is chosen, lowest row first among the partial blocks whose older copies have been sent, when the previous request is issued or while none is chosen, and then waits for a read credit. The next merge is chosen the same way among the rows whose returns have been written, when the previous merge read is granted or while none is chosen, and then waits for the block-store read port. The block-store read port alternates between full-block reads and merge reads when both wait. The block store is read for nothing else: each full block and each merge reads its row once, in all eight SRAMs, and no SRAM of the block store has its read enable high in any other cycle.
 
-A partial block requests its old compressed copy from L2 with the block's row as the tag, one request for each read credit. The return is written into row ``tag`` of the return buffer. The merge then reads that row and the block-store row, decodes the old block and replaces every texel whose valid bit is clear by its decoded value. The merged block goes to the encoder. A return for a row with no read pending is dropped and counted in ``CNT_STALE``.
+A partial block requests its old compressed copy from L2 with the block's row as the tag, one request for each read credit. The return is written into row ``tag`` of the return buffer. The merge then reads that row and the block-store row, decodes the old block and replaces every texel whose valid bit is clear by its decoded value. The merged block goes to the encoder. A return for a row with no read pending at the edge that captures it is dropped and counted in ``CNT_STALE``. A read is pending from the edge that ends the cycle in which its request is on the port, so a return captured at the edge that raises the request is dropped, because the L2 slice had not yet seen that request.
 
 The return buffer has one port. A return in the same cycle as a merge read takes the port, and the merge read waits for the next cycle. This holds for every captured return, stale or not. Credits and returns are judged against ``l2_link_up`` as it was one cycle earlier. Full and merged blocks take turns at the encoder, round-robin, when both are waiting.
+
+Full blocks reach the encoder at one a cycle. A full block's read is dispatched in the cycle that grants the one before it, and is granted in the next cycle. Its data stands in the block store's read register two cycles later, where the encoder takes it. Up to three full blocks may be between dispatch and the encoder, which keeps one a cycle in flight. A full block that the encoder has not taken moves from the read register to one of three spares when another read is about to land there, so a merge read never waits for a full block, and the decoder, which cannot stall, always finds its data.
 
 Block store and return buffer
 -----------------------------
@@ -256,7 +258,7 @@ With sign-off's figures, ``P_flop`` is 1.29 uW (the mean of the 1,536 ``SDFHx1``
      - 0.5%
    * - eviction
      - spare full-block slots
-     - 1,088
+     - 1,632
      - a full block moves out of the read register
      - 0.1%
    * - block store
