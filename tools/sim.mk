@@ -49,7 +49,8 @@ RAM_GATE_CASES = \
 	gate_open:rtl/frc_ram_2p64x64.sv:tests/cases/frc_ram_2p64x64_gate_open.sv:clock.pulses.differ.from.accesses \
 	read_enable_high:rtl/frc_ram_2p64x64.sv:tests/cases/frc_ram_2p64x64_read_enable_high.sv:read.data.changed.without.a.read \
 	scan_closed:rtl/frc_ram_sp64x256.sv:tests/cases/frc_ram_sp64x256_scan_closed.sv:gate.closed.in.shift \
-	no_reset:rtl/frc_clock_gate.sv:tests/cases/frc_clock_gate_no_reset.sv:gate.closed.in.reset
+	no_reset:rtl/frc_clock_gate.sv:tests/cases/frc_clock_gate_no_reset.sv:gate.closed.in.reset \
+	reset_inverted:rtl/frc_clock_gate.sv:tests/cases/frc_clock_gate_reset_inverted.sv:clock.pulses.differ.from.accesses
 sim-ram-gate-fails:
 	mkdir -p $(SIM_DIR)
 	@status=0; for case in $(RAM_GATE_CASES); do \
