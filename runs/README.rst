@@ -339,6 +339,15 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      - 0
      - 53.2% / 56.5%
      - Sign-off runs, Release 1.2: whole run N
+   * - whole run O, commit 2830b76 (release 1.2.1, read-merge and eviction mends, M8 obstruction), fresh clone
+     - sign-off, SIGNOFF PASS (30 checks, lock, faults and views included); the own cell-count check fails on 54.2% utilization
+     - +28.1
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 54.2% / 57.3%
+     - Sign-off runs, Release 1.2.1: whole run O
 
 The hand-off views built from whole run G's database, and their check against flat timing, are recorded in Hand-off views, and those of whole run K there too.
 

@@ -1,6 +1,49 @@
 Hand-off views
 ==============
 
+Release 1.2.1
+-------------
+
+``make handoff`` built the views of release 1.2.1's layout in the working build, and the committed copies in ``views/`` are those (commit 2830b76). Whole run O, ``make signoff`` from a fresh clone of that commit, rebuilt the same GDS, netlist and SPEF, with the sums below, and its ``rebuilt`` check found the seven committed views equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - bytes
+     - SHA-256 (files not committed)
+   * - GDS, headers dated 1970-01-01
+     - ``frc.gds``
+     - 133,947,772
+     - 9734dadab3a44c889a61770c33070a51ac366bd337930b945f3b6c1047ac71a7
+   * - routed netlist
+     - ``frc.v``
+     - 12,393,288
+     - f1713bf3578eeb0486a5b406c389db04b242eb4ad6bd603877cd6faec371b50d
+   * - SPEF, SS, TT and FF (one RC, three equal files)
+     - ``frc_ss.spef``, ``frc_tt.spef``, ``frc_ff.spef``
+     - 170,111,482 each
+     - dc7d8919685fdb18f8ed288ce22df19cdd361cc4b0cdbd111751de4783028e04
+   * - abstract LEF, obstructions on M1 to M8
+     - ``views/frc.lef``
+     - 141,562
+     -
+   * - Liberty SS, TT, FF
+     - ``views/frc_ss.lib``, ``frc_tt.lib``, ``frc_ff.lib``
+     - 2,220,628 / 2,258,676 / 2,255,632
+     -
+   * - Vt-mix count
+     - ``views/frc_vt_mix.txt``
+     - 213
+     -
+
+The views check passed in run O (4,974 figures, worst 0.48 ps), and its new layer check found every metal shape of the final DEF under the abstract's obstructions or inside its own net's pins: 2,142 strap shapes on M8 under the new obstruction and 82 on M9 inside the supply pins. On the same abstract less its M8 obstruction it failed as it must::
+
+   CHECK lef_layers FAIL metal outside the abstract's obstructions and pins on M8
+
+The pins moved along their edges with release 1.2.1's netlist, and the integration notes' tables were generated again from these views.
+
 Release 1.1
 -----------
 
@@ -213,7 +256,7 @@ Sign-off's ``rebuilt`` check passed on the seven committed views::
 What was not checked
 --------------------
 
-* The parent's wires to the block are ideal and unrouted, so the check shows that the LEF places and that its pins match the Liberty, not that a parent routes to them. The LEF has no obstruction on M8, where the block's power straps run.
+* The parent's wires to the block are ideal and unrouted, so the check shows that the LEF places and that its pins match the Liberty, not that a parent routes to them. The layer check compares the abstract with the routed nets of the DEF, wires by their centre lines and vias at their points, and leaves out the metal inside the cells and the SRAMs, which the obstructions of M1 to M7 cover.
 * The models' pin capacitances, transition and capacitance limits, minimum period and pulse widths are not compared.
 * The models leave out the constraints' exceptions with ``-to``, which are the bounds on the crossings between ``clk`` and ``pclk``. The parent's constraints have none either, so a port path that crossed between the clocks would be timed alike on both sides and pass unseen.
 * The scan shift mode has no model, and its flat timing is left to the parent.
