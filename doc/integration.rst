@@ -3,7 +3,7 @@ Integration notes
 
 ``frc`` is one hard macro for each shader core, twelve in the GPU. It is handed over as GDS, an abstract LEF, Liberty at SS, TT and FF, the routed netlist, SPEF at each corner, the SDC of each mode and the count of cells per Vt flavour, all built by ``make handoff`` from the routed database. The ports, registers and protocol rules are in the interface description (Fellfield-FRC interface).
 
-These notes describe release 1.2, which adds clock gates on the 17 SRAM clock pins and on 13 register banks to release 1.1, with the same function, ports, cycle timing, outline, pins and power grid (Fellfield-FRC specification, Clock gating). The figures of the clocks, power, drop and views below are of whole run N, ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 1b7465a, which ends SIGNOFF PASS with 29 checks passed and every own check passing (runs: Sign-off runs, Release 1.2: whole run N). The pin and port-timing tables are generated from run N's views. Figures that name whole run M are release 1.1's (``make signoff`` on commit 57eb1d2, layout of commit 5e189a0), kept where release 1.2 was not measured again.
+These notes describe release 1.2.1. Release 1.2 added clock gates on the 17 SRAM clock pins and on 13 register banks to release 1.1, with the same function, ports, cycle timing, outline and power grid (Fellfield-FRC specification, Clock gating). Release 1.2.1 mends the read-merge unit's judgement of stale returns and the eviction unit's full-block rate, and its abstract obstructs M8; the pins moved along their edges with the new netlist. The figures of the clocks, power, drop and views below are of whole run O, ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 2830b76, which ends SIGNOFF PASS with 30 checks passed; every own check passes but the cell-count check's utilization bound (runs: Sign-off runs, Release 1.2.1: whole run O). The pin and port-timing tables are generated from run O's views. Figures that name whole run M are release 1.1's (``make signoff`` on commit 57eb1d2, layout of commit 5e189a0), kept where release 1.2 was not measured again.
 
 Obligations of the L2 slice
 ---------------------------
@@ -63,34 +63,34 @@ The parent balances its clock to that mean. Its clock must reach the block's ``c
      - 251
      - 190
      - 156
-     - sign-off, whole run N
+     - sign-off, whole run O
    * - ``clk`` port register farthest from that mean
-     - 23.0
+     - 18.1
      - not read
      - not read
-     - sign-off, whole run N
+     - sign-off, whole run O
    * - mean arrival of ``pclk`` at the registers
-     - 60
+     - 55
      - not read
      - not read
-     - sign-off, whole run N
-   * - latest ``clk`` sink (registers 239 to 280, SRAMs 228 to 259)
-     - 280
+     - sign-off, whole run O
+   * - latest ``clk`` sink (registers 236 to 275, SRAMs 236 to 261)
+     - 275
      - not measured
      - not measured
-     - own clock-tree check, whole run N
+     - own clock-tree check, whole run O
    * - ``clk`` skew at the registers
-     - 39.6 (41 by the own check)
+     - 37.9 (39 by the own check)
      - not measured
      - not measured
-     - sign-off, whole run N
+     - sign-off, whole run O
    * - worst hold slack at the registers and SRAMs, both modes
-     - +31.3
-     - +20.2
-     - +13.0
-     - sign-off, whole run N
+     - +32.2
+     - +19.6
+     - +13.1
+     - sign-off, whole run O
 
-The own clock-tree check reads the extracted routed database at SS only, and its figures above are of whole run N. It holds both of the specification's limits, and it counts 744 port registers of ``clk``, within 20 ps of a mean of 252 ps. Release 1.1's tree, whole run M, had a mean arrival of 239 ps at SS and 30.3 ps of skew. Sign-off's own limit on the port registers is 5% of the period (45.5 ps), and it does not check the insertion cap.
+The own clock-tree check reads the extracted routed database at SS only, and its figures above are of whole run O. It holds both of the specification's limits, and it counts 744 port registers of ``clk``, within 17 ps of a mean of 250 ps. Release 1.1's tree, whole run M, had a mean arrival of 239 ps at SS and 30.3 ps of skew. Sign-off's own limit on the port registers is 5% of the period (45.5 ps), and it does not check the insertion cap.
 
 The worst hold path at every corner, in both modes, is a scan shift path that ends on the scan input of a flop. In whole run M it runs from ``u_decoder.g_subblock[15].g_later.offset[6]`` to ``u_decoder.g_subblock[15].g_later.offset[5]`` at SS, from ``u_readmerge.decode_data[59]`` to ``u_readmerge.decode_data[58]`` at TT, and from ``u_encoder.need[50]`` to ``u_encoder.need[51]`` at FF. The routed stage repaired hold to 11 ps, so a parent that times the block flat with a larger derate than the block's 5% can read such a path negative.
 
@@ -148,13 +148,13 @@ Sign-off computes the block's drop with each rail held ideal at points on its M9
 
 The block's drop below holds for a parent that joins the block's M9 straps at these pads or more densely. A parent that joins them elsewhere, or at fewer places, changes the block's own drop, which must then be computed again.
 
-Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``clk`` at 909 ps), from sign-off's power check of whole run N, with release 1.1's of whole run M:
+Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``clk`` at 909 ps), from sign-off's power check of whole run O, with release 1.1's of whole run M:
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - release 1.2, run N (mW)
+     - release 1.2.1, run O (mW)
      - release 1.1, run M (mW)
    * - the nine SRAMs, from their Liberty power and 3 mW each (an estimate)
      - 39.4
@@ -163,16 +163,16 @@ Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``
      - 6.0
      - 11.5
    * - clock network
-     - 2.6
+     - 2.7
      - 5.0
    * - combinational cells
-     - 5.1
+     - 4.9
      - 4.8
    * - total, of which 1.2 mW is leakage
-     - 53.1
+     - 53.0
      - 100.1
 
-The run's energy is 323 nJ (610 nJ in release 1.1). With the block idle, clock running, resets released and no traffic, the project's own script (``make idle-power``, the same power engine on the final netlist and SPEF) gives 31.8 mW at TT, 28.2 mW of it the SRAMs' allowance (90.7 mW in release 1.1). The SRAMs' Liberty views charge each clock edge whether or not the port is accessed, so the SRAMs' share of these figures, and of the saving, is an estimate. The activity comes from a simulation without cell delays, so glitch power is left out.
+The run's energy is 323 nJ (610 nJ in release 1.1). With the block idle, clock running, resets released and no traffic, the project's own script (``make idle-power``, the same power engine on the final netlist and SPEF of run O's layout) gives 31.8 mW at TT, 28.2 mW of it the SRAMs' allowance (90.7 mW in release 1.1). The SRAMs' Liberty views charge each clock edge whether or not the port is accessed, so the SRAMs' share of these figures, and of the saving, is an estimate. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 In a hierarchy the drops of the levels add. The specification allows 2% of each rail, 14 mV at 0.7 V, from the parent's supply to the block's cells, so the parent's grid may drop only 14 mV less the block's own worst drop before the block's feed points:
 
@@ -181,7 +181,7 @@ In a hierarchy the drops of the levels add. The specification allows 2% of each 
 
    * - rail
      - limit
-     - block's worst static drop, whole run N
+     - block's worst static drop, whole run O
      - where
      - left for the parent's grid
    * - ``VDD``
@@ -191,11 +191,11 @@ In a hierarchy the drops of the levels add. The specification allows 2% of each 
      - 7.6 mV (1.09%)
    * - ``VSS``
      - 14.0 mV
-     - 5.8 mV (0.83%)
+     - 5.8 mV (0.82%)
      - block-store register file ``u_block_store.g_macro[1]`` at (78.246, 50.112)
-     - 8.2 mV (1.17%)
+     - 8.2 mV (1.18%)
 
-The block's drop is static, at the workload's power at TT with 3 mW in each SRAM, and rests on the SRAMs' typical views, so it is an estimate. The block takes 46% of the ``VDD`` limit and 41% of the ``VSS`` limit itself, against 91% and 83% in release 1.1, because the SRAMs draw less. A parent grid that can't hold 7.6 mV at the ``VDD`` pads or 8.2 mV at the ``VSS`` pads needs a denser grid in the block or more feed points, and a new run to show the block's drop with them.
+The block's drop is static, at the workload's power at TT with 3 mW in each SRAM, and rests on the SRAMs' typical views, so it is an estimate. The block takes 45% of the ``VDD`` limit and 41% of the ``VSS`` limit itself, against 91% and 83% in release 1.1, because the SRAMs draw less. A parent grid that can't hold 7.6 mV at the ``VDD`` pads or 8.2 mV at the ``VSS`` pads needs a denser grid in the block or more feed points, and a new run to show the block's drop with them.
 
 Scan
 ----
@@ -317,23 +317,23 @@ The count of standard cells per threshold flavour in the routed database is hand
 Views
 -----
 
-The LEF, the Liberty files, the SDCs and the Vt-mix count are kept in ``views/`` with a note on how they are renewed. The committed views are of release 1.2's final layout, that of commit 1b7465a and whole run N; its Liberty models clock the SRAMs through their gates. The GDS, the netlist and the SPEF are not committed, so the size and SHA-256 of the files that ``make handoff`` wrote from that layout are given here. Run N's clone and the working build wrote the same GDS. The three SPEF files are identical, because the extraction rules hold one RC model.
+The LEF, the Liberty files, the SDCs and the Vt-mix count are kept in ``views/`` with a note on how they are renewed. The committed views are of release 1.2.1's final layout, that of commit 2830b76 and whole run O; its Liberty models clock the SRAMs through their gates. The GDS, the netlist and the SPEF are not committed, so the size and SHA-256 of the files that ``make handoff`` wrote from that layout are given here. Run O's clone and the working build wrote the same GDS. The three SPEF files are identical, because the extraction rules hold one RC model.
 
 .. list-table::
    :header-rows: 1
 
-   * - file, whole run N
+   * - file, whole run O
      - bytes
      - SHA-256
    * - ``frc.gds``
-     - 129,745,870
-     - ``5e54aa5fc310096cf3520fdc7bc9e95a15c1e114f26c3bfb52c9bdcafe05284c``
+     - 133,947,772
+     - ``9734dadab3a44c889a61770c33070a51ac366bd337930b945f3b6c1047ac71a7``
    * - ``frc.v``
-     - 12,066,787
-     - ``d56df4d210e95b772bffc0de4cd931461ed6f0daac5d27f57e6bd3c8ff4bf767``
+     - 12,393,288
+     - ``f1713bf3578eeb0486a5b406c389db04b242eb4ad6bd603877cd6faec371b50d``
    * - ``frc_ss.spef``, ``frc_tt.spef``, ``frc_ff.spef``
-     - 163,707,564 each
-     - ``fe480b8b2d22154a7d00f682a55a9540c9513313140dc85cddb713e50edc7c25``
+     - 170,111,482 each
+     - ``dc7d8919685fdb18f8ed288ce22df19cdd361cc4b0cdbd111751de4783028e04``
 
 The LEF has the block's pins as placed, an obstruction over the whole block on each of M1 to M8, and the supply pins ``VDD`` and ``VSS`` on the M9 straps. The supply pins are described under Power.
 
@@ -350,7 +350,7 @@ Slacks must agree within 2 ps, because the model and the flat timing share every
 
 .. generated tables, begin
 
-The tables below are generated by ``make integration-tables`` from the views of whole run N.
+The tables below are generated by ``make integration-tables`` from the views of whole run O (commit 2830b76).
 
 Pins
 ----
@@ -365,176 +365,216 @@ The block is 225.018 by 142.560 um. Positions are the pin centres in um from the
      - edge
      - layer
      - position
+   * - ``ls_data[114:113,103,101,95,91,83,80,77,75,71,65]``
+     - input
+     - west
+     - M4
+     - y 14.124 to 15.276, bits mixed
    * - ``ls_valid``
      - input
      - west
      - M4
-     - y 17.484
-   * - ``ls_data[126:93,91:72,70:64]``
+     - y 15.372
+   * - ``ls_data[127:115,112:104,102,100:96,94:92,90:86,84,82:81,79:78,76,74:72,70:66,64,42,39:30,28,24,22,17]``
      - input
      - west
      - M4
-     - y 19.596 to 31.116, bits mixed
-   * - ``ls_ready``
-     - output
-     - west
-     - M4
-     - y 31.308
-   * - ``ls_data[127,92,71]``
-     - input
-     - west
-     - M4
-     - y 31.596 to 33.996, bits mixed
-   * - ``ls_mask[3:0]``
-     - input
-     - west
-     - M4
-     - y 34.188 to 34.860, bits mixed
-   * - ``ls_data[47,34:32,29:0]``
-     - input
-     - west
-     - M4
-     - y 36.972 to 50.700, bits mixed
+     - y 15.468 to 42.444, bits mixed
    * - ``ls_quad[0]``
      - input
      - west
      - M4
-     - y 51.372
-   * - ``ls_data[44,31:30]``
+     - y 42.924
+   * - ``ls_data[19]``
      - input
      - west
      - M4
-     - y 51.468 to 52.428, bits mixed
+     - y 44.460
    * - ``ls_quad[1]``
      - input
      - west
      - M4
-     - y 52.524
-   * - ``ls_data[63:48,46:45,43:35]``
+     - y 44.556
+   * - ``ls_ready``
+     - output
+     - west
+     - M4
+     - y 45.228
+   * - ``ls_data[46,43,29]``
      - input
      - west
      - M4
-     - y 52.812 to 66.252, bits mixed
-   * - ``ls_addr[25:0]``
+     - y 45.708 to 49.452, bits mixed
+   * - ``ls_mask[3:0]``
      - input
      - west
      - M4
-     - y 68.556 to 104.172, bits mixed
-   * - ``l2rd_req_addr[25:10,8:4]``
-     - output
-     - north
-     - M5
-     - x 27.084 to 40.428, bits mixed
-   * - ``l2rd_req_tag[1]``
-     - output
-     - north
-     - M5
-     - x 40.908
-   * - ``l2wr_valid``
-     - output
-     - north
-     - M5
-     - x 46.188
-   * - ``l2rd_req_tag[4,0]``
-     - output
-     - north
-     - M5
-     - x 46.668 to 47.724
-   * - ``l2rd_req_addr[2]``
-     - output
-     - north
-     - M5
-     - x 47.820
-   * - ``l2rd_req_tag[2]``
-     - output
-     - north
-     - M5
-     - x 47.916
-   * - ``l2rd_req_addr[3,0]``
-     - output
-     - north
-     - M5
-     - x 48.012 to 48.108
-   * - ``l2rd_req_tag[5,3]``
-     - output
-     - north
-     - M5
-     - x 48.204 to 48.300
-   * - ``l2rd_req_addr[9,1]``
-     - output
-     - north
-     - M5
-     - x 48.396 to 48.492
+     - y 49.644 to 50.700, bits mixed
+   * - ``ls_data[85,63,53:51,47,45:44,41:40,27:26,21:20,18,15,13:11,8:6,4,2,0]``
+     - input
+     - west
+     - M4
+     - y 50.892 to 65.100, bits mixed
+   * - ``ls_addr[0]``
+     - input
+     - west
+     - M4
+     - y 65.484
+   * - ``ls_data[16,3]``
+     - input
+     - west
+     - M4
+     - y 65.772 to 66.060
+   * - ``ls_addr[3]``
+     - input
+     - west
+     - M4
+     - y 66.444
+   * - ``ls_data[9,5]``
+     - input
+     - west
+     - M4
+     - y 67.020 to 67.212
+   * - ``ls_addr[1]``
+     - input
+     - west
+     - M4
+     - y 67.404
+   * - ``ls_data[10,1]``
+     - input
+     - west
+     - M4
+     - y 67.980 to 68.076
+   * - ``ls_addr[2]``
+     - input
+     - west
+     - M4
+     - y 68.268
+   * - ``ls_data[62:54,50:48,25,23,14]``
+     - input
+     - west
+     - M4
+     - y 69.036 to 73.740, bits mixed
+   * - ``ls_addr[25:4]``
+     - input
+     - west
+     - M4
+     - y 85.164 to 104.748, bits mixed
    * - ``l2rd_rsp_tag[3:2]``
      - input
      - north
      - M5
-     - x 53.868 to 53.964
+     - x 26.700 to 27.372
+   * - ``l2rd_req_addr[2:0]``
+     - output
+     - north
+     - M5
+     - x 28.908 to 29.292
+   * - ``l2rd_req_tag[2]``
+     - output
+     - north
+     - M5
+     - x 29.580
    * - ``l2rd_req_valid``
      - output
      - north
      - M5
-     - x 54.540
-   * - ``l2rd_req_credit``
+     - x 29.772
+   * - ``l2rd_req_tag[0]``
+     - output
+     - north
+     - M5
+     - x 29.868
+   * - ``l2rd_rsp_tag[1:0]``
      - input
      - north
      - M5
-     - x 55.212
+     - x 30.060 to 30.156
+   * - ``l2rd_req_tag[3,1]``
+     - output
+     - north
+     - M5
+     - x 30.252 to 30.732
+   * - ``l2rd_req_addr[25,19,11,3]``
+     - output
+     - north
+     - M5
+     - x 31.020 to 31.788, bits mixed
+   * - ``l2rd_req_tag[5:4]``
+     - output
+     - north
+     - M5
+     - x 32.076 to 32.268
+   * - ``l2rd_rsp_tag[5:4]``
+     - input
+     - north
+     - M5
+     - x 32.364 to 32.460
+   * - ``l2rd_req_addr[23:20,18,14:13,8,6:5]``
+     - output
+     - north
+     - M5
+     - x 32.556 to 37.068, bits mixed
+   * - ``l2wr_valid``
+     - output
+     - north
+     - M5
+     - x 37.164
+   * - ``l2rd_req_addr[24,17:15,12,10:9,7,4]``
+     - output
+     - north
+     - M5
+     - x 38.316 to 40.044, bits mixed
    * - ``l2rd_rsp_valid``
      - input
      - north
      - M5
-     - x 55.596
-   * - ``l2rd_rsp_tag[5:4,1:0]``
+     - x 40.812
+   * - ``l2rd_req_credit``
      - input
      - north
      - M5
-     - x 56.268 to 57.132, bits mixed
-   * - ``l2_link_up``
-     - output
-     - north
-     - M5
-     - x 61.932
-   * - ``l2wr_data[99]``
-     - output
-     - north
-     - M5
-     - x 65.964
-   * - ``l2wr_addr[17:15,10:9,5]``
-     - output
-     - north
-     - M5
-     - x 66.636 to 67.500, bits mixed
+     - x 53.676
    * - ``l2wr_credit``
      - input
      - north
      - M5
-     - x 67.596
-   * - ``l2wr_addr[25,21:18,13:11,8:6,4]``
+     - x 55.692
+   * - ``l2_link_up``
      - output
      - north
      - M5
-     - x 68.268 to 72.108, bits mixed
-   * - ``l2wr_data[9]``
+     - x 55.980
+   * - ``l2wr_data[99]``
      - output
      - north
      - M5
-     - x 72.396
-   * - ``l2wr_addr[24:22,14,3:0]``
+     - x 61.164
+   * - ``l2wr_addr[25:19,17:0]``
      - output
      - north
      - M5
-     - x 73.068 to 75.948, bits mixed
-   * - ``l2wr_data[255:100,98:10,8:0]``
+     - x 67.788 to 74.700, bits mixed
+   * - ``l2wr_data[1]``
      - output
      - north
      - M5
-     - x 77.484 to 178.956, bits mixed
+     - x 75.180
+   * - ``l2wr_addr[18]``
+     - output
+     - north
+     - M5
+     - x 75.660
+   * - ``l2wr_data[255:100,98:2,0]``
+     - output
+     - north
+     - M5
+     - x 76.332 to 177.900, bits mixed
    * - ``l2rd_rsp_data[255:0]``
      - input
      - north
      - M5
-     - x 179.052 to 203.532, bits mixed
+     - x 177.996 to 202.476, bits mixed
    * - ``apb_pwdata[12:10]``
      - input
      - south
@@ -544,67 +584,67 @@ The block is 225.018 by 142.560 um. Positions are the pin centres in um from the
      - input
      - south
      - M5
-     - x 28.908
+     - x 15.852
    * - ``apb_pslverr``
      - output
      - south
      - M5
-     - x 31.404
-   * - ``apb_psel``
-     - input
-     - south
-     - M5
-     - x 31.596
-   * - ``apb_penable``
-     - input
-     - south
-     - M5
-     - x 31.692
+     - x 17.964
    * - ``apb_pready``
      - output
      - south
      - M5
-     - x 31.788
-   * - ``apb_paddr[11:6,1:0]``
+     - x 18.156
+   * - ``apb_psel``
      - input
      - south
      - M5
-     - x 33.420 to 36.588, bits mixed
+     - x 18.252
+   * - ``apb_penable``
+     - input
+     - south
+     - M5
+     - x 18.348
+   * - ``apb_paddr[11:0]``
+     - input
+     - south
+     - M5
+     - x 19.980 to 22.956, bits mixed
    * - ``apb_pwrite``
      - input
      - south
      - M5
-     - x 36.876
-   * - ``apb_paddr[5:2]``
-     - input
-     - south
-     - M5
-     - x 38.124 to 38.604, bits mixed
+     - x 23.052
    * - ``apb_pwdata[0]``
      - input
      - south
      - M5
-     - x 38.700
-   * - ``rst_n``
-     - input
-     - south
-     - M5
-     - x 40.140
+     - x 23.148
    * - ``pclk``
      - input
      - south
      - M5
-     - x 40.236
-   * - ``apb_prdata[31:0]``
+     - x 24.876
+   * - ``apb_prdata[19:18,15:14,10,4,1:0]``
      - output
      - south
      - M5
-     - x 41.100 to 53.100, bits mixed
+     - x 25.356 to 28.332, bits mixed
+   * - ``rst_n``
+     - input
+     - south
+     - M5
+     - x 28.524
+   * - ``apb_prdata[31:20,17:16,13:11,9:5,3:2]``
+     - output
+     - south
+     - M5
+     - x 28.716 to 36.492, bits mixed
    * - ``scan_en``
      - input
      - south
      - M5
-     - x 101.868
+     - x 103.500
    * - ``clk``
      - input
      - south
@@ -614,7 +654,7 @@ The block is 225.018 by 142.560 um. Positions are the pin centres in um from the
      - output
      - south
      - M5
-     - x 124.140 to 125.580, bits mixed
+     - x 123.276 to 124.716, bits mixed
    * - ``apb_pwdata[31:13,9:1]``
      - input
      - south
@@ -646,65 +686,65 @@ Setup and hold at the inputs, worst over each group's pins (ps):
      - hold FF
    * - load-store write port
      - ``clk``
-     - 59.8
-     - 5.1
-     - -23.1
-     - 144.4
-     - 126.2
-     - 117.1
+     - -0.5
+     - -28.4
+     - -40.6
+     - 150.2
+     - 126.4
+     - 116.5
    * - L2 read request and return
      - ``clk``
-     - 41.5
-     - -5.4
-     - -28.8
-     - 134.3
-     - 115.4
-     - 106.6
+     - 16.2
+     - -20.1
+     - -35.8
+     - 126.8
+     - 111.3
+     - 103.6
    * - L2 write
      - ``clk``
-     - 46.8
-     - -3.0
-     - -27.1
-     - 75.0
-     - 78.4
-     - 86.0
+     - -13.9
+     - -37.0
+     - -44.9
+     - 106.4
+     - 101.2
+     - 98.9
    * - APB
      - ``pclk``
-     - 342.7
-     - 223.1
-     - 158.8
-     - -3.7
-     - 2.5
-     - 6.5
+     - 337.7
+     - 220.5
+     - 154.6
+     - -4.7
+     - 1.6
+     - 5.9
    * - scan
      - ``clk``
-     - 54.0
-     - 3.0
-     - -25.0
-     - 149.5
-     - 123.4
-     - 112.2
+     - 41.1
+     - 3.3
+     - -20.2
+     - 159.7
+     - 129.4
+     - 114.5
    * - scan
      - ``pclk``
-     - 135.0
-     - 87.5
-     - 64.2
-     - -71.0
-     - -50.1
-     - -33.3
+     - 139.0
+     - 97.9
+     - 74.2
+     - -76.1
+     - -56.3
+     - -41.6
    * - resets
      - ``clk``
-     - -166.5
-     - -136.8
-     - -119.8
+     - -158.8
+     - -131.5
+     - -115.9
      - 
      - 
      - 
    * - resets
      - ``pclk``
-     - 29.6
-     - 15.8
-     - 9.0
+     - 33.7
+     - 19.4
+     - 10.5
      - 
      - 
      - 
@@ -724,60 +764,60 @@ Clock to output, latest and earliest over each group's pins (ps):
      - early FF
    * - load-store write port
      - ``clk``
-     - 470.3
-     - 339.0
-     - 266.2
-     - 433.0
-     - 319.4
-     - 254.1
+     - 467.4
+     - 334.4
+     - 260.6
+     - 432.1
+     - 314.6
+     - 248.7
    * - L2 read request and return
      - ``clk``
-     - 460.2
-     - 336.3
-     - 267.6
-     - 393.5
-     - 287.5
-     - 227.2
+     - 588.9
+     - 407.2
+     - 307.9
+     - 392.9
+     - 288.3
+     - 229.5
    * - L2 write
      - ``clk``
-     - 583.1
-     - 418.7
-     - 324.5
-     - 390.4
-     - 283.7
-     - 223.3
+     - 597.0
+     - 424.3
+     - 327.1
+     - 382.7
+     - 278.4
+     - 219.7
    * - L2 link
      - ``clk``
-     - 525.6
-     - 374.6
-     - 291.3
-     - 493.1
-     - 354.9
-     - 276.9
+     - 495.6
+     - 353.3
+     - 274.5
+     - 459.5
+     - 331.8
+     - 260.7
    * - APB
      - ``pclk``
-     - 218.9
-     - 149.8
-     - 111.3
-     - 186.5
-     - 131.6
-     - 100.1
+     - 216.8
+     - 147.8
+     - 109.3
+     - 181.7
+     - 128.5
+     - 98.0
    * - scan
      - ``clk``
-     - 538.8
-     - 376.3
-     - 287.6
-     - 397.3
-     - 285.8
-     - 223.6
+     - 521.2
+     - 371.0
+     - 288.0
+     - 406.9
+     - 293.3
+     - 229.6
    * - scan
      - ``pclk``
-     - 227.8
-     - 159.7
-     - 120.7
-     - 223.1
-     - 156.3
-     - 118.2
+     - 224.9
+     - 158.2
+     - 120.1
+     - 219.3
+     - 154.4
+     - 117.4
 
 Clock insertion from the clock pin to the registers and SRAMs (ps):
 
@@ -792,29 +832,29 @@ Clock insertion from the clock pin to the registers and SRAMs (ps):
      - late TT
      - late FF
    * - ``clk``
-     - 220.7
-     - 167.4
-     - 137.2
-     - 298.7
-     - 228.7
-     - 193.8
+     - 228.4
+     - 173.9
+     - 143.1
+     - 292.5
+     - 223.4
+     - 184.9
    * - ``pclk``
-     - 49.0
-     - 38.9
-     - 32.9
-     - 57.8
-     - 44.2
-     - 36.7
+     - 48.9
+     - 38.7
+     - 32.7
+     - 57.0
+     - 43.6
+     - 36.1
 
 .. generated tables, end
 
 Known limitations
 -----------------
 
-The pending list is empty. Open items of release 1.2:
+The pending list is empty. Open items of release 1.2.1:
 
-* Cells against the plan. The planned size is 80,100 synthesized cells, release 1.1's count with ``LANES`` at 5, and the placed count is held to it within a fifth (Fellfield-FRC specification, Planned size). The requirements' about 50,000 cells was an estimate, corrected at release 1.1 on the count by unit and what limits it (runs, Area recovery of release 1.1, What limits the count). The layout has 89,479 placed cells, 1.12 times the plan, and the own cell-count check passes (whole run N). The locked ``cells = 100000`` is the limits' ceiling on synthesized cells, which the design meets at 80,378, and not the planned size.
-* Clock skew. Release 1.2's skew at the registers is 39.6 ps at SS against release 1.1's 30.3 ps, a miss of the plan's bar. A parent that times the block flat sees it in the block's slacks, which pass.
+* Cells against the plan. The planned size is 80,100 synthesized cells, release 1.1's count with ``LANES`` at 5, and the placed count is held to it within a fifth (Fellfield-FRC specification, Planned size). The requirements' about 50,000 cells was an estimate, corrected at release 1.1 on the count by unit and what limits it (runs, Area recovery of release 1.1, What limits the count). The layout has 91,815 placed cells, 1.15 times the plan, within the check's fifth. The own cell-count check fails on utilization, 54.2% at the first floorplan against 53% within a point, because release 1.2.1's mends add 1,603 synthesized cells to the outline fixed at the freeze (whole run O). The locked ``cells = 100000`` is the limits' ceiling on synthesized cells, which the design meets at 81,981, and not the planned size.
+* Clock skew. Release 1.2.1's skew at the registers is 37.9 ps at SS against release 1.1's 30.3 ps, a miss of the plan's bar. A parent that times the block flat sees it in the block's slacks, which pass.
 * SRAM gates. The SRAMs are clocked only in access cycles, in reset and in shift. In scan shift their contents are lost, and a core reset must follow test before operation.
 
 Clocks and timing:
