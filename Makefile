@@ -247,8 +247,10 @@ check-flow-fails:
 FLOORPLAN_CHECK = LEFS="$(LEF_FILES)" openroad -exit -no_init checks/floorplan.tcl
 
 check-floorplan:
-	STAGE=floorplan CONFIG=flow/config.mk DEF=$(RESULTS)/2_1_floorplan.def $(FLOORPLAN_CHECK)
-	STAGE=placed CONFIG=flow/config.mk DEF=$(RESULTS)/3_place.def $(FLOORPLAN_CHECK)
+	status=0; \
+	STAGE=floorplan CONFIG=flow/config.mk DEF=$(RESULTS)/2_1_floorplan.def $(FLOORPLAN_CHECK) || status=1; \
+	STAGE=placed CONFIG=flow/config.mk DEF=$(RESULTS)/3_place.def $(FLOORPLAN_CHECK) || status=1; \
+	exit $$status
 
 # the check must fail on a floorplan that breaks each rule
 check-floorplan-fails:
@@ -383,12 +385,22 @@ lock:
 
 # the testbench and the flow run side by side
 CI_FLOW_STEPS = place check-flow check-flow-fails equiv early check-floorplan check-floorplan-fails sim-model sim-ram sim-ram-fails sim-ram-gate-fails unit-encoder checks-fail gds-fails check-xprop check-lef-layers-cases unit-readmerge unit-readmerge-fails unit-evict unit-evict-fails
+# Every step runs, a failed one too, and the summary names the failures.
+CI_DIR = build/ci
 ci:
-	$(MAKE) --no-print-directory -j 2 lock ci-flow
-	@echo "ci: $(words lock $(CI_FLOW_STEPS)) passed, 0 failed"
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	-@$(MAKE) --no-print-directory -j 2 ci-lock ci-flow
+	@failed="$$(cat $(CI_DIR)/failed 2>/dev/null | tr '\n' ' ')"; count=$$(echo $$failed | wc -w); \
+	echo "ci: $$(( $(words lock $(CI_FLOW_STEPS)) - count )) passed, $$count failed$${failed:+ ($$failed)}"; \
+	[ $$count -eq 0 ]
+
+ci-lock:
+	$(MAKE) --no-print-directory lock || echo lock >> $(CI_DIR)/failed
 
 ci-flow:
-	$(MAKE) --no-print-directory -j 1 $(CI_FLOW_STEPS)
+	for step in $(CI_FLOW_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || echo $$step >> $(CI_DIR)/failed; \
+	done
 
 # build steps of the faults that sign-off plants in its copy of the project (tests/faults/)
 FAULTS_DIR = build/checks/faults
