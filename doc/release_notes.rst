@@ -1,6 +1,78 @@
 Fellfield-FRC release notes
 ===========================
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 mends three faults of release 1.2, with release 1.2's ports, outline and power structure. Its figures are those of whole run O, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` from a fresh clone of commit 2830b76 with HOME unset (Sign-off runs, Release 1.2.1: whole run O). The testbench, the reference model and the bench's cases stay locked.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+* Stale returns. A return captured at the edge that put the request of its tag on the port was judged against the pending flags that the same edge had set, so it was merged as that read's answer, and the real answer was dropped and counted as stale. A return is now judged against the reads pending when it was captured (Fellfield-FRC specification, Eviction and read-merge). The read-merge unit bench (``make unit-readmerge``) fails on release 1.2's unit and passes on this one.
+* Full-block rate. A full-block read was dispatched only while no read command waited, so full blocks reached the encoder every second cycle, and ``LANES`` = 9 ran at half its rate. A read is now dispatched in the cycle that grants the one before it, up to three full blocks are in flight, and the block store's read register has three spares instead of two, so merge reads still never wait (Fellfield-FRC specification, Throughput and latency). The eviction unit bench (``make unit-evict``) gives 1.00 cycles a block at an always-ready encoder, against 2.00 on release 1.2's unit, and a copy of the locked testbench at ``LANES`` = 9 writes a block to L2 in 69 consecutive cycles, against every second cycle before. ``LANES`` = 5's rate and its 18-cycle completing write are unchanged.
+* M8 obstruction. The abstract obstructed M1 to M7 only, although the grid draws ``VDD`` and ``VSS`` straps on M8 across the core. It now obstructs M1 to M8, and M9 keeps the supply pins (Fellfield-FRC integration notes, Power). ``make check-views`` fails on an abstract that leaves any metal of the layout outside its obstructions and its nets' pins.
+* Documents. The flush procedure, APB access after a core reset and across ``presetn``, the order of reads and merges, the completing write at ``LANES`` = 5 and 9, and several register and port details are stated as the design behaves (Fellfield-FRC interface and integration notes).
+
+Pins moved along their edges with the new netlist, so a parent takes the new abstract and the integration notes' renewed pin and port-timing tables. The block's footprint, pin edges, layers and supply pins are unchanged.
+
+Figures of release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2, whole run N
+     - release 1.2.1, whole run O
+   * - synthesized / placed cells
+     - 80,378 / 89,479
+     - 81,981 / 91,815
+   * - utilization at the first floorplan, own check
+     - 53.2%
+     - 54.2%, outside the check's point around 53%
+   * - setup at SS, functional mode (ps)
+     - +28.2
+     - +28.1
+   * - hold at FF, both modes (ps)
+     - +13.0
+     - +13.1
+   * - clock skew at the registers at SS (ps)
+     - 39.6
+     - 37.9
+   * - port registers from the mean (ps)
+     - 23.0
+     - 18.1
+   * - power at TT on the workload (mW)
+     - 53.1
+     - 53.0
+   * - idle power at TT, own script (mW)
+     - 31.8
+     - 31.8
+   * - static drop, VDD / VSS
+     - 0.91% / 0.83%
+     - 0.91% / 0.82%
+   * - Vt mix, SLVT / RVT
+     - 4.5% / 90.6%
+     - 3.0% / 90.5%
+   * - mutants, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 17 of 20
+   * - full blocks to an always-ready encoder, eviction unit bench (cycles a block)
+     - 2.00
+     - 1.00
+
+Open at release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+* Utilization. The own cell-count check fails: 54.2% at the first floorplan against 53% within a point, because the mends add 1,603 synthesized cells, about 320 um2, to the outline fixed at the freeze. ``make signoff`` therefore exits 1 although sign-off passes, and the floorplan check, which holds the first floorplan to the same bound, fails in CI, so CI fails. CI runs every other step and names the failed ones. Routing, timing and drop pass at this utilization. Keeping the outline needs either a bound that follows the RTL after the freeze or about 75 um2 less logic, for example two spares with merge reads held while they are full. Neither was done in this release.
+* Clock skew. 37.9 ps at SS against release 1.1's 30.3 ps, the plan's bar, as at release 1.2.
+* Release run. ``signoff run --release`` was not made on release 1.2.1's layout.
+* Mutant survivors. Survivor 109 of run O's draw inverts a clock gate's reset term; the locked bench misses it and the SRAM unit bench catches it (``make sim-ram-gate-fails``). Survivor 95 (the APB answer loaded at every open gate edge) is caught only by the APB and register unit bench, which does not finish within ten minutes. Survivors 12 (the packer's ``idle``), 14 (a carry of the error unit) and 102 (the error gate's reset term, release 1.2's 103) are as at release 1.2.
+* Proofs. ``make release-equiv`` applies at release 1.2 (commit b83928a) and was not run on release 1.2.1, whose read-merge and eviction units differ by intent. ``make mutant-proofs`` was not run again on the changed eviction unit.
+* DRC. The deck's markers lie in 13 rules that stock blocks break too, one more than in run N, on 69 of the die's 345 windows. Which class is new was not identified, because run N's marker list was not kept.
+* Release 1.2's other open items stand: gates left out by judgement, SRAM power from typical-only views, the recirculating multiplexers of gated banks, the uncovered else of the read-merge unit, and the older items listed there.
+
 Release 1.2
 -----------
 
