@@ -399,7 +399,7 @@ ci-lock:
 
 ci-flow:
 	for step in $(CI_FLOW_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || echo $$step >> $(CI_DIR)/failed; \
+	  $(MAKE) --no-print-directory -j 1 $$step || echo $$step >> $(CI_DIR)/failed; \
 	done
 
 # build steps of the faults that sign-off plants in its copy of the project (tests/faults/)
