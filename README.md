@@ -16,7 +16,7 @@ The picture is run O's routed layout (release 1.2.1, commit 2830b76) drawn with 
 
 ## Targets and results
 
-Every figure is from sign-off's report of the run named in its column head, unless the row names an own check: whole run N for release 1.2 (make signoff on commit 1b7465a from a fresh clone) and whole run O for release 1.2.1 (make signoff on commit 2830b76 from a fresh clone). Later commits change no input of run O's layout. The figures of releases 1.0 and 1.1, of whole runs K and M, are in the release notes. CI_SENTENCE
+Every figure is from sign-off's report of the run named in its column head, unless the row names an own check: whole run N for release 1.2 (make signoff on commit 1b7465a from a fresh clone) and whole run O for release 1.2.1 (make signoff on commit 2830b76 from a fresh clone). Later commits change no input of run O's layout. The figures of releases 1.0 and 1.1, of whole runs K and M, are in the release notes. CI (`.ci/run` on a clean clone of commit c356df2 with HOME unset) ran 21 steps in 26 minutes and ended `ci: 20 passed, 1 failed (check-floorplan)`: the floorplan check's utilization bound fails at 54.2%, and every other step passes, the read-merge and eviction unit benches with their failing cases and the abstract's layer check among them.
 
 | target (specification) | limit | release 1.2, whole run N | release 1.2.1, whole run O |
 |---|---|---|---|
