@@ -226,7 +226,7 @@ module frc #(
   );
 
   // eviction and read-merge
-  frc_evict #(.MERGE_SLOTS(MERGE_SLOTS)) u_evict (
+  frc_evict #(.MERGE_SLOTS(MERGE_SLOTS), .LANES(LANES)) u_evict (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),

@@ -1,5 +1,6 @@
 module frc_evict #(
-  parameter int MERGE_SLOTS = 3
+  parameter int MERGE_SLOTS = 3,
+  parameter int LANES = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -38,7 +39,12 @@ module frc_evict #(
 
   localparam int SLOT_BITS = $clog2(MERGE_SLOTS + 1);
   localparam int SLOT_INDEX_BITS = MERGE_SLOTS > 1 ? $clog2(MERGE_SLOTS) : 1;
-  localparam int FULL_SLOTS = 3;
+  // Full blocks between dispatch and the encoder, and spares beside the read register. A block
+  // takes three cycles from dispatch to the encoder, so one pass (LANES 9), which takes a block
+  // every cycle, needs three in flight. Two give one block every 1.5 cycles, more than the encoder
+  // takes at LANES 3 and 5, one every three and two cycles.
+  localparam int FULL_SLOTS = LANES > 5 ? 3 : 2;
+  localparam int SPARE_INDEX_BITS = $clog2(FULL_SLOTS);
 
   // full block queue
   logic [5:0] queue [64];
@@ -62,16 +68,18 @@ module frc_evict #(
   logic [5:0] full_read_row;
   logic [25:0] full_read_addr;
 
-  // full block slots: the block-store read register and three spares
+  // full block slots: the block-store read register and FULL_SLOTS spares
   logic        out_full;
   logic [5:0]  out_row;
   logic [25:0] out_addr;
   logic [511:0] spare_texels [FULL_SLOTS];
   logic [5:0]  spare_row [FULL_SLOTS];
   logic [25:0] spare_addr [FULL_SLOTS];
-  logic [1:0]  spare_read;
-  logic [1:0]  spare_write;
+  logic [SPARE_INDEX_BITS-1:0] spare_read;
+  logic [SPARE_INDEX_BITS-1:0] spare_write;
   logic [1:0]  spare_count;
+  logic [SPARE_INDEX_BITS-1:0] spare_read_next;
+  logic [SPARE_INDEX_BITS-1:0] spare_write_next;
   logic [511:0] spare_head_texels;
   logic [5:0]  spare_head_row;
   logic [25:0] spare_head_addr;
@@ -115,8 +123,8 @@ module frc_evict #(
   assign head_valid = queue_count != 7'd0 || complete_valid;
   assign head_row = queue_count != 7'd0 ? queue[queue_read] : complete_row;
 
-  // Three full blocks at most between command and encoder, which one block a cycle keeps in flight.
-  // A block may dispatch in the cycle that grants the one before it, and in place of one taken then.
+  // FULL_SLOTS full blocks at most between command and encoder. A block may dispatch in the cycle
+  // that grants the one before it, and in place of one taken then.
   assign dispatch = head_valid && row_ready[head_row] && (!command_valid || full_grant)
     && (full_count != 2'(FULL_SLOTS) || full_taken);
   assign queue_pop = dispatch && queue_count != 7'd0;
@@ -198,12 +206,22 @@ module frc_evict #(
 
   // full block slots
   // A full block waits in the read register until another read is about to
-  // land there, and only then moves to a spare. With at most three full blocks
-  // out, a spare is always free for it, so merge reads never wait for them.
-  // The spare pointers never take their fourth code.
-  assign spare_head_texels = spare_read[1] ? spare_texels[2] : spare_read[0] ? spare_texels[1] : spare_texels[0];
-  assign spare_head_row = spare_read[1] ? spare_row[2] : spare_read[0] ? spare_row[1] : spare_row[0];
-  assign spare_head_addr = spare_read[1] ? spare_addr[2] : spare_read[0] ? spare_addr[1] : spare_addr[0];
+  // land there, and only then moves to a spare. With at most FULL_SLOTS full
+  // blocks out, a spare is always free for it, so merge reads never wait for them.
+  if (FULL_SLOTS == 3) begin : g_three_spares
+    // The spare pointers never take their fourth code.
+    assign spare_head_texels = spare_read[1] ? spare_texels[2] : spare_read[0] ? spare_texels[1] : spare_texels[0];
+    assign spare_head_row = spare_read[1] ? spare_row[2] : spare_read[0] ? spare_row[1] : spare_row[0];
+    assign spare_head_addr = spare_read[1] ? spare_addr[2] : spare_read[0] ? spare_addr[1] : spare_addr[0];
+    assign spare_read_next = spare_read == 2'd2 ? 2'd0 : spare_read + 2'd1;
+    assign spare_write_next = spare_write == 2'd2 ? 2'd0 : spare_write + 2'd1;
+  end else begin : g_two_spares
+    assign spare_head_texels = spare_texels[spare_read];
+    assign spare_head_row = spare_row[spare_read];
+    assign spare_head_addr = spare_addr[spare_read];
+    assign spare_read_next = !spare_read;
+    assign spare_write_next = !spare_write;
+  end
 
   assign full_offer = spare_count != 2'd0 || out_full;
   assign full_offer_row = spare_count != 2'd0 ? spare_head_row : out_row;
@@ -228,10 +246,10 @@ module frc_evict #(
       end
       spare_count <= spare_count + 2'(out_moves) - 2'(spare_taken);
       if (out_moves) begin
-        spare_write <= spare_write == 2'(FULL_SLOTS - 1) ? 2'd0 : spare_write + 2'd1;
+        spare_write <= spare_write_next;
       end
       if (spare_taken) begin
-        spare_read <= spare_read == 2'(FULL_SLOTS - 1) ? 2'd0 : spare_read + 2'd1;
+        spare_read <= spare_read_next;
       end
     end
   end

@@ -1,5 +1,8 @@
+// The eviction unit of release 1.2, which dispatches a full-block read only while no read command
+// waits. Its one change is the LANES parameter, which the unit bench passes and this unit ignores.
 module frc_evict #(
-  parameter int MERGE_SLOTS = 3
+  parameter int MERGE_SLOTS = 3,
+  parameter int LANES = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,10 +1,17 @@
 `timescale 1ns/1ps
 
-module frc_evict_tb;
+module frc_evict_tb #(
+  // the encoder's lane count, which sets the full blocks in flight
+  parameter int LANES = 9
+);
 
   import frc_ref_pkg::*;
 
   localparam int MERGE_SLOTS = 3;
+  // Cycles per full block that the unit must reach at an always-ready encoder: one a cycle for one
+  // pass, and one every 1.5 cycles with two blocks in flight at LANES 3 and 5, whose encoder takes one
+  // every three or two cycles.
+  localparam real FULL_CYCLES = LANES > 5 ? 1.0 : 1.5;
   localparam int FREE = 0;
   localparam int OPEN = 1;
   localparam int EVICTING = 2;
@@ -101,7 +108,7 @@ module frc_evict_tb;
     .write_quad(store_quad), .write_mask(store_mask), .write_data(store_data), .read_enable,
     .read_row, .read_texels);
 
-  frc_evict #(.MERGE_SLOTS(MERGE_SLOTS)) u_evict (.clk, .rst_n, .scan_en(1'b0), .complete_valid, .complete_row,
+  frc_evict #(.MERGE_SLOTS(MERGE_SLOTS), .LANES(LANES)) u_evict (.clk, .rst_n, .scan_en(1'b0), .complete_valid, .complete_row,
     .row_ready, .full_lookup_row, .full_lookup_tag, .read_enable, .read_row, .read_texels,
     .merge_request, .merge_row, .merge_grant, .merged_valid, .merged_texels, .merged_addr,
     .merged_row, .encoder_valid, .encoder_ready, .encoder_addr, .encoder_row, .encoder_texels,
@@ -670,9 +677,9 @@ module frc_evict_tb;
         end
       end
       $display("FIGURE full_cycles_per_block_ready %0.2f", real'(take_cycles[63] - take_cycles[0]) / 63.0);
-      if (real'(take_cycles[63] - take_cycles[0]) / 63.0 > 1.0) begin
-        fail($sformatf("stored full blocks slower than one a cycle: 64 taken in %0d cycles",
-          take_cycles[63] - take_cycles[0] + 1));
+      if (real'(take_cycles[63] - take_cycles[0]) / 63.0 > FULL_CYCLES) begin
+        fail($sformatf("stored full blocks slower than one every %0.1f cycles: 64 taken in %0d cycles",
+          FULL_CYCLES, take_cycles[63] - take_cycles[0] + 1));
       end
     end
     wait fork;
@@ -695,8 +702,8 @@ module frc_evict_tb;
       fail($sformatf("%0d of 32 completed full blocks taken", take_cycles.size()));
     end else begin
       $display("FIGURE full_cycles_per_block_streaming %0.2f", real'(take_cycles[31] - take_cycles[0]) / 31.0);
-      if (real'(take_cycles[31] - take_cycles[0]) / 31.0 > 1.0) begin
-        fail("full blocks completed back to back slower than one a cycle");
+      if (real'(take_cycles[31] - take_cycles[0]) / 31.0 > FULL_CYCLES) begin
+        fail($sformatf("full blocks completed back to back slower than one every %0.1f cycles", FULL_CYCLES));
       end
     end
     drain();
