@@ -97,25 +97,31 @@ unit-apb-fails:
 		> $(SIM_DIR)/apb_bad.log 2>&1
 	grep -q 'the APB answer changed' $(SIM_DIR)/apb_bad.log
 
-# the eviction unit with the intake, gather, block store, read-merge and decoder; full blocks must reach
-# the encoder at one a cycle, which an eviction unit that dispatches a read every second cycle breaks
+# the eviction unit with the intake, gather, block store, read-merge and decoder, at each lane count
+# whose full blocks in flight differ; full blocks must reach the encoder at one a cycle at LANES 9, which
+# an eviction unit that dispatches a read every second cycle breaks
 EVICT_UNIT = $(shell cat tests/unit/frc_evict.f)
+EVICT_UNIT_LANES ?= 9 5
 EVICT_SIM = $(SIM_EXE) sim --threads 1 --top frc_evict_tb --seed 1 $(SIM_CELLS)
 .PHONY: unit-evict unit-evict-fails
 unit-evict:
 	mkdir -p $(SIM_DIR)
-	$(EVICT_SIM) $(EVICT_UNIT) > $(SIM_DIR)/evict.log 2>&1 || { tail -5 $(SIM_DIR)/evict.log; false; }
-	@grep '^FIGURE' $(SIM_DIR)/evict.log
-	tail -1 $(SIM_DIR)/evict.log | grep -qx 'BENCH PASS'
+	@status=0; for lanes in $(EVICT_UNIT_LANES); do \
+	  log=$(SIM_DIR)/evict_lanes$$lanes.log; \
+	  $(EVICT_SIM) -G LANES=$$lanes $(EVICT_UNIT) > $$log 2>&1 || { tail -5 $$log; status=1; }; \
+	  grep '^FIGURE' $$log | sed "s/^/LANES=$$lanes /"; \
+	  if tail -1 $$log | grep -qx 'BENCH PASS'; then echo "LANES=$$lanes: BENCH PASS"; \
+	  else echo "LANES=$$lanes: $$(tail -1 $$log)"; grep -m5 '^ERROR' $$log; status=1; fi; \
+	done; exit $$status
 
 # the bench reports its failure in its last line, and the simulator exits 0 unless an assertion fails
 unit-evict-fails:
 	mkdir -p $(SIM_DIR)
-	$(EVICT_SIM) $(filter-out rtl/frc_evict.sv,$(EVICT_UNIT)) tests/cases/frc_evict_dispatch_every_second.sv \
+	$(EVICT_SIM) -G LANES=9 $(filter-out rtl/frc_evict.sv,$(EVICT_UNIT)) tests/cases/frc_evict_dispatch_every_second.sv \
 		> $(SIM_DIR)/evict_bad.log 2>&1 || true
 	@grep '^FIGURE' $(SIM_DIR)/evict_bad.log
 	tail -1 $(SIM_DIR)/evict_bad.log | grep -q '^BENCH FAIL'
-	grep 'stored full blocks slower than one a cycle' $(SIM_DIR)/evict_bad.log
+	grep 'stored full blocks slower than one every 1.0 cycles' $(SIM_DIR)/evict_bad.log
 # the read-merge unit alone; a return captured at the edge that issues its tag's request has no read
 # pending and must be counted as stale, which a unit that judges it against the new pending flag breaks
 READMERGE_UNIT = $(shell cat tests/unit/frc_readmerge.f)
