@@ -10,7 +10,7 @@ What changed and why
 ~~~~~~~~~~~~~~~~~~~~
 
 * Stale returns. A return captured at the edge that put the request of its tag on the port was judged against the pending flags that the same edge had set, so it was merged as that read's answer, and the real answer was dropped and counted as stale. A return is now judged against the reads pending when it was captured (Fellfield-FRC specification, Eviction and read-merge). The read-merge unit bench (``make unit-readmerge``) fails on release 1.2's unit and passes on this one.
-* Full-block rate. A full-block read was dispatched only while no read command waited, so full blocks reached the encoder every second cycle, and ``LANES`` = 9 ran at half its rate. A read is now dispatched in the cycle that grants the one before it, up to three full blocks are in flight, and the block store's read register has three spares instead of two, so merge reads still never wait (Fellfield-FRC specification, Throughput and latency). The eviction unit bench (``make unit-evict``) gives 1.00 cycles a block at an always-ready encoder, against 2.00 on release 1.2's unit, and a copy of the locked testbench at ``LANES`` = 9 writes a block to L2 in 69 consecutive cycles, against every second cycle before. ``LANES`` = 5's rate and its 18-cycle completing write are unchanged.
+* Full-block rate. A full-block read was dispatched only while no read command waited, so full blocks reached the encoder every second cycle, and ``LANES`` = 9 ran at half its rate. A read is now dispatched in the cycle that grants the one before it. At ``LANES`` = 9 up to three full blocks are in flight and the block store's read register has three spares; at 3 and 5 two are in flight and there are two spares, as in release 1.2, since two give one block every 1.5 cycles and the encoder takes one every three or two. Merge reads still never wait (Fellfield-FRC specification, Eviction and read-merge). The eviction unit bench (``make unit-evict``) gives 1.00 cycles a block at an always-ready encoder at ``LANES`` = 9, against 2.00 on release 1.2's unit, and 1.49 at ``LANES`` = 5, and a copy of the locked testbench at ``LANES`` = 9 writes a block to L2 in 69 consecutive cycles, against every second cycle before. ``LANES`` = 5's rate and its 18-cycle completing write are unchanged.
 * M8 obstruction. The abstract obstructed M1 to M7 only, although the grid draws ``VDD`` and ``VSS`` straps on M8 across the core. It now obstructs M1 to M8, and M9 keeps the supply pins (Fellfield-FRC integration notes, Power). ``make check-views`` fails on an abstract that leaves any metal of the layout outside its obstructions and its nets' pins.
 * Documents. The flush procedure, APB access after a core reset and across ``presetn``, the order of reads and merges, the completing write at ``LANES`` = 5 and 9, and several register and port details are stated as the design behaves (Fellfield-FRC interface and integration notes).
 

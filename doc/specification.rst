@@ -42,7 +42,7 @@ A partial block requests its old compressed copy from L2 with the block's row as
 
 The return buffer has one port. A return in the same cycle as a merge read takes the port, and the merge read waits for the next cycle. This holds for every captured return, stale or not. Credits and returns are judged against ``l2_link_up`` as it was one cycle earlier. Full and merged blocks take turns at the encoder, round-robin, when both are waiting.
 
-Full blocks reach the encoder at one a cycle. A full block's read is dispatched in the cycle that grants the one before it, and is granted in the next cycle. Its data stands in the block store's read register two cycles later, where the encoder takes it. Up to three full blocks may be between dispatch and the encoder, which keeps one a cycle in flight. A full block that the encoder has not taken moves from the read register to one of three spares when another read is about to land there, so a merge read never waits for a full block, and the decoder, which cannot stall, always finds its data.
+Full blocks reach the encoder as fast as it takes them. A full block's read is dispatched in the cycle that grants the one before it, and is granted in the next cycle. Its data stands in the block store's read register two cycles later, where the encoder takes it, three cycles after the dispatch. At ``LANES`` = 9 up to three full blocks may be between dispatch and the encoder, which keeps one a cycle in flight. At 3 and 5 up to two may, which give one every 1.5 cycles, more than the encoder takes there (one every three or two cycles). A full block that the encoder has not taken moves from the read register to a spare when another read is about to land there. There are as many spares as full blocks in flight, three at ``LANES`` = 9 and two at 3 and 5, so a merge read never waits for a full block, and the decoder, which cannot stall, always finds its data.
 
 Block store and return buffer
 -----------------------------

@@ -2,7 +2,7 @@
 
 Fellfield-FRC is the fixed-rate compression encoder in the load-store path of a mobile GPU's shader core. It gathers storage-image writes of 2x2 RGBA8 quads into 4x4 blocks, compresses every block to 256 bits and writes it to L2, merging partly written blocks with their old compressed copy first. The block is one flat ASAP7 hard macro, `frc`, clocked at 1.1 GHz (909 ps), with eight 64x64 two-port register files as the block store and one 64x256 SRAM as the L2 return buffer.
 
-**Release 1.2.1** mends three faults of release 1.2. A return from L2 that was captured at the edge that put the request of its tag on the port was merged as that read's answer, and the real answer was counted as stale; a return is now judged against the reads pending when it was captured (Fellfield-FRC specification, Eviction and read-merge). Full blocks reached the encoder only every second cycle, which held `LANES` = 9 to half its rate; the eviction unit now dispatches a full-block read in the cycle that grants the one before it, with up to three full blocks in flight and three spares beside the block store's read register (Fellfield-FRC specification, Throughput and latency). The hand-off abstract had no obstruction on M8, where the grid draws its straps; it now obstructs M1 to M8 (Fellfield-FRC integration notes, Power). Each fault has a test that fails on release 1.2 and passes now, run by CI with its failing case (Fellfield-FRC verification, Release 1.2.1). Whole run O, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4` from a fresh clone of commit 2830b76 with HOME unset, ends SIGNOFF PASS with 30 checks passed, lock and faults included, and its GDS equals the working build's byte for byte (Sign-off runs, Release 1.2.1: whole run O). Every own check passes but one: the cell-count check finds 54.2% utilization at the first floorplan, outside its point around 53%, because the mends add 1,603 synthesized cells to an outline that is fixed since the freeze, so `make signoff` exits 1. The floorplan check in CI fails on the same bound, and CI fails with it. Skew at the registers is 37.9 ps, which still misses release 1.1's 30.3 ps. The pins moved along their edges with the new netlist, and the views and the integration notes' tables are renewed.
+**Release 1.2.1** mends three faults of release 1.2. A return from L2 that was captured at the edge that put the request of its tag on the port was merged as that read's answer, and the real answer was counted as stale; a return is now judged against the reads pending when it was captured (Fellfield-FRC specification, Eviction and read-merge). Full blocks reached the encoder only every second cycle, which held `LANES` = 9 to half its rate; the eviction unit now dispatches a full-block read in the cycle that grants the one before it, with up to three full blocks in flight and three spares beside the block store's read register at `LANES` = 9, and two of each at 3 and 5, where the encoder takes a block every three or two cycles (Fellfield-FRC specification, Eviction and read-merge). The hand-off abstract had no obstruction on M8, where the grid draws its straps; it now obstructs M1 to M8 (Fellfield-FRC integration notes, Power). Each fault has a test that fails on release 1.2 and passes now, run by CI with its failing case (Fellfield-FRC verification, Release 1.2.1). Whole run O, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4` from a fresh clone of commit 2830b76 with HOME unset, ends SIGNOFF PASS with 30 checks passed, lock and faults included, and its GDS equals the working build's byte for byte (Sign-off runs, Release 1.2.1: whole run O). Every own check passes but one: the cell-count check finds 54.2% utilization at the first floorplan, outside its point around 53%, because the mends add 1,603 synthesized cells to an outline that is fixed since the freeze, so `make signoff` exits 1. The floorplan check in CI fails on the same bound, and CI fails with it. Skew at the registers is 37.9 ps, which still misses release 1.1's 30.3 ps. The pins moved along their edges with the new netlist, and the views and the integration notes' tables are renewed.
 
 **Release 1.2** recovers power at its cause. Release 1.1 spent half of its 100.1 mW on the workload in the 17 SRAM clock pins, which were tied to the free-running clock and charged at every edge, and clocked 6,125 flops at every edge while they held their values. Each SRAM clock pin now has a clock gate beside the macro, enabled by that port's access, and 13 register banks have gates of their own, chosen by a width rule from release 1.1's per-instance power (runs: Power recovery of release 1.2). The function, ports, cycle timing and outline are release 1.1's, and `make release-equiv` proves release 1.2 equal to release 1.1 at the block's ports with the SRAM models in. Whole run N, `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 1b7465a, ends SIGNOFF PASS with 29 checks passed, and every own check passes, so `make signoff` exits 0 (Sign-off runs, Release 1.2: whole run N). Power on the workload fell from 100.1 to 53.1 mW, against 55.1 mW computed from the baseline, and the block's idle power, an own figure from `make idle-power`, from 90.7 to 31.8 mW. The skew at the registers rose from 30.3 to 39.6 ps, which misses the plan's bar of release 1.1's tree. The release run of release 1.2 (`signoff run --release`) was not made. The requirements' "about 50,000 cells" was an estimate, corrected at release 1.1 to a planned size of 80,100 synthesized cells on the count by unit and what limits it (Fellfield-FRC specification, Planned size). The release notes (Fellfield-FRC release notes) list what is closed and open.
 
