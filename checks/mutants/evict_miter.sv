@@ -29,7 +29,7 @@ module evict_miter (
   logic         ev_merged [2];
 
   frc_evict #(.MERGE_SLOTS(3)) u_gold (
-    .clk, .rst_n, .complete_valid, .complete_row, .row_ready, .full_lookup_row(full_lookup_row[0]), .full_lookup_tag,
+    .clk, .rst_n, .scan_en(1'b0), .complete_valid, .complete_row, .row_ready, .full_lookup_row(full_lookup_row[0]), .full_lookup_tag,
     .read_enable(read_enable[0]), .read_row(read_row[0]), .read_texels, .merge_request, .merge_row,
     .merge_grant(merge_grant[0]), .merged_valid, .merged_texels, .merged_addr, .merged_row,
     .encoder_valid(encoder_valid[0]), .encoder_ready, .encoder_addr(encoder_addr[0]), .encoder_row(encoder_row[0]),
@@ -38,7 +38,7 @@ module evict_miter (
   );
 
   m_frc_evict #(.MERGE_SLOTS(3)) u_mutant (
-    .clk, .rst_n, .complete_valid, .complete_row, .row_ready, .full_lookup_row(full_lookup_row[1]), .full_lookup_tag,
+    .clk, .rst_n, .scan_en(1'b0), .complete_valid, .complete_row, .row_ready, .full_lookup_row(full_lookup_row[1]), .full_lookup_tag,
     .read_enable(read_enable[1]), .read_row(read_row[1]), .read_texels, .merge_request, .merge_row,
     .merge_grant(merge_grant[1]), .merged_valid, .merged_texels, .merged_addr, .merged_row,
     .encoder_valid(encoder_valid[1]), .encoder_ready, .encoder_addr(encoder_addr[1]), .encoder_row(encoder_row[1]),
