@@ -13,12 +13,12 @@ module block_store_edges_miter (
   logic [511:0] read_texels [2];
 
   frc_block_store u_gold (
-    .clk, .rst_n, .write_valid, .write_row, .write_quad, .write_mask, .write_data, .read_enable, .read_row,
+    .clk, .rst_n, .scan_en(1'b0), .write_valid, .write_row, .write_quad, .write_mask, .write_data, .read_enable, .read_row,
     .read_texels(read_texels[0])
   );
 
   m_frc_block_store u_mutant (
-    .clk, .rst_n, .write_valid, .write_row, .write_quad, .write_mask, .write_data, .read_enable, .read_row,
+    .clk, .rst_n, .scan_en(1'b0), .write_valid, .write_row, .write_quad, .write_mask, .write_data, .read_enable, .read_row,
     .read_texels(read_texels[1])
   );
 
