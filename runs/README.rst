@@ -348,6 +348,24 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      - 0
      - 54.2% / 57.3%
      - Sign-off runs, Release 1.2.1: whole run O
+   * - run P, commit 42a6bb4 (release 1.2.1, two full-block spares at LANES 5), fresh clone
+     - views; stopped at sign-off, whose rebuilt check would compare run O's committed views; its layout is run Q's
+     -
+     -
+     -
+     -
+     - 0
+     - 53.3% /
+     - Sign-off runs, Release 1.2.1: whole run Q
+   * - whole run Q, commit ac4b6f5 (release 1.2.1, two full-block spares at LANES 5, run P's views), fresh clone
+     - sign-off, SIGNOFF PASS (30 checks, lock, faults and views included), every own check passes
+     - +19.4
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 53.3% / 56.5%
+     - Sign-off runs, Release 1.2.1: whole run Q
 
 The hand-off views built from whole run G's database, and their check against flat timing, are recorded in Hand-off views, and those of whole run K there too.
 
