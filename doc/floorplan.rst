@@ -166,39 +166,39 @@ The SDC is read again once the tree is built, with ``::clock_tree_built`` set, s
    :header-rows: 1
 
    * - figure, routed, SS, extracted
-     - ``clk``, whole run O
+     - ``clk``, whole run Q
      - ``clk``, whole run M
-     - ``pclk``, whole run O
+     - ``pclk``, whole run Q
    * - insertion at the registers (ps)
-     - 236 to 275
+     - 236 to 283
      - 226 to 256
-     - 55 to 56
+     - 60 to 61
    * - insertion at the SRAM clock pins (ps)
-     - 236 to 261
+     - 219 to 277
      - 226 to 248
      -
    * - skew at the registers (ps)
-     - 39
+     - 47
      - 29
      - 1
    * - port registers from the mean arrival (ps)
-     - within 17 of 250
+     - within 26 of 245
      - within 13 of 239
-     - within 1 of 56
+     - within 1 of 60
    * - clock gates
      - 63
      - 33
      -
    * - tree buffers of both clocks; SRAM buffers
-     - 737; 17
+     - 763; 17
      - 634; 17
      -
    * - hold buffers, all stages
-     - 3,713
+     - 3,705
      - 2,687
      -
 
-The insertion, skew and port figures are the own clock-tree check's on each run's layout; sign-off reads a skew of 37.9 ps for run O and 30.3 ps for run M. The buffer counts are from the builds' logs (run O: 733 and 4 clock buffers; hold buffers 963 after the tree, 1,355 and 775 at global route, 620 at the routed stage; run M: 627 and 7, and 681, 1,157, 101 and 748). Release 1.2's run N had 741 tree buffers, 2,966 hold buffers, 41 ps of skew by the own check and port registers within 20 ps of 252 ps. The skew of releases 1.2 and 1.2.1 misses the plan's bar of release 1.1's tree: each new gate is one more branch for the tree builder to balance against the rest. Release 1.0's figures, whole run K, were 261 to 293 ps of insertion at the registers, 259 to 280 at the SRAMs, 32 ps of skew, port registers within 17 of 272 ps, 48 clock gates, 1,013 tree buffers and 4,224 hold buffers.
+The insertion, skew and port figures are the own clock-tree check's on each run's layout; sign-off reads a skew of 45.2 ps for run Q and 30.3 ps for run M. The buffer counts are from the builds' logs (run Q: 756 and 7 clock buffers; hold buffers 736 after the tree, 1,144 and 1,292 at global route, 533 at the routed stage; run M: 627 and 7, and 681, 1,157, 101 and 748). Release 1.2.1's whole run O, with three full-block spares, had 737 tree buffers, 3,713 hold buffers, 39 ps of skew by the own check and port registers within 17 ps of 250 ps. Release 1.2's run N had 741 tree buffers, 2,966 hold buffers, 41 ps of skew by the own check and port registers within 20 ps of 252 ps. The skew of releases 1.2 and 1.2.1 misses the plan's bar of release 1.1's tree: each new gate is one more branch for the tree builder to balance against the rest. Release 1.0's figures, whole run K, were 261 to 293 ps of insertion at the registers, 259 to 280 at the SRAMs, 32 ps of skew, port registers within 17 of 272 ps, 48 clock gates, 1,013 tree buffers and 4,224 hold buffers.
 
 The placed trunk
 ~~~~~~~~~~~~~~~~
@@ -238,4 +238,4 @@ Once the clock tree stands, each chain is ordered again by clock leaf (``flow/sc
 Checks
 ------
 
-``make check-floorplan`` holds the first floorplan to 53% (within one point), and the placed design to the macro rules above (R0 or MY, inside the core, channels closed or 14 um wide), the pin sides, ``clk`` within 1 um of the middle of the south edge, signal pins and wires on M1 to M7, and the 16 chains from ``scan_in`` to ``scan_out``, each in one domain and ending on no crossing flop. ``make check-floorplan-fails`` shows the same check failing on a floorplan that breaks every rule. Release 1.2.1's first floorplan fails the utilization bound at 54.2%, because its mends added 1,603 synthesized cells to the outline fixed at the freeze, and its placed design passes the other rules (Fellfield-FRC release notes, Open at release 1.2.1).
+``make check-floorplan`` holds the first floorplan to 53% (within one point), and the placed design to the macro rules above (R0 or MY, inside the core, channels closed or 14 um wide), the pin sides, ``clk`` within 1 um of the middle of the south edge, signal pins and wires on M1 to M7, and the 16 chains from ``scan_in`` to ``scan_out``, each in one domain and ending on no crossing flop. ``make check-floorplan-fails`` shows the same check failing on a floorplan that breaks every rule. Release 1.2.1's first floorplan is at 53.3%, and its placed design passes every rule (CI of commit 42a6bb4; whole run Q).

@@ -3,7 +3,7 @@ Integration notes
 
 ``frc`` is one hard macro for each shader core, twelve in the GPU. It is handed over as GDS, an abstract LEF, Liberty at SS, TT and FF, the routed netlist, SPEF at each corner, the SDC of each mode and the count of cells per Vt flavour, all built by ``make handoff`` from the routed database. The ports, registers and protocol rules are in the interface description (Fellfield-FRC interface).
 
-These notes describe release 1.2.1. Release 1.2 added clock gates on the 17 SRAM clock pins and on 13 register banks to release 1.1, with the same function, ports, cycle timing, outline and power grid (Fellfield-FRC specification, Clock gating). Release 1.2.1 mends the read-merge unit's judgement of stale returns and the eviction unit's full-block rate, and its abstract obstructs M8; the pins moved along their edges with the new netlist. The figures of the clocks, power, drop and views below are of whole run O, ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 2830b76, which ends SIGNOFF PASS with 30 checks passed; every own check passes but the cell-count check's utilization bound (runs: Sign-off runs, Release 1.2.1: whole run O). The pin and port-timing tables are generated from run O's views. Figures that name whole run M are release 1.1's (``make signoff`` on commit 57eb1d2, layout of commit 5e189a0), kept where release 1.2 was not measured again.
+These notes describe release 1.2.1. Release 1.2 added clock gates on the 17 SRAM clock pins and on 13 register banks to release 1.1, with the same function, ports, cycle timing, outline and power grid (Fellfield-FRC specification, Clock gating). Release 1.2.1 mends the read-merge unit's judgement of stale returns and the eviction unit's full-block rate, and its abstract obstructs M8; the pins moved along their edges with the new netlist. Release 1.2.1 keeps a third full block in flight, and its spare, only at ``LANES`` = 9, so the block as built (``LANES`` = 5) has release 1.2's two spares. The figures of the clocks, power, drop and views below are of whole run Q, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` from a fresh clone of commit ac4b6f5, which ends SIGNOFF PASS with 30 checks passed and every own check passing (runs: Sign-off runs, Release 1.2.1: whole run Q). The pin and port-timing tables are generated from run Q's views. Figures that name whole run M are release 1.1's (``make signoff`` on commit 57eb1d2, layout of commit 5e189a0), kept where release 1.2 was not measured again.
 
 Obligations of the L2 slice
 ---------------------------
@@ -60,37 +60,37 @@ The parent balances its clock to that mean. Its clock must reach the block's ``c
      - FF
      - read by
    * - mean arrival of ``clk`` at the registers
-     - 251
-     - 190
-     - 156
-     - sign-off, whole run O
+     - 245
+     - 185
+     - 152
+     - sign-off, whole run Q
    * - ``clk`` port register farthest from that mean
-     - 18.1
+     - 24.8
      - not read
      - not read
-     - sign-off, whole run O
+     - sign-off, whole run Q
    * - mean arrival of ``pclk`` at the registers
-     - 55
+     - 60
      - not read
      - not read
-     - sign-off, whole run O
-   * - latest ``clk`` sink (registers 236 to 275, SRAMs 236 to 261)
-     - 275
+     - sign-off, whole run Q
+   * - latest ``clk`` sink (registers 236 to 283, SRAMs 219 to 277)
+     - 283
      - not measured
      - not measured
-     - own clock-tree check, whole run O
+     - own clock-tree check, whole run Q
    * - ``clk`` skew at the registers
-     - 37.9 (39 by the own check)
+     - 45.2 (47 by the own check)
      - not measured
      - not measured
-     - sign-off, whole run O
+     - sign-off, whole run Q
    * - worst hold slack at the registers and SRAMs, both modes
-     - +32.2
-     - +19.6
-     - +13.1
-     - sign-off, whole run O
+     - +32.4
+     - +20.0
+     - +13.3
+     - sign-off, whole run Q
 
-The own clock-tree check reads the extracted routed database at SS only, and its figures above are of whole run O. It holds both of the specification's limits, and it counts 744 port registers of ``clk``, within 17 ps of a mean of 250 ps. Release 1.1's tree, whole run M, had a mean arrival of 239 ps at SS and 30.3 ps of skew. Sign-off's own limit on the port registers is 5% of the period (45.5 ps), and it does not check the insertion cap.
+The own clock-tree check reads the extracted routed database at SS only, and its figures above are of whole run Q. It holds both of the specification's limits, and it counts 744 port registers of ``clk``, within 26 ps of a mean of 245 ps. Release 1.1's tree, whole run M, had a mean arrival of 239 ps at SS and 30.3 ps of skew. Sign-off's own limit on the port registers is 5% of the period (45.5 ps), and it does not check the insertion cap.
 
 The worst hold path at every corner, in both modes, is a scan shift path that ends on the scan input of a flop. In whole run M it runs from ``u_decoder.g_subblock[15].g_later.offset[6]`` to ``u_decoder.g_subblock[15].g_later.offset[5]`` at SS, from ``u_readmerge.decode_data[59]`` to ``u_readmerge.decode_data[58]`` at TT, and from ``u_encoder.need[50]`` to ``u_encoder.need[51]`` at FF. The routed stage repaired hold to 11 ps, so a parent that times the block flat with a larger derate than the block's 5% can read such a path negative.
 
@@ -148,13 +148,13 @@ Sign-off computes the block's drop with each rail held ideal at points on its M9
 
 The block's drop below holds for a parent that joins the block's M9 straps at these pads or more densely. A parent that joins them elsewhere, or at fewer places, changes the block's own drop, which must then be computed again.
 
-Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``clk`` at 909 ps), from sign-off's power check of whole run O, with release 1.1's of whole run M:
+Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``clk`` at 909 ps), from sign-off's power check of whole run Q, with release 1.1's of whole run M:
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - release 1.2.1, run O (mW)
+     - release 1.2.1, run Q (mW)
      - release 1.1, run M (mW)
    * - the nine SRAMs, from their Liberty power and 3 mW each (an estimate)
      - 39.4
@@ -163,16 +163,16 @@ Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``
      - 6.0
      - 11.5
    * - clock network
-     - 2.7
+     - 2.6
      - 5.0
    * - combinational cells
-     - 4.9
+     - 5.0
      - 4.8
    * - total, of which 1.2 mW is leakage
      - 53.0
      - 100.1
 
-The run's energy is 323 nJ (610 nJ in release 1.1). With the block idle, clock running, resets released and no traffic, the project's own script (``make idle-power``, the same power engine on the final netlist and SPEF of run O's layout) gives 31.8 mW at TT, 28.2 mW of it the SRAMs' allowance (90.7 mW in release 1.1). The SRAMs' Liberty views charge each clock edge whether or not the port is accessed, so the SRAMs' share of these figures, and of the saving, is an estimate. The activity comes from a simulation without cell delays, so glitch power is left out.
+The run's energy is 323 nJ (610 nJ in release 1.1). With the block idle, clock running, resets released and no traffic, the project's own script (``make idle-power``, the same power engine on the final netlist and SPEF of run Q's layout, built from commit 42a6bb4 in another clone with the same GDS) gives 31.8 mW at TT, 28.2 mW of it the SRAMs' allowance (90.7 mW in release 1.1). The SRAMs' Liberty views charge each clock edge whether or not the port is accessed, so the SRAMs' share of these figures, and of the saving, is an estimate. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 In a hierarchy the drops of the levels add. The specification allows 2% of each rail, 14 mV at 0.7 V, from the parent's supply to the block's cells, so the parent's grid may drop only 14 mV less the block's own worst drop before the block's feed points:
 
@@ -181,21 +181,21 @@ In a hierarchy the drops of the levels add. The specification allows 2% of each 
 
    * - rail
      - limit
-     - block's worst static drop, whole run O
+     - block's worst static drop, whole run Q
      - where
      - left for the parent's grid
    * - ``VDD``
      - 14.0 mV
-     - 6.4 mV (0.91%)
-     - block-store register file ``u_block_store.g_macro[2]`` at (86.606, 50.112)
-     - 7.6 mV (1.09%)
+     - 8.4 mV (1.21%)
+     - clock buffer ``clkbuf_1_0__f_clk`` at (104.706, 53.730)
+     - 5.6 mV (0.79%)
    * - ``VSS``
      - 14.0 mV
-     - 5.8 mV (0.82%)
+     - 5.8 mV (0.83%)
      - block-store register file ``u_block_store.g_macro[1]`` at (78.246, 50.112)
      - 8.2 mV (1.18%)
 
-The block's drop is static, at the workload's power at TT with 3 mW in each SRAM, and rests on the SRAMs' typical views, so it is an estimate. The block takes 45% of the ``VDD`` limit and 41% of the ``VSS`` limit itself, against 91% and 83% in release 1.1, because the SRAMs draw less. A parent grid that can't hold 7.6 mV at the ``VDD`` pads or 8.2 mV at the ``VSS`` pads needs a denser grid in the block or more feed points, and a new run to show the block's drop with them.
+The block's drop is static, at the workload's power at TT with 3 mW in each SRAM, and rests on the SRAMs' typical views, so it is an estimate. The block takes 60% of the ``VDD`` limit and 41% of the ``VSS`` limit itself, against 91% and 83% in release 1.1, because the SRAMs draw less. Its worst ``VDD`` point is now a clock buffer at the top of the tree (run O's was a register file, at 0.91%). A parent grid that can't hold 5.6 mV at the ``VDD`` pads or 8.2 mV at the ``VSS`` pads needs a denser grid in the block or more feed points, and a new run to show the block's drop with them.
 
 Scan
 ----
@@ -317,23 +317,23 @@ The count of standard cells per threshold flavour in the routed database is hand
 Views
 -----
 
-The LEF, the Liberty files, the SDCs and the Vt-mix count are kept in ``views/`` with a note on how they are renewed. The committed views are of release 1.2.1's final layout, that of commit 2830b76 and whole run O; its Liberty models clock the SRAMs through their gates. The GDS, the netlist and the SPEF are not committed, so the size and SHA-256 of the files that ``make handoff`` wrote from that layout are given here. Run O's clone and the working build wrote the same GDS. The three SPEF files are identical, because the extraction rules hold one RC model.
+The LEF, the Liberty files, the SDCs and the Vt-mix count are kept in ``views/`` with a note on how they are renewed. The committed views are of release 1.2.1's final layout, built from commit 42a6bb4 and again by whole run Q from commit ac4b6f5; its Liberty models clock the SRAMs through their gates. The GDS, the netlist and the SPEF are not committed, so the size and SHA-256 of the files that ``make handoff`` wrote from that layout are given here. Run Q's clone and the clone of commit 42a6bb4 wrote the same GDS. The three SPEF files are identical, because the extraction rules hold one RC model.
 
 .. list-table::
    :header-rows: 1
 
-   * - file, whole run O
+   * - file, whole run Q
      - bytes
      - SHA-256
    * - ``frc.gds``
-     - 133,947,772
-     - ``9734dadab3a44c889a61770c33070a51ac366bd337930b945f3b6c1047ac71a7``
+     - 131,514,312
+     - ``e85a0a081c546c728538b30153f5e4ebb6966274774af660cab5f625e2387574``
    * - ``frc.v``
-     - 12,393,288
-     - ``f1713bf3578eeb0486a5b406c389db04b242eb4ad6bd603877cd6faec371b50d``
+     - 12,177,850
+     - ``5cc9b7e746b6850c8bf5e8500dbf204ac14d5752766ed83d948a9c0738e8e492``
    * - ``frc_ss.spef``, ``frc_tt.spef``, ``frc_ff.spef``
-     - 170,111,482 each
-     - ``dc7d8919685fdb18f8ed288ce22df19cdd361cc4b0cdbd111751de4783028e04``
+     - 166,459,119 each
+     - ``84428b9e9e708b9e8dcf1a5bdef43b87065f76d4d8a4a09637c8c50974f21c78``
 
 The LEF has the block's pins as placed, an obstruction over the whole block on each of M1 to M8, and the supply pins ``VDD`` and ``VSS`` on the M9 straps. The supply pins are described under Power.
 
@@ -350,7 +350,7 @@ Slacks must agree within 2 ps, because the model and the flat timing share every
 
 .. generated tables, begin
 
-The tables below are generated by ``make integration-tables`` from the views of whole run O (commit 2830b76).
+The tables below are generated by ``make integration-tables`` from the views of whole run Q (commit ac4b6f5).
 
 Pins
 ----
@@ -365,211 +365,176 @@ The block is 225.018 by 142.560 um. Positions are the pin centres in um from the
      - edge
      - layer
      - position
-   * - ``ls_data[114:113,103,101,95,91,83,80,77,75,71,65]``
-     - input
-     - west
-     - M4
-     - y 14.124 to 15.276, bits mixed
    * - ``ls_valid``
      - input
      - west
      - M4
-     - y 15.372
-   * - ``ls_data[127:115,112:104,102,100:96,94:92,90:86,84,82:81,79:78,76,74:72,70:66,64,42,39:30,28,24,22,17]``
+     - y 16.620
+   * - ``ls_data[127:123,121:112,110:98,96:95,93:64,28,23,15:14,10,8:6,4,1:0]``
      - input
      - west
      - M4
-     - y 15.468 to 42.444, bits mixed
-   * - ``ls_quad[0]``
-     - input
-     - west
-     - M4
-     - y 42.924
-   * - ``ls_data[19]``
-     - input
-     - west
-     - M4
-     - y 44.460
-   * - ``ls_quad[1]``
-     - input
-     - west
-     - M4
-     - y 44.556
+     - y 19.500 to 31.212, bits mixed
    * - ``ls_ready``
      - output
      - west
      - M4
-     - y 45.228
-   * - ``ls_data[46,43,29]``
+     - y 31.308
+   * - ``ls_data[122,111,97,94,54:52,39,35:31,29,27,25:24,21,17,13:12,9,5,3:2]``
      - input
      - west
      - M4
-     - y 45.708 to 49.452, bits mixed
-   * - ``ls_mask[3:0]``
+     - y 31.404 to 33.804, bits mixed
+   * - ``ls_mask[3:2]``
      - input
      - west
      - M4
-     - y 49.644 to 50.700, bits mixed
-   * - ``ls_data[85,63,53:51,47,45:44,41:40,27:26,21:20,18,15,13:11,8:6,4,2,0]``
+     - y 33.996 to 34.092
+   * - ``ls_data[63,18,16]``
      - input
      - west
      - M4
-     - y 50.892 to 65.100, bits mixed
-   * - ``ls_addr[0]``
+     - y 34.188 to 34.380, bits mixed
+   * - ``ls_mask[0]``
      - input
      - west
      - M4
-     - y 65.484
-   * - ``ls_data[16,3]``
+     - y 34.860
+   * - ``ls_data[19]``
      - input
      - west
      - M4
-     - y 65.772 to 66.060
-   * - ``ls_addr[3]``
+     - y 34.956
+   * - ``ls_mask[1]``
      - input
      - west
      - M4
-     - y 66.444
-   * - ``ls_data[9,5]``
+     - y 35.148
+   * - ``ls_data[61:60,58:57,49,46,44:43,41:40,38:36,30,26,22,20,11]``
      - input
      - west
      - M4
-     - y 67.020 to 67.212
-   * - ``ls_addr[1]``
+     - y 35.244 to 44.364, bits mixed
+   * - ``ls_quad[0]``
      - input
      - west
      - M4
-     - y 67.404
-   * - ``ls_data[10,1]``
+     - y 44.460
+   * - ``ls_data[51]``
      - input
      - west
      - M4
-     - y 67.980 to 68.076
-   * - ``ls_addr[2]``
+     - y 45.036
+   * - ``ls_quad[1]``
      - input
      - west
      - M4
-     - y 68.268
-   * - ``ls_data[62:54,50:48,25,23,14]``
+     - y 45.420
+   * - ``ls_data[62,59,56:55,50,48:47,45,42]``
      - input
      - west
      - M4
-     - y 69.036 to 73.740, bits mixed
-   * - ``ls_addr[25:4]``
+     - y 45.612 to 54.156, bits mixed
+   * - ``ls_addr[25:0]``
      - input
      - west
      - M4
-     - y 85.164 to 104.748, bits mixed
-   * - ``l2rd_rsp_tag[3:2]``
-     - input
-     - north
-     - M5
-     - x 26.700 to 27.372
-   * - ``l2rd_req_addr[2:0]``
+     - y 70.668 to 106.284, bits mixed
+   * - ``l2rd_req_addr[25:4]``
      - output
      - north
      - M5
-     - x 28.908 to 29.292
-   * - ``l2rd_req_tag[2]``
-     - output
-     - north
-     - M5
-     - x 29.580
-   * - ``l2rd_req_valid``
-     - output
-     - north
-     - M5
-     - x 29.772
-   * - ``l2rd_req_tag[0]``
-     - output
-     - north
-     - M5
-     - x 29.868
-   * - ``l2rd_rsp_tag[1:0]``
-     - input
-     - north
-     - M5
-     - x 30.060 to 30.156
-   * - ``l2rd_req_tag[3,1]``
-     - output
-     - north
-     - M5
-     - x 30.252 to 30.732
-   * - ``l2rd_req_addr[25,19,11,3]``
-     - output
-     - north
-     - M5
-     - x 31.020 to 31.788, bits mixed
-   * - ``l2rd_req_tag[5:4]``
-     - output
-     - north
-     - M5
-     - x 32.076 to 32.268
-   * - ``l2rd_rsp_tag[5:4]``
-     - input
-     - north
-     - M5
-     - x 32.364 to 32.460
-   * - ``l2rd_req_addr[23:20,18,14:13,8,6:5]``
-     - output
-     - north
-     - M5
-     - x 32.556 to 37.068, bits mixed
+     - x 27.660 to 35.628, bits mixed
    * - ``l2wr_valid``
      - output
      - north
      - M5
-     - x 37.164
-   * - ``l2rd_req_addr[24,17:15,12,10:9,7,4]``
+     - x 49.452
+   * - ``l2rd_req_addr[0]``
      - output
      - north
      - M5
-     - x 38.316 to 40.044, bits mixed
-   * - ``l2rd_rsp_valid``
+     - x 50.988
+   * - ``l2rd_rsp_tag[2]``
      - input
      - north
      - M5
-     - x 40.812
+     - x 51.372
+   * - ``l2rd_req_addr[3:1]``
+     - output
+     - north
+     - M5
+     - x 51.948 to 52.140, bits mixed
+   * - ``l2rd_rsp_tag[3]``
+     - input
+     - north
+     - M5
+     - x 52.236
+   * - ``l2rd_req_tag[3:1]``
+     - output
+     - north
+     - M5
+     - x 52.620 to 52.812, bits mixed
+   * - ``l2rd_rsp_tag[1:0]``
+     - input
+     - north
+     - M5
+     - x 52.908 to 53.100
+   * - ``l2rd_req_tag[0]``
+     - output
+     - north
+     - M5
+     - x 53.484
    * - ``l2rd_req_credit``
      - input
      - north
      - M5
-     - x 53.676
-   * - ``l2wr_credit``
+     - x 53.868
+   * - ``l2rd_req_valid``
+     - output
+     - north
+     - M5
+     - x 53.964
+   * - ``l2rd_req_tag[5:4]``
+     - output
+     - north
+     - M5
+     - x 54.156 to 54.252
+   * - ``l2rd_rsp_tag[5:4]``
      - input
      - north
      - M5
-     - x 55.692
+     - x 54.540 to 54.636
+   * - ``l2rd_rsp_valid``
+     - input
+     - north
+     - M5
+     - x 54.732
    * - ``l2_link_up``
      - output
      - north
      - M5
-     - x 55.980
+     - x 55.308
+   * - ``l2wr_credit``
+     - input
+     - north
+     - M5
+     - x 56.940
    * - ``l2wr_data[99]``
      - output
      - north
      - M5
-     - x 61.164
-   * - ``l2wr_addr[25:19,17:0]``
+     - x 62.700
+   * - ``l2wr_addr[25:0]``
      - output
      - north
      - M5
-     - x 67.788 to 74.700, bits mixed
-   * - ``l2wr_data[1]``
+     - x 67.692 to 74.892, bits mixed
+   * - ``l2wr_data[255:100,98:0]``
      - output
      - north
      - M5
-     - x 75.180
-   * - ``l2wr_addr[18]``
-     - output
-     - north
-     - M5
-     - x 75.660
-   * - ``l2wr_data[255:100,98:2,0]``
-     - output
-     - north
-     - M5
-     - x 76.332 to 177.900, bits mixed
+     - x 74.988 to 177.900, bits mixed
    * - ``l2rd_rsp_data[255:0]``
      - input
      - north
@@ -580,71 +545,86 @@ The block is 225.018 by 142.560 um. Positions are the pin centres in um from the
      - south
      - M5
      - x 2.028 to 2.220
-   * - ``presetn``
-     - input
-     - south
-     - M5
-     - x 15.852
-   * - ``apb_pslverr``
+   * - ``apb_prdata[25:10,8:1]``
      - output
      - south
      - M5
-     - x 17.964
-   * - ``apb_pready``
-     - output
-     - south
-     - M5
-     - x 18.156
-   * - ``apb_psel``
-     - input
-     - south
-     - M5
-     - x 18.252
-   * - ``apb_penable``
-     - input
-     - south
-     - M5
-     - x 18.348
-   * - ``apb_paddr[11:0]``
-     - input
-     - south
-     - M5
-     - x 19.980 to 22.956, bits mixed
-   * - ``apb_pwrite``
-     - input
-     - south
-     - M5
-     - x 23.052
-   * - ``apb_pwdata[0]``
-     - input
-     - south
-     - M5
-     - x 23.148
+     - x 43.404 to 52.236, bits mixed
    * - ``pclk``
      - input
      - south
      - M5
-     - x 24.876
-   * - ``apb_prdata[19:18,15:14,10,4,1:0]``
+     - x 52.332
+   * - ``apb_prdata[30,26,9,0]``
      - output
      - south
      - M5
-     - x 25.356 to 28.332, bits mixed
+     - x 52.620 to 53.196
    * - ``rst_n``
      - input
      - south
      - M5
-     - x 28.524
-   * - ``apb_prdata[31:20,17:16,13:11,9:5,3:2]``
+     - x 53.484
+   * - ``apb_prdata[31,29:27]``
      - output
      - south
      - M5
-     - x 28.716 to 36.492, bits mixed
+     - x 53.868 to 54.252, bits mixed
+   * - ``apb_paddr[11:10,5:2]``
+     - input
+     - south
+     - M5
+     - x 55.308 to 55.788, bits mixed
+   * - ``apb_pwdata[0]``
+     - input
+     - south
+     - M5
+     - x 56.652
+   * - ``apb_paddr[1]``
+     - input
+     - south
+     - M5
+     - x 56.748
+   * - ``apb_pwrite``
+     - input
+     - south
+     - M5
+     - x 56.844
+   * - ``apb_paddr[9:6,0]``
+     - input
+     - south
+     - M5
+     - x 56.940 to 58.380, bits mixed
+   * - ``apb_psel``
+     - input
+     - south
+     - M5
+     - x 59.340
+   * - ``apb_penable``
+     - input
+     - south
+     - M5
+     - x 59.436
+   * - ``presetn``
+     - input
+     - south
+     - M5
+     - x 59.916
+   * - ``apb_pready``
+     - output
+     - south
+     - M5
+     - x 60.588
+   * - ``apb_pslverr``
+     - output
+     - south
+     - M5
+     - x 60.876
    * - ``scan_en``
      - input
      - south
      - M5
-     - x 103.500
+     - x 101.868
    * - ``clk``
      - input
      - south
@@ -654,7 +634,7 @@ The block is 225.018 by 142.560 um. Positions are the pin centres in um from the
      - output
      - south
      - M5
-     - x 123.276 to 124.716, bits mixed
+     - x 123.660 to 125.100, bits mixed
    * - ``apb_pwdata[31:13,9:1]``
      - input
      - south
@@ -686,65 +666,65 @@ Setup and hold at the inputs, worst over each group's pins (ps):
      - hold FF
    * - load-store write port
      - ``clk``
-     - -0.5
-     - -28.4
-     - -40.6
-     - 150.2
-     - 126.4
-     - 116.5
+     - 14.5
+     - -20.7
+     - -36.8
+     - 174.5
+     - 138.2
+     - 118.5
    * - L2 read request and return
      - ``clk``
-     - 16.2
-     - -20.1
-     - -35.8
-     - 126.8
-     - 111.3
-     - 103.6
+     - 27.7
+     - -11.2
+     - -29.0
+     - 137.6
+     - 114.4
+     - 104.8
    * - L2 write
      - ``clk``
-     - -13.9
-     - -37.0
-     - -44.9
-     - 106.4
-     - 101.2
-     - 98.9
+     - -5.5
+     - -30.1
+     - -40.9
+     - 114.3
+     - 101.8
+     - 96.0
    * - APB
      - ``pclk``
-     - 337.7
-     - 220.5
-     - 154.6
-     - -4.7
-     - 1.6
+     - 369.3
+     - 243.9
+     - 172.4
+     - -4.8
+     - 2.6
+     - 6.5
+   * - scan
+     - ``clk``
+     - 52.7
+     - 14.8
+     - -7.2
+     - 155.3
+     - 123.9
+     - 109.5
+   * - scan
+     - ``pclk``
+     - 139.2
+     - 90.6
+     - 65.5
+     - -78.0
+     - -53.5
+     - -35.2
+   * - resets
+     - ``clk``
+     - -152.8
+     - -123.1
+     - -103.4
+     - 
+     - 
+     - 
+   * - resets
+     - ``pclk``
+     - 23.6
+     - 11.8
      - 5.9
-   * - scan
-     - ``clk``
-     - 41.1
-     - 3.3
-     - -20.2
-     - 159.7
-     - 129.4
-     - 114.5
-   * - scan
-     - ``pclk``
-     - 139.0
-     - 97.9
-     - 74.2
-     - -76.1
-     - -56.3
-     - -41.6
-   * - resets
-     - ``clk``
-     - -158.8
-     - -131.5
-     - -115.9
-     - 
-     - 
-     - 
-   * - resets
-     - ``pclk``
-     - 33.7
-     - 19.4
-     - 10.5
      - 
      - 
      - 
@@ -764,60 +744,60 @@ Clock to output, latest and earliest over each group's pins (ps):
      - early FF
    * - load-store write port
      - ``clk``
-     - 467.4
-     - 334.4
-     - 260.6
-     - 432.1
-     - 314.6
-     - 248.7
+     - 447.6
+     - 320.8
+     - 250.2
+     - 416.5
+     - 303.5
+     - 239.6
    * - L2 read request and return
      - ``clk``
-     - 588.9
-     - 407.2
-     - 307.9
-     - 392.9
-     - 288.3
-     - 229.5
+     - 515.7
+     - 366.3
+     - 284.3
+     - 409.3
+     - 300.1
+     - 238.5
    * - L2 write
      - ``clk``
-     - 597.0
-     - 424.3
-     - 327.1
-     - 382.7
-     - 278.4
-     - 219.7
+     - 541.0
+     - 383.3
+     - 295.6
+     - 389.9
+     - 285.9
+     - 227.1
    * - L2 link
      - ``clk``
-     - 495.6
-     - 353.3
-     - 274.5
-     - 459.5
-     - 331.8
-     - 260.7
+     - 513.2
+     - 363.1
+     - 279.4
+     - 482.1
+     - 345.0
+     - 268.2
    * - APB
      - ``pclk``
-     - 216.8
-     - 147.8
-     - 109.3
-     - 181.7
-     - 128.5
-     - 98.0
+     - 226.9
+     - 155.3
+     - 115.4
+     - 183.7
+     - 129.9
+     - 99.1
    * - scan
      - ``clk``
-     - 521.2
-     - 371.0
-     - 288.0
-     - 406.9
-     - 293.3
-     - 229.6
+     - 536.1
+     - 376.1
+     - 287.7
+     - 386.8
+     - 278.3
+     - 217.8
    * - scan
      - ``pclk``
-     - 224.9
-     - 158.2
-     - 120.1
-     - 219.3
-     - 154.4
-     - 117.4
+     - 211.7
+     - 148.9
+     - 112.6
+     - 206.5
+     - 145.8
+     - 110.7
 
 Clock insertion from the clock pin to the registers and SRAMs (ps):
 
@@ -832,19 +812,19 @@ Clock insertion from the clock pin to the registers and SRAMs (ps):
      - late TT
      - late FF
    * - ``clk``
-     - 228.4
-     - 173.9
-     - 143.1
-     - 292.5
-     - 223.4
-     - 184.9
+     - 211.0
+     - 161.1
+     - 132.7
+     - 298.0
+     - 221.0
+     - 180.6
    * - ``pclk``
-     - 48.9
-     - 38.7
-     - 32.7
-     - 57.0
-     - 43.6
-     - 36.1
+     - 49.3
+     - 39.2
+     - 33.2
+     - 57.4
+     - 44.1
+     - 36.7
 
 .. generated tables, end
 
@@ -853,8 +833,8 @@ Known limitations
 
 The pending list is empty. Open items of release 1.2.1:
 
-* Cells against the plan. The planned size is 80,100 synthesized cells, release 1.1's count with ``LANES`` at 5, and the placed count is held to it within a fifth (Fellfield-FRC specification, Planned size). The requirements' about 50,000 cells was an estimate, corrected at release 1.1 on the count by unit and what limits it (runs, Area recovery of release 1.1, What limits the count). The layout has 91,815 placed cells, 1.15 times the plan, within the check's fifth. The own cell-count check fails on utilization, 54.2% at the first floorplan against 53% within a point, because release 1.2.1's mends add 1,603 synthesized cells to the outline fixed at the freeze (whole run O). The locked ``cells = 100000`` is the limits' ceiling on synthesized cells, which the design meets at 81,981, and not the planned size.
-* Clock skew. Release 1.2.1's skew at the registers is 37.9 ps at SS against release 1.1's 30.3 ps, a miss of the plan's bar. A parent that times the block flat sees it in the block's slacks, which pass.
+* Cells against the plan. The planned size is 80,100 synthesized cells, release 1.1's count with ``LANES`` at 5, and the placed count is held to it within a fifth (Fellfield-FRC specification, Planned size). The requirements' about 50,000 cells was an estimate, corrected at release 1.1 on the count by unit and what limits it (runs, Area recovery of release 1.1, What limits the count). The layout has 90,764 placed cells, 1.13 times the plan, within the check's fifth, and 53.3% utilization at the first floorplan (whole run Q). The locked ``cells = 100000`` is the limits' ceiling on synthesized cells, which the design meets at 81,163, and not the planned size.
+* Clock skew. Release 1.2.1's skew at the registers is 45.2 ps at SS against release 1.1's 30.3 ps, a miss of the plan's bar. A parent that times the block flat sees it in the block's slacks, which pass.
 * SRAM gates. The SRAMs are clocked only in access cycles, in reset and in shift. In scan shift their contents are lost, and a core reset must follow test before operation.
 
 Clocks and timing:

@@ -340,7 +340,7 @@ Release 1.1 freezes the RTL again, with ``LANES`` = 5, after the area recovery o
    * - utilization at the first floorplan
      - 53%, from 16,169.0 um2 of cells, scan growth and macros
 
-The derivation is in the floorplan description (Fellfield-FRC floorplan, Outline). The die is 23% smaller than release 1.0's (256.608 by 162.0 um, 41,570.5 um2, frozen at commit e98c58e), which is the largest that a later release may have. The freeze is commit 364c8bf. From the freeze on, an RTL change needs a reason from a report, a review or a failing test. One change followed from the equivalence report: the error unit reads its fit bits from a table of all sixteen 4-bit widths, so that no read passes the end of the nine and the RTL holds no unknown there (commit 5e189a0). Release 1.2 changed the RTL for the power baseline of release 1.1 (runs, Power recovery of release 1.2): clock gates on the SRAM clock pins and on 13 register banks (commits 68b5ac6 and 24a7f57), with the function, ports, cycle timing and outline unchanged. Release 1.2.1 changed it for two failing tests (commits d50b38e and 31758e8), the read-merge unit's judgement of returns and the eviction unit's full-block rate. The outline stays fixed, so the utilization at the first floorplan rose to 54.2%, outside the point around 53% that the floorplan and cell-count checks allow.
+The derivation is in the floorplan description (Fellfield-FRC floorplan, Outline). The die is 23% smaller than release 1.0's (256.608 by 162.0 um, 41,570.5 um2, frozen at commit e98c58e), which is the largest that a later release may have. The freeze is commit 364c8bf. From the freeze on, an RTL change needs a reason from a report, a review or a failing test. One change followed from the equivalence report: the error unit reads its fit bits from a table of all sixteen 4-bit widths, so that no read passes the end of the nine and the RTL holds no unknown there (commit 5e189a0). Release 1.2 changed the RTL for the power baseline of release 1.1 (runs, Power recovery of release 1.2): clock gates on the SRAM clock pins and on 13 register banks (commits 68b5ac6 and 24a7f57), with the function, ports, cycle timing and outline unchanged. Release 1.2.1 changed it for two failing tests (commits d50b38e and 31758e8), the read-merge unit's judgement of returns and the eviction unit's full-block rate, whose third full block in flight and third spare are built only at ``LANES`` = 9 (commit 4f01f84). The outline stays fixed, and the utilization at the first floorplan is 53.3%.
 
 Planned size
 ~~~~~~~~~~~~
