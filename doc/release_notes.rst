@@ -4,7 +4,7 @@ Fellfield-FRC release notes
 Release 1.2.1
 -------------
 
-Release 1.2.1 mends three faults of release 1.2, with release 1.2's ports, outline and power structure. Its figures are those of whole run O, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` from a fresh clone of commit 2830b76 with HOME unset (Sign-off runs, Release 1.2.1: whole run O). The testbench, the reference model and the bench's cases stay locked.
+Release 1.2.1 mends three faults of release 1.2, with release 1.2's ports, outline and power structure. Its figures are those of whole run Q, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` from a fresh clone of commit ac4b6f5 with HOME unset, which ends SIGNOFF PASS with every own check passing (Sign-off runs, Release 1.2.1: whole run Q). Whole run O, on the first form of the eviction mend, which kept the third spare at every lane count, failed the own utilization bound at 54.2%. The testbench, the reference model and the bench's cases stay locked.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -24,25 +24,25 @@ Figures of release 1.2.1
 
    * - figure
      - release 1.2, whole run N
-     - release 1.2.1, whole run O
+     - release 1.2.1, whole run Q
    * - synthesized / placed cells
      - 80,378 / 89,479
-     - 81,981 / 91,815
+     - 81,163 / 90,764
    * - utilization at the first floorplan, own check
      - 53.2%
-     - 54.2%, outside the check's point around 53%
+     - 53.3%
    * - setup at SS, functional mode (ps)
      - +28.2
-     - +28.1
+     - +19.4
    * - hold at FF, both modes (ps)
      - +13.0
-     - +13.1
+     - +13.3
    * - clock skew at the registers at SS (ps)
      - 39.6
-     - 37.9
+     - 45.2
    * - port registers from the mean (ps)
      - 23.0
-     - 18.1
+     - 24.8
    * - power at TT on the workload (mW)
      - 53.1
      - 53.0
@@ -51,26 +51,26 @@ Figures of release 1.2.1
      - 31.8
    * - static drop, VDD / VSS
      - 0.91% / 0.83%
-     - 0.91% / 0.82%
+     - 1.21% / 0.83%
    * - Vt mix, SLVT / RVT
      - 4.5% / 90.6%
-     - 3.0% / 90.5%
+     - 3.2% / 89.5%
    * - mutants, all and control
      - 28 of 30, 18 of 20
      - 28 of 30, 17 of 20
-   * - full blocks to an always-ready encoder, eviction unit bench (cycles a block)
-     - 2.00
-     - 1.00
+   * - full blocks to an always-ready encoder, eviction unit bench at LANES 9 / 5 (cycles a block)
+     - 2.00 / 2.00
+     - 1.00 / 1.49
 
 Open at release 1.2.1
 ~~~~~~~~~~~~~~~~~~~~~
 
-* Utilization. The own cell-count check fails: 54.2% at the first floorplan against 53% within a point, because the mends add 1,603 synthesized cells, about 320 um2, to the outline fixed at the freeze. ``make signoff`` therefore exits 1 although sign-off passes, and the floorplan check, which holds the first floorplan to the same bound, fails in CI, so CI fails. CI runs every other step and names the failed ones. Routing, timing and drop pass at this utilization. Keeping the outline needs either a bound that follows the RTL after the freeze or about 75 um2 less logic, for example two spares with merge reads held while they are full. Neither was done in this release.
-* Clock skew. 37.9 ps at SS against release 1.1's 30.3 ps, the plan's bar, as at release 1.2.
+* Clock skew. 45.2 ps at SS against release 1.1's 30.3 ps, the plan's bar (39.6 ps at release 1.2, 37.9 ps in run O). The rise from run O was not diagnosed.
+* Drop. The worst ``VDD`` drop is 1.21% at a clock buffer at the top of the tree, within the 2% limit, against 0.91% in run O; this leaves the parent 5.6 mV at the ``VDD`` pads (integration notes, Power). Not diagnosed further.
 * Release run. ``signoff run --release`` was not made on release 1.2.1's layout.
-* Mutant survivors. Survivor 109 of run O's draw inverts a clock gate's reset term; the locked bench misses it and the SRAM unit bench catches it (``make sim-ram-gate-fails``). Survivor 95 (the APB answer loaded at every open gate edge) is caught only by the APB and register unit bench, which does not finish within ten minutes. Survivors 12 (the packer's ``idle``), 14 (a carry of the error unit) and 102 (the error gate's reset term, release 1.2's 103) are as at release 1.2.
-* Proofs. ``make release-equiv`` applies at release 1.2 (commit b83928a) and was not run on release 1.2.1, whose read-merge and eviction units differ by intent. ``make mutant-proofs`` was not run again on the changed eviction unit.
-* DRC. The deck's markers lie in 13 rules that stock blocks break too, one more than in run N, on 69 of the die's 345 windows. Which class is new was not identified, because run N's marker list was not kept.
+* Mutant survivors. Survivor 109 of run O's and run Q's draws inverts a clock gate's reset term; the locked bench misses it and the SRAM unit bench catches it (``make sim-ram-gate-fails``). Survivor 95 (the APB answer loaded at every open gate edge) is caught only by the APB and register unit bench, which does not finish within ten minutes. Survivors 12 (the packer's ``idle``), 14 (a carry of the error unit) and 102 (the error gate's reset term, release 1.2's 103) are as at release 1.2.
+* Proofs. ``make release-equiv`` applies at release 1.2 (commit b83928a) and was not run on release 1.2.1, whose read-merge and eviction units differ by intent. ``make mutant-proofs`` ran again after its eviction and block-store miters were mended; it fails, as before, on the two refuted survivors, and two block-store survivors are undecided because their patches no longer apply to release 1.2's gated block store. The eviction survivor ``s4_006`` is proved with a longer limit (Fellfield-FRC verification, Release 1.2.1).
+* DRC. The deck's markers lie in the 12 rules that stock blocks break too, as in run N, on 69 of the die's 345 windows. Run O's thirteenth class was GATE.S.1, 11 markers at one place.
 * Release 1.2's other open items stand: gates left out by judgement, SRAM power from typical-only views, the recirculating multiplexers of gated banks, the uncovered else of the read-merge unit, and the older items listed there.
 
 Release 1.2
