@@ -141,7 +141,7 @@ Ports
 Load-store write port
 ---------------------
 
-A write is taken at a rising edge of ``clk`` where ``ls_valid`` and ``ls_ready`` are both high. ``ls_ready`` comes from a flop. The source may change or drop an offered write at any time. ``ls_ready`` is low while the core is in reset and for the first cycle after, and falls when a miss finds its set full (see below), when the intake buffer fills, or never otherwise. The port takes a held miss and up to three writes behind it before ``ls_ready`` falls.
+A write is taken at a rising edge of ``clk`` where ``ls_valid`` and ``ls_ready`` are both high. ``ls_ready`` comes from a flop. The source may change or drop an offered write at any time. ``ls_ready`` is low while the core is in reset and for the first cycle after, and falls when a miss finds its set full (see below), when the intake buffer fills, or never otherwise. While a miss is held, the port takes up to three writes behind it whose mask is not zero before ``ls_ready`` falls. A write with a zero mask is counted in ``CNT_WRITES`` and dropped at the port, and takes no place in the intake buffer, so the port may take more writes behind a held miss when some of them have a zero mask. Data and order are unaffected.
 
 Back-to-back writes to one block, to one texel or to one set never stall unless a miss finds its set full. A write to a block that has just been completed or flushed opens a new copy at once, provided the set has an invalid way. L2 sees the older copy's write before the new copy's read or write.
 
