@@ -127,6 +127,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # insertion, skew and port-register spread, clock by clock
+set ::skew_bar 39.6
 set failures {}
 set figures {}
 if {[llength $unclocked]} {
@@ -160,8 +161,22 @@ foreach clock [dict keys $sink_times] {
     }
   }
 
-  lappend figures [format "%s: insertion %.0f ps (registers %.0f to %.0f%s), skew %.0f ps, %d port registers within %.0f ps of the mean %.0f ps" \
-    $clock $insertion $earliest $latest $sram_text [expr {$latest - $earliest}] $count [expr {abs($spread)}] $mean]
+  # the registers that set the skew
+  set first ""
+  set last ""
+  dict for {pin time} $registers {
+    if {$time == $earliest && $first eq ""} { set first [file dirname $pin] }
+    if {$time == $latest && $last eq ""} { set last [file dirname $pin] }
+  }
+  set skew [expr {$latest - $earliest}]
+  lappend figures [format "%s: insertion %.0f ps (registers %.0f to %.0f%s), skew %.1f ps (%s to %s), %d port registers within %.0f ps of the mean %.0f ps" \
+    $clock $insertion $earliest $latest $sram_text $skew $first $last $count [expr {abs($spread)}] $mean]
+  # Skew at the registers of clk is held to 39.6 ps, the figure stated for release 1.2's listed miss of
+  # the plan's bar of 30.3 ps (Fellfield-FRC floorplan, Clock structure): a later release may not make
+  # that miss worse. The bar is read at the slow corner, whose libraries the check is given.
+  if {$clock eq "clk" && $skew > $::skew_bar} {
+    lappend failures [format "clk skew %.1f ps above %.1f ps" $skew $::skew_bar]
+  }
   # the insertion cap is the core clock's
   if {$clock eq "clk" && $insertion > 350.0} {
     lappend failures [format "clk insertion %.0f ps above 350 ps" $insertion]
