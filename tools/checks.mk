@@ -89,6 +89,12 @@ check-clock-tree-fails:
 	  LIBS="$(LIB_FILES)" LEFS="$(LEF_FILES)" SDC=tests/cases/clock_tree_bad.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(CHECK_ROUTER) checks/clock_tree.tcl)
 
+# two registers 40 to 60 ps apart, within the port-register bound of the mean: only the skew bar fails
+check-clock-tree-skew-fails:
+	$(call check_fails,clock_tree,$(CHECKS_DIR)/clock_tree_skew_bad.log,env LAYOUT=tests/cases/clock_tree_skew_bad.def SPEF= \
+	  LIBS="$(LIB_FILES)" LEFS="$(LEF_FILES)" SDC=tests/cases/clock_tree_bad.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(CHECK_ROUTER) checks/clock_tree.tcl)
+
 check-cells-util:
 	$(call check_run,cells_util,$(CHECKS_DIR)/cells_util.log,env FLOORPLAN=$(FLOORPLAN_DEF) PLACED=$(PLACED_DEF) \
 	  LEFS="$(LEF_FILES)" $(CHECK_ROUTER) checks/cells_util.tcl)
@@ -99,7 +105,7 @@ check-cells-util-fails:
 
 checks: check-xprop check-xprop-netlist check-scan check-vt-mix check-clock-tree check-cells-util
 
-checks-fail: check-xprop-fails check-scan-fails check-vt-mix-fails check-clock-tree-fails check-cells-util-fails
+checks-fail: check-xprop-fails check-scan-fails check-vt-mix-fails check-clock-tree-fails check-clock-tree-skew-fails check-cells-util-fails
 
 # The clock-tree step's hooks alone on the placed database (flow/trunk_trial.tcl), with the flow's tree
 # settings and no timing repair, once with the placed clock trunk and once with the tree builder's own
