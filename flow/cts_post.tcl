@@ -80,9 +80,12 @@ foreach inst [$block getInsts] {
 
 # Each SRAM clock pin loads 25 fF, as much as fifty flops, so it gets a buffer of its own beside the pin,
 # behind the pin's clock gate. The gate is fed from above the free leaf whose nearest flop is closest to
-# the pin, and the leaf keeps its slew.
+# the pin. The gates that share a tree net hang on a feed buffer of their own beside that net's driver,
+# so that the branch which the tree builder balanced takes one buffer input more and nothing else: the
+# gates' clock pins and their wires, up to 45 um long, stay off it.
 set sram_buffer_cell BUFx4_ASAP7_75t_SL
 set sram_buffers 0
+set sram_feeds [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name gate_name
   set macro [$block findInst $inst_name]
@@ -115,15 +118,16 @@ foreach entry $::sram_clock_pins {
   if {$parent eq "" || $parent eq "NULL"} {
     utl::error FLW 934 "the leaf [$best getName] has no buffer above it"
   }
-  # two levels above the leaf's buffer, or the trunk's tap, so that the SRAM is clocked ahead of the
-  # registers that write it, which its 50 ps hold on the inputs needs; the gate in front of the pin's
-  # buffer takes one level of that lead
+  # three levels above the leaf's buffer, or the trunk's tap, so that the SRAM is clocked ahead of the
+  # registers that write it, which its 50 ps hold on the inputs needs: from that net the registers are
+  # three buffers down, and the pin is three cells down (feed buffer, gate and pin buffer), of which the
+  # gate and the pin's buffer are quicker than tree buffers at their loads
   if {$::env(FRC_CLOCK_TRUNK) eq "1"} {
     set parent [tap_net_above $parent]
   } else {
-    set parent [net_above [net_above $parent]]
+    set parent [net_above [net_above [net_above $parent]]]
   }
-  [[$block findInst $gate_name] findITerm CLK] connect $parent
+  dict lappend sram_feeds [$parent getName] $gate_name
   # the buffer stands 1.5 um outside the macro edge that holds the pin
   set macro_box [$macro getBBox]
   if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
@@ -139,6 +143,34 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 932 "$inst_name/$pin_name on its own gate and buffer from [$parent getName], beside the leaf [$best getName], [expr {double($best_distance) / $dbu}] um from its nearest flop"
 }
 utl::info FLW 935 "$sram_buffers SRAM clock pins on buffers of their own"
+
+# one feed buffer for each tree net that the gates hang on, at the net's driver
+set sram_feed_cell BUFx8_ASAP7_75t_SL
+dict for {parent_name gate_names} $sram_feeds {
+  set parent [$block findNet $parent_name]
+  set driver "NULL"
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    # the port's own net: the feed stands at the clock pin
+    set box [[lindex [$parent getBTerms] 0] getBBox]
+  } else {
+    set box [$driver getBBox]
+  }
+  set feed_x [expr {double([$box xCenter]) / $dbu}]
+  set feed_y [expr {double([$box yCenter]) / $dbu}]
+  set pins {}
+  foreach gate_name $gate_names {
+    [[$block findInst $gate_name] findITerm CLK] connect $parent
+    lappend pins [get_pins "$gate_name/CLK"]
+  }
+  insert_buffer -buffer_cell $sram_feed_cell -load_pins $pins -location [list $feed_x $feed_y] \
+    -buffer_name clkbuf_sram_feed -net_name clknet_sram_feed
+  utl::info FLW 937 "[llength $gate_names] SRAM clock gates on a feed buffer from $parent_name"
+}
 
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
