@@ -153,7 +153,7 @@ The port's net and the three levels of buffers below it take a double-spacing ru
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 
-From release 1.2 each SRAM clock pin is driven by a clock gate of its own, enabled by that port's access (Fellfield-FRC specification, Block store and return buffer). The floorplan's tap script places each gate, fixed, 3 um outside the macro edge that holds the pin, in the pin's row or the nearest free row. Before the tree is built the gates' clock inputs are disconnected, so that the tree builder makes no separate macro tree for them. Afterwards each gate is driven from two levels above the leaf of the register tree whose nearest flop lies closest to the pin, and drives the pin through a ``BUFx4`` of its own, 1.5 um outside the macro edge. The SRAM is thus clocked ahead of the registers that write it, which covers most of the 50 ps hold of its inputs. With the gate hung one level above the leaf, as the buffer was in release 1.1, the gate's delay made the pins later, and the layout took 3,508 hold buffers against 3,170 at two levels (trial layouts of commit 68b5ac6). In release 1.1 the buffer alone hung one level above the leaf; at the leaf level, as in run G, the SRAMs came 30 to 40 ps after those registers, and 841 hold buffers stood on SRAM inputs, against 54 in run I. The pin, which loads 25 fF, as much as fifty flops, stays off the register leaf. The first layouts hung the pins on the leaf itself, two to four on one leaf: 211 register clock pins on six leaves then reached 178 ps of slew at TT against the limit of 60 ps, and the SRAMs' insertion 358 ps (runs: Sign-off runs, whole run A).
+From release 1.2 each SRAM clock pin is driven by a clock gate of its own, enabled by that port's access (Fellfield-FRC specification, Block store and return buffer). The floorplan's tap script places each gate, fixed, 3 um outside the macro edge that holds the pin, in the pin's row or the nearest free row. Before the tree is built the gates' clock inputs are disconnected, so that the tree builder makes no separate macro tree for them. Afterwards each gate is hung three levels above the leaf of the register tree whose nearest flop lies closest to the pin, and drives the pin through a ``BUFx4`` of its own, 1.5 um outside the macro edge. The gates that hang on one tree net share a feed buffer (``BUFx8``) beside that net's driver, so that the net, which the tree builder has balanced, takes one buffer input more and nothing else: the gates' clock pins and their wires, up to 45 um long, stay off it. Hung on the tree nets directly, six gates on one ``BUFx4`` net of the free registers' tree made its registers the latest of the block, up to 35 ps after the mean arrival, and set the skew at the registers (runs: Sign-off runs, Release 1.2.1: whole run R). From the net that a feed hangs on, the registers are three buffers down and the pin three cells down (feed, gate and pin buffer), of which the gate and the pin's buffer are quicker than tree buffers at their loads, so the SRAM is clocked with the registers that write it or ahead of them, which covers most of the 50 ps hold of its inputs. In release 1.2.1's layout ten gates hang on a feed from ``clknet_3_0__f_clk``, six on one from ``clknet_2_0__f_clk`` and one on one from ``clknet_leaf_4_clk``. With the gate hung one level above the leaf and no feed, the gate's delay made the pins later, and the layout took 3,508 hold buffers against 3,170 at two levels (trial layouts of commit 68b5ac6). In release 1.1 the buffer alone hung one level above the leaf; at the leaf level, as in run G, the SRAMs came 30 to 40 ps after those registers, and 841 hold buffers stood on SRAM inputs, against 54 in run I. The pin, which loads 25 fF, as much as fifty flops, stays off the register leaf. The first layouts hung the pins on the leaf itself, two to four on one leaf: 211 register clock pins on six leaves then reached 178 ps of slew at TT against the limit of 60 ps, and the SRAMs' insertion 358 ps (runs: Sign-off runs, whole run A).
 
 The 13 bank gates of release 1.2 are placed by the placer among their registers, and the tree builder builds the tree behind each, as for release 1.1's 33 gates.
 
@@ -166,39 +166,39 @@ The SDC is read again once the tree is built, with ``::clock_tree_built`` set, s
    :header-rows: 1
 
    * - figure, routed, SS, extracted
-     - ``clk``, whole run Q
+     - ``clk``, whole run R
      - ``clk``, whole run M
-     - ``pclk``, whole run Q
+     - ``pclk``, whole run R
    * - insertion at the registers (ps)
-     - 236 to 283
+     - 237 to 258
      - 226 to 256
      - 60 to 61
    * - insertion at the SRAM clock pins (ps)
-     - 219 to 277
+     - 220 to 280
      - 226 to 248
      -
    * - skew at the registers (ps)
-     - 47
+     - 21.5
      - 29
-     - 1
+     - 1.1
    * - port registers from the mean arrival (ps)
-     - within 26 of 245
+     - within 9 of 245
      - within 13 of 239
      - within 1 of 60
    * - clock gates
      - 63
      - 33
      -
-   * - tree buffers of both clocks; SRAM buffers
-     - 763; 17
-     - 634; 17
+   * - tree buffers of both clocks; SRAM feed and pin buffers
+     - 763; 3 and 17
+     - 634; 0 and 17
      -
    * - hold buffers, all stages
-     - 3,705
+     - 3,909
      - 2,687
      -
 
-The insertion, skew and port figures are the own clock-tree check's on each run's layout; sign-off reads a skew of 45.2 ps for run Q and 30.3 ps for run M. The buffer counts are from the builds' logs (run Q: 756 and 7 clock buffers; hold buffers 736 after the tree, 1,144 and 1,292 at global route, 533 at the routed stage; run M: 627 and 7, and 681, 1,157, 101 and 748). Release 1.2.1's whole run O, with three full-block spares, had 737 tree buffers, 3,713 hold buffers, 39 ps of skew by the own check and port registers within 17 ps of 250 ps. Release 1.2's run N had 741 tree buffers, 2,966 hold buffers, 41 ps of skew by the own check and port registers within 20 ps of 252 ps. The skew of releases 1.2 and 1.2.1 misses the plan's bar of release 1.1's tree: each new gate is one more branch for the tree builder to balance against the rest. Release 1.0's figures, whole run K, were 261 to 293 ps of insertion at the registers, 259 to 280 at the SRAMs, 32 ps of skew, port registers within 17 of 272 ps, 48 clock gates, 1,013 tree buffers and 4,224 hold buffers.
+The insertion, skew and port figures are the own clock-tree check's on each run's layout; sign-off reads a skew of 21.5 ps for run R and 30.3 ps for run M. The buffer counts are from the builds' logs (run R: 756 and 7 clock buffers; hold buffers 774 after the tree, 1,321 and 1,257 at global route, 557 at the routed stage; run M: 627 and 7, and 681, 1,157, 101 and 748). Release 1.2.1 meets the plan's bar of release 1.1's tree (30.3 ps at SS by sign-off). Release 1.0's figures, whole run K, were 261 to 293 ps of insertion at the registers, 259 to 280 at the SRAMs, 32 ps of skew, port registers within 17 of 272 ps, 48 clock gates, 1,013 tree buffers and 4,224 hold buffers.
 
 The placed trunk
 ~~~~~~~~~~~~~~~~
@@ -238,4 +238,4 @@ Once the clock tree stands, each chain is ordered again by clock leaf (``flow/sc
 Checks
 ------
 
-``make check-floorplan`` holds the first floorplan to 53% (within one point), and the placed design to the macro rules above (R0 or MY, inside the core, channels closed or 14 um wide), the pin sides, ``clk`` within 1 um of the middle of the south edge, signal pins and wires on M1 to M7, and the 16 chains from ``scan_in`` to ``scan_out``, each in one domain and ending on no crossing flop. ``make check-floorplan-fails`` shows the same check failing on a floorplan that breaks every rule. Release 1.2.1's first floorplan is at 53.3%, and its placed design passes every rule (CI of commit 42a6bb4; whole run Q).
+``make check-floorplan`` holds the first floorplan to 53% (within one point), and the placed design to the macro rules above (R0 or MY, inside the core, channels closed or 14 um wide), the pin sides, ``clk`` within 1 um of the middle of the south edge, signal pins and wires on M1 to M7, and the 16 chains from ``scan_in`` to ``scan_out``, each in one domain and ending on no crossing flop. ``make check-floorplan-fails`` shows the same check failing on a floorplan that breaks every rule. Release 1.2.1's first floorplan is at 53.3%, and its placed design passes every rule (CI of commit 64453fa; whole run R).

@@ -75,7 +75,7 @@ The macros keep their own enable pins, driven as before. A macro's read data cha
 
 A register file must never read and write one row at the same edge, because its read data is then undefined. The gates change nothing here: in such a cycle both ports are accessed, and both gates open, exactly as the free clock did. The rule is kept by the design, as before, and checked by the register file's simulation model. The return buffer has one port, and a captured return takes it from a merge read in the same cycle.
 
-Every gate stands beside its pin and drives the pin through a buffer of its own. Its clock input is taken from the register clock tree two levels above the leaf whose nearest flop lies closest to the pin, one level higher than the pin's buffer in release 1.1, so that the gate's own delay does not make the pin later than the registers that drive its inputs, whose 50 ps of hold at every corner that lead covers. Each SRAM pin's insertion at SS must stay within 350 ps. The gate's clock thus arrives ahead of the registers that drive its enable, by about two tree levels, and the enable has the period less that lead and the gate's setup. The enables come from registers through a few gates (the write enable from the block store's command register, the read enable from the eviction unit's read grant, the buffer enable from the captured return and the merge grant), and the clock-gating checks time them at every corner.
+Every gate stands beside its pin and drives the pin through a buffer of its own. Its clock input is taken from the register clock tree three levels above the leaf whose nearest flop lies closest to the pin, through a feed buffer beside the driver of that tree net, one for all the gates that hang on the net. The feed keeps the gates' clock pins and wires off a branch that the tree builder has balanced, which then takes one buffer input and nothing more, and the level above leaves the pin no later than the registers that drive its inputs, whose 50 ps of hold at every corner that lead covers. Each SRAM pin's insertion at SS must stay within 350 ps. The gate's clock thus arrives ahead of the registers that drive its enable, by about two tree levels, and the enable has the period less that lead and the gate's setup. The enables come from registers through a few gates (the write enable from the block store's command register, the read enable from the eviction unit's read grant, the buffer enable from the captured return and the merge grant), and the clock-gating checks time them at every corner.
 
 In scan shift all SRAM gates are open, and the macros are written at whatever rows the shifting registers give, as in release 1.1. Their contents are lost in test, and a core reset must follow a test before operation; nothing reads a row after a core reset before it is written. While the core reset is held with ``clk`` running, every gate is open, and the 17 SRAM clock pins take about 50 mW, as in release 1.1. The SRAM gates take the reset like every other gate, so that the register file's simulation model sees edges with both ports idle and arms its collision check.
 
@@ -311,7 +311,7 @@ The rule keeps counter 0, which counts every write and loads in 90% of cycles, o
 
 Release 1.1's workload power is 100.1 mW, and the gates above should take it to about 55.1 mW (runs, Power recovery of release 1.2). About 39.4 mW of that saving comes from the SRAM clock pins, and rests on the macros' Liberty views, which are typical-only and charge 1.345 pJ at every edge of a clock pin whether the port is accessed or not. About 5.7 mW comes from the register banks, with the clock-tree wires behind the new gates on top.
 
-The new gates are levels of the clock tree. The SRAM gates are placed by the flow beside their macros' clock pins, and each is driven from above the nearest register leaf, as the SRAM clock pins were in release 1.1 (Fellfield-FRC floorplan, SRAM clock pins). The tree builder builds the tree behind each bank gate, as for the 33 gates of release 1.1. Release 1.2 has 63 gates: release 1.1's 33, the 17 SRAM gates and 13 bank gates. Insertion at SS must stay at most 350 ps at the registers and at the SRAM pins, by the own clock-tree check. The skew at the registers must stay at most 30.3 ps at SS by sign-off, release 1.1's figure, and the port registers within 30 ps of the mean arrival.
+The new gates are levels of the clock tree. The SRAM gates are placed by the flow beside their macros' clock pins, and each is driven through a feed buffer from above the nearest register leaf (Fellfield-FRC floorplan, SRAM clock pins). The tree builder builds the tree behind each bank gate, as for the 33 gates of release 1.1. Release 1.2 has 63 gates: release 1.1's 33, the 17 SRAM gates and 13 bank gates. Insertion at SS must stay at most 350 ps at the registers and at the SRAM pins, by the own clock-tree check. The skew at the registers must stay at most 30.3 ps at SS by sign-off, release 1.1's figure, and the port registers within 30 ps of the mean arrival.
 
 Test
 ----
