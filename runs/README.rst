@@ -366,6 +366,15 @@ Each run below is of the whole flow from the RTL of its time, at SS in the funct
      - 0
      - 53.3% / 56.5%
      - Sign-off runs, Release 1.2.1: whole run Q
+   * - whole run R, commit 64453fa (release 1.2.1, SRAM clock gates on feed buffers, views of commit 6e39096), fresh clone
+     - sign-off, SIGNOFF PASS (30 checks, lock, faults and views included), every own check passes; skew at the registers 21.5 ps
+     - +18.1
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 53.3% / 56.6%
+     - Sign-off runs, Release 1.2.1: whole run R
 
 The hand-off views built from whole run G's database, and their check against flat timing, are recorded in Hand-off views, and those of whole run K there too.
 
