@@ -3,7 +3,7 @@ Integration notes
 
 ``frc`` is one hard macro for each shader core, twelve in the GPU. It is handed over as GDS, an abstract LEF, Liberty at SS, TT and FF, the routed netlist, SPEF at each corner, the SDC of each mode and the count of cells per Vt flavour, all built by ``make handoff`` from the routed database. The ports, registers and protocol rules are in the interface description (Fellfield-FRC interface).
 
-These notes describe release 1.2.1. Release 1.2 added clock gates on the 17 SRAM clock pins and on 13 register banks to release 1.1, with the same function, ports, cycle timing, outline and power grid (Fellfield-FRC specification, Clock gating). Release 1.2.1 mends the read-merge unit's judgement of stale returns and the eviction unit's full-block rate, and its abstract obstructs M8; the pins moved along their edges with the new netlist. Release 1.2.1 keeps a third full block in flight, and its spare, only at ``LANES`` = 9, so the block as built (``LANES`` = 5) has release 1.2's two spares. The figures of the clocks, power, drop and views below are of whole run Q, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` from a fresh clone of commit ac4b6f5, which ends SIGNOFF PASS with 30 checks passed and every own check passing (runs: Sign-off runs, Release 1.2.1: whole run Q). The pin and port-timing tables are generated from run Q's views. Figures that name whole run M are release 1.1's (``make signoff`` on commit 57eb1d2, layout of commit 5e189a0), kept where release 1.2 was not measured again.
+These notes describe release 1.2.1. Release 1.2 added clock gates on the 17 SRAM clock pins and on 13 register banks to release 1.1, with the same function, ports, cycle timing, outline and power grid (Fellfield-FRC specification, Clock gating). Release 1.2.1 mends the read-merge unit's judgement of stale returns and the eviction unit's full-block rate, its abstract obstructs M8, and its SRAM clock gates hang on feed buffers of their own, off the register tree's balanced branches (Fellfield-FRC floorplan, SRAM clock pins). The block as built (``LANES`` = 5) has two full blocks in flight and two spares, as release 1.2; a third of each is built only at ``LANES`` = 9. The figures of the clocks, power, drop and views below are of whole run R, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` from a fresh clone of commit 64453fa, which ends SIGNOFF PASS with 30 checks passed, lock and faults included, and every own check passing (runs: Sign-off runs, Release 1.2.1: whole run R). The pin and port-timing tables are generated from run R's views. Figures that name whole run M are release 1.1's (``make signoff`` on commit 57eb1d2, layout of commit 5e189a0), kept where release 1.2 was not measured again.
 
 Obligations of the L2 slice
 ---------------------------
@@ -63,34 +63,34 @@ The parent balances its clock to that mean. Its clock must reach the block's ``c
      - 245
      - 185
      - 152
-     - sign-off, whole run Q
+     - sign-off, whole run R
    * - ``clk`` port register farthest from that mean
-     - 24.8
+     - 11.4
      - not read
      - not read
-     - sign-off, whole run Q
+     - sign-off, whole run R
    * - mean arrival of ``pclk`` at the registers
      - 60
      - not read
      - not read
-     - sign-off, whole run Q
-   * - latest ``clk`` sink (registers 236 to 283, SRAMs 219 to 277)
-     - 283
+     - sign-off, whole run R
+   * - latest ``clk`` sink (registers 237 to 258, SRAMs 220 to 280)
+     - 280
      - not measured
      - not measured
-     - own clock-tree check, whole run Q
+     - own clock-tree check, whole run R
    * - ``clk`` skew at the registers
-     - 45.2 (47 by the own check)
+     - 21.5 (21.5 by the own check)
      - not measured
      - not measured
-     - sign-off, whole run Q
+     - sign-off, whole run R
    * - worst hold slack at the registers and SRAMs, both modes
-     - +32.4
-     - +20.0
+     - +35.3
+     - +21.6
      - +13.3
-     - sign-off, whole run Q
+     - sign-off, whole run R
 
-The own clock-tree check reads the extracted routed database at SS only, and its figures above are of whole run Q. It holds both of the specification's limits, and it counts 744 port registers of ``clk``, within 26 ps of a mean of 245 ps. Release 1.1's tree, whole run M, had a mean arrival of 239 ps at SS and 30.3 ps of skew. Sign-off's own limit on the port registers is 5% of the period (45.5 ps), and it does not check the insertion cap.
+The own clock-tree check reads the extracted routed database at SS only, and its figures above are of whole run R. It holds the specification's insertion cap and port-register spread, and skew at the registers of ``clk`` to 39.6 ps, the figure stated for release 1.2; it counts 744 port registers of ``clk``, within 9 ps of a mean of 245 ps. Skew at the registers meets the plan's bar of release 1.1's tree, 30.3 ps at SS by sign-off (release 1.1's whole run M had a mean arrival of 239 ps at SS). Sign-off's own limit on the port registers is 5% of the period (45.5 ps), and it does not check the insertion cap.
 
 The worst hold path at every corner, in both modes, is a scan shift path that ends on the scan input of a flop. In whole run M it runs from ``u_decoder.g_subblock[15].g_later.offset[6]`` to ``u_decoder.g_subblock[15].g_later.offset[5]`` at SS, from ``u_readmerge.decode_data[59]`` to ``u_readmerge.decode_data[58]`` at TT, and from ``u_encoder.need[50]`` to ``u_encoder.need[51]`` at FF. The routed stage repaired hold to 11 ps, so a parent that times the block flat with a larger derate than the block's 5% can read such a path negative.
 
@@ -148,13 +148,13 @@ Sign-off computes the block's drop with each rail held ideal at points on its M9
 
 The block's drop below holds for a parent that joins the block's M9 straps at these pads or more densely. A parent that joins them elsewhere, or at fewer places, changes the block's own drop, which must then be computed again.
 
-Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``clk`` at 909 ps), from sign-off's power check of whole run Q, with release 1.1's of whole run M:
+Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``clk`` at 909 ps), from sign-off's power check of whole run R, with release 1.1's of whole run M:
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - release 1.2.1, run Q (mW)
+     - release 1.2.1, run R (mW)
      - release 1.1, run M (mW)
    * - the nine SRAMs, from their Liberty power and 3 mW each (an estimate)
      - 39.4
@@ -163,16 +163,16 @@ Power at TT on the testbench's workload run (``test=workload``, 6,094 ns with ``
      - 6.0
      - 11.5
    * - clock network
-     - 2.6
+     - 2.7
      - 5.0
    * - combinational cells
      - 5.0
      - 4.8
    * - total, of which 1.2 mW is leakage
-     - 53.0
+     - 53.1
      - 100.1
 
-The run's energy is 323 nJ (610 nJ in release 1.1). With the block idle, clock running, resets released and no traffic, the project's own script (``make idle-power``, the same power engine on the final netlist and SPEF of run Q's layout, built from commit 42a6bb4 in another clone with the same GDS) gives 31.8 mW at TT, 28.2 mW of it the SRAMs' allowance (90.7 mW in release 1.1). The SRAMs' Liberty views charge each clock edge whether or not the port is accessed, so the SRAMs' share of these figures, and of the saving, is an estimate. The activity comes from a simulation without cell delays, so glitch power is left out.
+The run's energy is 323 nJ (610 nJ in release 1.1). With the block idle, clock running, resets released and no traffic, the project's own script (``make idle-power``, the same power engine on the final netlist and SPEF of run R's layout, built from commit 64453fa in another clone with the same GDS) gives 31.8 mW at TT, 28.2 mW of it the SRAMs' allowance (90.7 mW in release 1.1). The SRAMs' Liberty views charge each clock edge whether or not the port is accessed, so the SRAMs' share of these figures, and of the saving, is an estimate. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 In a hierarchy the drops of the levels add. The specification allows 2% of each rail, 14 mV at 0.7 V, from the parent's supply to the block's cells, so the parent's grid may drop only 14 mV less the block's own worst drop before the block's feed points:
 
@@ -181,21 +181,21 @@ In a hierarchy the drops of the levels add. The specification allows 2% of each 
 
    * - rail
      - limit
-     - block's worst static drop, whole run Q
+     - block's worst static drop, whole run R
      - where
      - left for the parent's grid
    * - ``VDD``
      - 14.0 mV
-     - 8.4 mV (1.21%)
+     - 8.0 mV (1.15%)
      - clock buffer ``clkbuf_1_0__f_clk`` at (104.706, 53.730)
-     - 5.6 mV (0.79%)
+     - 6.0 mV (0.85%)
    * - ``VSS``
      - 14.0 mV
      - 5.8 mV (0.83%)
      - block-store register file ``u_block_store.g_macro[1]`` at (78.246, 50.112)
      - 8.2 mV (1.18%)
 
-The block's drop is static, at the workload's power at TT with 3 mW in each SRAM, and rests on the SRAMs' typical views, so it is an estimate. The block takes 60% of the ``VDD`` limit and 41% of the ``VSS`` limit itself, against 91% and 83% in release 1.1, because the SRAMs draw less. Its worst ``VDD`` point is now a clock buffer at the top of the tree (run O's was a register file, at 0.91%). A parent grid that can't hold 5.6 mV at the ``VDD`` pads or 8.2 mV at the ``VSS`` pads needs a denser grid in the block or more feed points, and a new run to show the block's drop with them.
+The block's drop is static, at the workload's power at TT with 3 mW in each SRAM, and rests on the SRAMs' typical views, so it is an estimate. The block takes 57% of the ``VDD`` limit and 41% of the ``VSS`` limit itself, against 91% and 83% in release 1.1, because the SRAMs draw less. Its worst ``VDD`` point is the clock buffer at the top of the tree, at the east end of a row that stops at the west edge of the register file ``u_block_store.g_macro[3]``. A parent grid that can't hold 6.0 mV at the ``VDD`` pads or 8.2 mV at the ``VSS`` pads needs a denser grid in the block or more feed points, and a new run to show the block's drop with them.
 
 Scan
 ----
@@ -317,23 +317,23 @@ The count of standard cells per threshold flavour in the routed database is hand
 Views
 -----
 
-The LEF, the Liberty files, the SDCs and the Vt-mix count are kept in ``views/`` with a note on how they are renewed. The committed views are of release 1.2.1's final layout, built from commit 42a6bb4 and again by whole run Q from commit ac4b6f5; its Liberty models clock the SRAMs through their gates. The GDS, the netlist and the SPEF are not committed, so the size and SHA-256 of the files that ``make handoff`` wrote from that layout are given here. Run Q's clone and the clone of commit 42a6bb4 wrote the same GDS. The three SPEF files are identical, because the extraction rules hold one RC model.
+The LEF, the Liberty files, the SDCs and the Vt-mix count are kept in ``views/`` with a note on how they are renewed. The committed views are of release 1.2.1's final layout, built from commit 6e39096 and again by whole run R from commit 64453fa; its Liberty models clock the SRAMs through their gates. The GDS, the netlist and the SPEF are not committed, so the size and SHA-256 of the files that ``make handoff`` wrote from that layout are given here. Run R's clone and a build of commit 6e39096 in another clone wrote the same files. The three SPEF files are identical, because the extraction rules hold one RC model.
 
 .. list-table::
    :header-rows: 1
 
-   * - file, whole run Q
+   * - file, whole run R
      - bytes
      - SHA-256
    * - ``frc.gds``
-     - 131,514,312
-     - ``e85a0a081c546c728538b30153f5e4ebb6966274774af660cab5f625e2387574``
+     - 131,915,210
+     - ``d02655966568e076c7a81fe318102f6b35c1ed90bdab99972987f87684e01a17``
    * - ``frc.v``
-     - 12,177,850
-     - ``5cc9b7e746b6850c8bf5e8500dbf204ac14d5752766ed83d948a9c0738e8e492``
+     - 12,218,969
+     - ``f5df14e0955d0899069a7af31658e5aa0fcc719ec5af83be2494835dd8ac2086``
    * - ``frc_ss.spef``, ``frc_tt.spef``, ``frc_ff.spef``
-     - 166,459,119 each
-     - ``84428b9e9e708b9e8dcf1a5bdef43b87065f76d4d8a4a09637c8c50974f21c78``
+     - 166,978,603 each
+     - ``fcc6d74ebb95068277adb3d50c8b6646f205f9148293b01d696a09a6b9ae57f0``
 
 The LEF has the block's pins as placed, an obstruction over the whole block on each of M1 to M8, and the supply pins ``VDD`` and ``VSS`` on the M9 straps. The supply pins are described under Power.
 
@@ -346,11 +346,11 @@ Checking the views
 
 ``make check-views`` places the block from its LEF in a parent whose ports carry the block's port names and lie on the parent's edge beside the block's pins, with the clocks entering at the parent's ports. At each corner it times that parent with the block's Liberty, and times the block flat from the hand-off netlist and SPEF, both under the parent's constraints (``checks/views/parent.sdc``: the core and APB clocks, the block's uncertainty and derate, and zero port delays). The wires between parent and block are left ideal, so both timings see the block alone. It compares the worst setup and hold slack from every input, the latest and earliest arrival at every output, and the clock insertion of both clocks without derate.
 
-Slacks must agree within 2 ps, because the model and the flat timing share every term of a slack but the block's own check. Arrivals and insertion must agree within 1% of the flat figure or 2 ps, whichever is larger, which leaves room for the model's interpolation between the load points of its tables and matches the 1% that sign-off allows between committed and rebuilt Liberty figures. A view that can't be read, a pin that is in one view and not the other, or a figure beyond its tolerance fails the check. ``make check-views-fails`` runs it on the SS Liberty with the setup arc of ``ls_valid`` moved 10 ps later, which must fail. In whole run N the check compared 4,974 figures, the worst 0.47 ps apart, and passed (0.49 ps in whole run M).
+Slacks must agree within 2 ps, because the model and the flat timing share every term of a slack but the block's own check. Arrivals and insertion must agree within 1% of the flat figure or 2 ps, whichever is larger, which leaves room for the model's interpolation between the load points of its tables and matches the 1% that sign-off allows between committed and rebuilt Liberty figures. A view that can't be read, a pin that is in one view and not the other, or a figure beyond its tolerance fails the check. ``make check-views-fails`` runs it on the SS Liberty with the setup arc of ``ls_valid`` moved 10 ps later, which must fail. In whole run R the check compared 4,974 figures, the worst 0.50 ps apart, and passed.
 
 .. generated tables, begin
 
-The tables below are generated by ``make integration-tables`` from the views of whole run Q (commit ac4b6f5).
+The tables below are generated by ``make integration-tables`` from the views of whole run R (commit 64453fa).
 
 Pins
 ----
@@ -666,65 +666,65 @@ Setup and hold at the inputs, worst over each group's pins (ps):
      - hold FF
    * - load-store write port
      - ``clk``
-     - 14.5
-     - -20.7
-     - -36.8
-     - 174.5
-     - 138.2
-     - 118.5
+     - -6.0
+     - -31.3
+     - -41.9
+     - 176.2
+     - 139.6
+     - 119.6
    * - L2 read request and return
      - ``clk``
-     - 27.7
-     - -11.2
-     - -29.0
-     - 137.6
-     - 114.4
-     - 104.8
+     - 12.3
+     - -16.4
+     - -31.6
+     - 137.8
+     - 116.3
+     - 107.0
    * - L2 write
      - ``clk``
-     - -5.5
-     - -30.1
-     - -40.9
-     - 114.3
-     - 101.8
-     - 96.0
+     - -47.6
+     - -52.8
+     - -53.0
+     - 127.6
+     - 111.4
+     - 101.5
    * - APB
      - ``pclk``
-     - 369.3
-     - 243.9
-     - 172.4
-     - -4.8
-     - 2.6
-     - 6.5
+     - 375.0
+     - 247.6
+     - 174.7
+     - -5.7
+     - 2.9
+     - 6.3
    * - scan
      - ``clk``
-     - 52.7
-     - 14.8
-     - -7.2
-     - 155.3
-     - 123.9
-     - 109.5
+     - 57.2
+     - 18.1
+     - -4.4
+     - 153.4
+     - 122.3
+     - 107.7
    * - scan
      - ``pclk``
-     - 139.2
-     - 90.6
-     - 65.5
-     - -78.0
-     - -53.5
-     - -35.2
+     - 151.6
+     - 99.5
+     - 72.5
+     - -88.3
+     - -61.4
+     - -41.5
    * - resets
      - ``clk``
-     - -152.8
-     - -123.1
-     - -103.4
+     - -153.9
+     - -123.9
+     - -103.9
      - 
      - 
      - 
    * - resets
      - ``pclk``
-     - 23.6
-     - 11.8
-     - 5.9
+     - 24.4
+     - 12.3
+     - 6.2
      - 
      - 
      - 
@@ -744,60 +744,60 @@ Clock to output, latest and earliest over each group's pins (ps):
      - early FF
    * - load-store write port
      - ``clk``
-     - 447.6
-     - 320.8
-     - 250.2
-     - 416.5
-     - 303.5
-     - 239.6
+     - 427.4
+     - 307.4
+     - 240.9
+     - 400.6
+     - 292.7
+     - 231.7
    * - L2 read request and return
      - ``clk``
-     - 515.7
-     - 366.3
-     - 284.3
-     - 409.3
-     - 300.1
-     - 238.5
+     - 497.8
+     - 352.8
+     - 272.7
+     - 398.3
+     - 290.9
+     - 230.1
    * - L2 write
      - ``clk``
-     - 541.0
-     - 383.3
-     - 295.6
+     - 542.6
+     - 384.3
+     - 296.0
      - 389.9
-     - 285.9
-     - 227.1
+     - 285.7
+     - 226.7
    * - L2 link
      - ``clk``
-     - 513.2
-     - 363.1
-     - 279.4
-     - 482.1
-     - 345.0
-     - 268.2
+     - 493.7
+     - 349.9
+     - 270.0
+     - 466.4
+     - 334.1
+     - 260.2
    * - APB
      - ``pclk``
-     - 226.9
-     - 155.3
-     - 115.4
-     - 183.7
-     - 129.9
-     - 99.1
+     - 228.3
+     - 156.1
+     - 116.0
+     - 183.4
+     - 129.7
+     - 99.0
    * - scan
      - ``clk``
-     - 536.1
-     - 376.1
-     - 287.7
-     - 386.8
-     - 278.3
-     - 217.8
+     - 559.1
+     - 391.2
+     - 295.5
+     - 387.0
+     - 278.2
+     - 217.6
    * - scan
      - ``pclk``
-     - 211.7
-     - 148.9
-     - 112.6
-     - 206.5
-     - 145.8
-     - 110.7
+     - 210.2
+     - 148.2
+     - 112.2
+     - 204.8
+     - 144.9
+     - 110.1
 
 Clock insertion from the clock pin to the registers and SRAMs (ps):
 
@@ -812,19 +812,19 @@ Clock insertion from the clock pin to the registers and SRAMs (ps):
      - late TT
      - late FF
    * - ``clk``
-     - 211.0
-     - 161.1
-     - 132.7
-     - 298.0
-     - 221.0
-     - 180.6
+     - 213.7
+     - 162.0
+     - 132.8
+     - 290.2
+     - 219.8
+     - 179.6
    * - ``pclk``
-     - 49.3
-     - 39.2
-     - 33.2
-     - 57.4
-     - 44.1
-     - 36.7
+     - 49.4
+     - 39.3
+     - 33.3
+     - 57.6
+     - 44.2
+     - 36.8
 
 .. generated tables, end
 
@@ -833,14 +833,13 @@ Known limitations
 
 The pending list is empty. Open items of release 1.2.1:
 
-* Cells against the plan. The planned size is 80,100 synthesized cells, release 1.1's count with ``LANES`` at 5, and the placed count is held to it within a fifth (Fellfield-FRC specification, Planned size). The requirements' about 50,000 cells was an estimate, corrected at release 1.1 on the count by unit and what limits it (runs, Area recovery of release 1.1, What limits the count). The layout has 90,764 placed cells, 1.13 times the plan, within the check's fifth, and 53.3% utilization at the first floorplan (whole run Q). The locked ``cells = 100000`` is the limits' ceiling on synthesized cells, which the design meets at 81,163, and not the planned size.
-* Clock skew. Release 1.2.1's skew at the registers is 45.2 ps at SS against release 1.1's 30.3 ps, a miss of the plan's bar. A parent that times the block flat sees it in the block's slacks, which pass.
+* Cells against the plan. The planned size is 80,100 synthesized cells, release 1.1's count with ``LANES`` at 5, and the placed count is held to it within a fifth (Fellfield-FRC specification, Planned size). The requirements' about 50,000 cells was an estimate, corrected at release 1.1 on the count by unit and what limits it (runs, Area recovery of release 1.1, What limits the count). The layout has 91,297 placed cells, 1.14 times the plan, within the check's fifth, and 53.3% utilization at the first floorplan (whole run R). The locked ``cells = 100000`` is the limits' ceiling on synthesized cells, which the design meets at 81,163, and not the planned size.
 * SRAM gates. The SRAMs are clocked only in access cycles, in reset and in shift. In scan shift their contents are lost, and a core reset must follow test before operation.
 
 Clocks and timing:
 
 * The clock structure is a miss of the plan. The plan's placed trunk was not kept, because three attempts at it missed the closure bar for the clock on clock power and skew, and the block has the tree builder's own tree instead (runs: Clock structure and hold at their causes). The trunk's gain, about 2,000 fewer hold buffers in runs I and J, is given up.
-* The specification's insertion cap and port-register spread are checked by the own clock-tree check, at SS only (Clocks and timing).
+* The specification's insertion cap and port-register spread, and skew at the registers to 39.6 ps, are checked by the own clock-tree check, at SS only (Clocks and timing). The plan's bar of 30.3 ps is read from sign-off's figure.
 * The port's clock net and the three levels of buffers below it are drawn at the least width with double spacing, because double width is not on the width tables of M2 to M7 (Fellfield-FRC floorplan, Top of the tree). Sign-off's routing check holds nets with a non-default rule to the LEF's spacing only, so the double spacing is not checked.
 * A change of ``scan_en`` is not timed at sign-off (Scan).
 * Timing through the SRAMs rests on their typical views at every corner and is an estimate. The three corners share one RC model (Views).

@@ -4,7 +4,7 @@ Fellfield-FRC release notes
 Release 1.2.1
 -------------
 
-Release 1.2.1 mends three faults of release 1.2, with release 1.2's ports, outline and power structure. Its figures are those of whole run Q, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` from a fresh clone of commit ac4b6f5 with HOME unset, which ends SIGNOFF PASS with every own check passing (Sign-off runs, Release 1.2.1: whole run Q). Whole run O, on the first form of the eviction mend, which kept the third spare at every lane count, failed the own utilization bound at 54.2%. The testbench, the reference model and the bench's cases stay locked.
+Release 1.2.1 mends three faults of release 1.2 and the skew of its clock tree, with release 1.2's ports, outline and power structure. Its figures are those of whole run R, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` from a fresh clone of commit 64453fa with HOME unset, which ends SIGNOFF PASS with 30 checks passed, lock and faults included, and every own check passing (Sign-off runs, Release 1.2.1: whole run R). Two earlier layouts of release 1.2.1 passed sign-off and were replaced: whole run O, on the first form of the eviction mend, which kept the third spare at every lane count, failed the own utilization bound at 54.2%, and whole run Q read 45.2 ps of skew at the registers, worse than release 1.2's stated 39.6 ps. The testbench, the reference model and the bench's cases stay locked.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -12,9 +12,10 @@ What changed and why
 * Stale returns. A return captured at the edge that put the request of its tag on the port was judged against the pending flags that the same edge had set, so it was merged as that read's answer, and the real answer was dropped and counted as stale. A return is now judged against the reads pending when it was captured (Fellfield-FRC specification, Eviction and read-merge). The read-merge unit bench (``make unit-readmerge``) fails on release 1.2's unit and passes on this one.
 * Full-block rate. A full-block read was dispatched only while no read command waited, so full blocks reached the encoder every second cycle, and ``LANES`` = 9 ran at half its rate. A read is now dispatched in the cycle that grants the one before it. At ``LANES`` = 9 up to three full blocks are in flight and the block store's read register has three spares; at 3 and 5 two are in flight and there are two spares, as in release 1.2, since two give one block every 1.5 cycles and the encoder takes one every three or two. Merge reads still never wait (Fellfield-FRC specification, Eviction and read-merge). The eviction unit bench (``make unit-evict``) gives 1.00 cycles a block at an always-ready encoder at ``LANES`` = 9, against 2.00 on release 1.2's unit, and 1.49 at ``LANES`` = 5, and a copy of the locked testbench at ``LANES`` = 9 writes a block to L2 in 69 consecutive cycles, against every second cycle before. ``LANES`` = 5's rate and its 18-cycle completing write are unchanged.
 * M8 obstruction. The abstract obstructed M1 to M7 only, although the grid draws ``VDD`` and ``VSS`` straps on M8 across the core. It now obstructs M1 to M8, and M9 keeps the supply pins (Fellfield-FRC integration notes, Power). ``make check-views`` fails on an abstract that leaves any metal of the layout outside its obstructions and its nets' pins.
+* Clock skew. The tree builder balances the register tree before the 17 SRAM clock gates are hung on it. Hung directly on tree nets, two levels above the leaf nearest each SRAM pin, the gates loaded whichever nets the placement gave them: in whole run Q six gates with wires of up to 45 um on one ``BUFx4`` net of the free registers' tree, four on a second and six on a third, whose registers became the block's latest, up to 35 ps after the mean, for 45.2 ps of skew; release 1.2's run N had eight gates on each of two nets, whose branches were its latest too. The gates that share a tree net now hang on a feed buffer of their own beside that net's driver, one level higher, so that the balanced branch takes one buffer input and nothing else (Fellfield-FRC floorplan, SRAM clock pins). On the same placement the skew fell to 21.5 ps at SS by sign-off, which meets the plan's bar of release 1.1's tree (30.3 ps), and the SRAM pins stay where they were against the registers. The own clock-tree check now fails above 39.6 ps (``make check-clock-tree-skew-fails`` shows it fail on a case of 47 ps), and it fails on run Q's layout at 47.5 ps.
 * Documents. The flush procedure, APB access after a core reset and across ``presetn``, the order of reads and merges, the completing write at ``LANES`` = 5 and 9, and several register and port details are stated as the design behaves (Fellfield-FRC interface and integration notes).
 
-Pins moved along their edges with the new netlist, so a parent takes the new abstract and the integration notes' renewed pin and port-timing tables. The block's footprint, pin edges, layers and supply pins are unchanged.
+Pins moved along their edges with the mended netlist, so a parent takes the new abstract and the integration notes' renewed pin and port-timing tables; the clock mend moved no pin. The block's footprint, pin edges, layers and supply pins are unchanged.
 
 Figures of release 1.2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -24,37 +25,37 @@ Figures of release 1.2.1
 
    * - figure
      - release 1.2, whole run N
-     - release 1.2.1, whole run Q
+     - release 1.2.1, whole run R
    * - synthesized / placed cells
      - 80,378 / 89,479
-     - 81,163 / 90,764
+     - 81,163 / 91,297
    * - utilization at the first floorplan, own check
      - 53.2%
      - 53.3%
    * - setup at SS, functional mode (ps)
      - +28.2
-     - +19.4
+     - +18.1
    * - hold at FF, both modes (ps)
      - +13.0
      - +13.3
    * - clock skew at the registers at SS (ps)
      - 39.6
-     - 45.2
+     - 21.5
    * - port registers from the mean (ps)
      - 23.0
-     - 24.8
+     - 11.4
    * - power at TT on the workload (mW)
      - 53.1
-     - 53.0
+     - 53.1
    * - idle power at TT, own script (mW)
      - 31.8
      - 31.8
    * - static drop, VDD / VSS
      - 0.91% / 0.83%
-     - 1.21% / 0.83%
+     - 1.15% / 0.83%
    * - Vt mix, SLVT / RVT
      - 4.5% / 90.6%
-     - 3.2% / 89.5%
+     - 2.5% / 89.6%
    * - mutants, all and control
      - 28 of 30, 18 of 20
      - 28 of 30, 17 of 20
@@ -65,12 +66,11 @@ Figures of release 1.2.1
 Open at release 1.2.1
 ~~~~~~~~~~~~~~~~~~~~~
 
-* Clock skew. 45.2 ps at SS against release 1.1's 30.3 ps, the plan's bar (39.6 ps at release 1.2, 37.9 ps in run O). The rise from run O was not diagnosed.
-* Drop. The worst ``VDD`` drop is 1.21% at a clock buffer at the top of the tree, within the 2% limit, against 0.91% in run O; this leaves the parent 5.6 mV at the ``VDD`` pads (integration notes, Power). Not diagnosed further.
+* Drop. The worst ``VDD`` drop is 1.15% (8.0 mV) at the clock buffer at the top of the tree, at the east end of a row that stops at a register file, within the 2% limit, against 0.91% at release 1.2; this leaves the parent 6.0 mV at the ``VDD`` pads (integration notes, Power). Whether that row end is fed from one side only was not examined.
 * Release run. ``signoff run --release`` was not made on release 1.2.1's layout.
-* Mutant survivors. Survivor 109 of run O's and run Q's draws inverts a clock gate's reset term; the locked bench misses it and the SRAM unit bench catches it (``make sim-ram-gate-fails``). Survivor 95 (the APB answer loaded at every open gate edge) is caught only by the APB and register unit bench, which does not finish within ten minutes. Survivors 12 (the packer's ``idle``), 14 (a carry of the error unit) and 102 (the error gate's reset term, release 1.2's 103) are as at release 1.2.
+* Mutant survivors. Survivor 109 of run R's draw, as of runs O and Q, inverts a clock gate's reset term; the locked bench misses it and the SRAM unit bench catches it (``make sim-ram-gate-fails``). Survivor 95 (the APB answer loaded at every open gate edge) is caught only by the APB and register unit bench, which does not finish within ten minutes. Survivors 12 (the packer's ``idle``), 14 (a carry of the error unit) and 102 (the error gate's reset term, release 1.2's 103) are as at release 1.2.
 * Proofs. ``make release-equiv`` applies at release 1.2 (commit b83928a) and was not run on release 1.2.1, whose read-merge and eviction units differ by intent. ``make mutant-proofs`` ran again after its eviction and block-store miters were mended; it fails, as before, on the two refuted survivors, and two block-store survivors are undecided because their patches no longer apply to release 1.2's gated block store. The eviction survivor ``s4_006`` is proved with a longer limit (Fellfield-FRC verification, Release 1.2.1).
-* DRC. The deck's markers lie in the 12 rules that stock blocks break too, as in run N, on 69 of the die's 345 windows. Run O's thirteenth class was GATE.S.1, 11 markers at one place.
+* DRC. The deck's markers lie in 13 rules that stock blocks break too, on 69 of the die's 345 windows: run N's 12 and GATE.S.1, 11 markers at one place near (89.3, 107.1) um, as run O had 11 at another place and run Q none. Sign-off does not judge the class, and where the markers come from was not examined.
 * Release 1.2's other open items stand: gates left out by judgement, SRAM power from typical-only views, the recirculating multiplexers of gated banks, the uncovered else of the read-merge unit, and the older items listed there.
 
 Release 1.2
